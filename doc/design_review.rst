@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it, and a second set of cases was worked through the plan later. Each finding below has the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR1
+     - A compute beat whose two sources lie in one single-port array (t2 = t0 x t4 after reset, t0 x t0, or a source and its move) needs two reads of that array in one cycle, so the entry never issues and dispatch stops.
+     - serious
+     - Every read is selected on its own with its own array cycle, credit and valid. Reads of one beat in one array go out in different cycles, and the engine pairs beats in order on each port.
+     - test=same_array
+   * - DR2
+     - l2_st_ready falls while four beats are in the read pipeline, so rows are lost or overwrite the held one.
+     - serious
+     - Store buffer of six rows, with a slot reserved at select like a credit.
+     - test=store_backpressure
+   * - DR3
+     - A late write (a result row in the port register at a flush, or an L2 row held behind result writes while its load retires) lands after the tile was given out again and sets a ready bit early.
+     - serious
+     - A tile is never allocated while any accepted row for it is unwritten. At a flush, result rows in the input register, the buffer and the engine's flush window are dropped and credited back.
+     - test=late_write, test=flush
+   * - DR4
+     - An outer product cannot start on a tile that is still loading when the L2 delivers a row every cycle into that array.
+     - serious
+     - A write and a read that want one array alternate. L2 rows wait in a load buffer and l2_ld_ready falls only when it could overflow.
+     - test=load_wakeup
+   * - DR5
+     - A reset of clk_core alone leaves disp_ready and l2_ld_ready high during the pipelined synchronous reset, and old L2 rows for a reused tag land in a new tile after it.
+     - serious
+     - Accepting and valid outputs are forced low by the reset port itself. The load unit cancels outstanding loads at rst_core_n.
+     - test=reset_core, test=reset_axi
+   * - DR6
+     - A 12 um pair channel cannot hold about 1,040 registers, 1,024 rotation multiplexers and hold buffers beside 1,050 macro pins.
+     - serious
+     - Pair channels of about 26 um, write-data registers free to move to the central channel, and macro clocks tapped about 50 ps early.
+     - first placement: channel utilization and macro-input hold buffer count (runs/)
+   * - DR7
+     - About 2,560 to 3,070 horizontal wires cross the die's middle against about 2,600 tracks where the cut passes through the macro rows.
+     - serious
+     - The second read bus serves operand B and the store port, so four buses cross. The pass-through is split over both macro rows, and the macro rows sit near the edges.
+     - first global route: congestion map at the central gap and the macro rows (runs/)
+   * - DR8
+     - The IR split gave 0.6% from bumps to M7, but the lateral drop on M8 alone is about 0.8%.
+     - minor
+     - Split of 1.0% bumps to M8, 0.6% M7 to M2, 0.5% rails, 0.3% margin, checked on the first grid.
+     - first grid analysis at floorplan (runs/), first power-virus IR map
+   * - DR9
+     - The size target left out hold buffers.
+     - minor
+     - Placed instances are counted in the placed database, and hold buffers added later are reported beside that figure.
+     - instance count at placement and after hold repair (runs/)
+   * - DR10
+     - A history record of (destination, old tile) cannot update the retirement map after a move.
+     - minor
+     - The record holds the architectural destination, the new tile and the old tile.
+     - test=rename_move
+   * - DR11
+     - A command toggle from aclk fires again when either reset alone clears one side of it.
+     - minor
+     - The clk_core copy follows the toggle while either reset is asserted.
+     - test=reset_core, test=reset_axi, test=axi
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SR1
+     - Reads selected on their own pair operand A of one compute with operand B of a younger one when a B source row is still loading. Making B follow A alone can deadlock two computes.
+     - serious
+     - An A read is selected only when both operands' rows of that beat are ready. B reads go out strictly in the order of their A reads, from a queue of pending B reads.
+     - test=same_array, test=load_wakeup, test=random
+   * - SR2
+     - Store completion and flush were undefined, so store rows could be lost at a flush or left in the buffer for a reused tag.
+     - serious
+     - A store is complete when L2 has accepted its 16 rows, and the core retires it only then. At a flush the store buffer is cleared, and L2 discards the rows of unretired stores accepted through the cycle after the flush.
+     - test=flush, test=store_backpressure
+   * - SR3
+     - A load accepted while no tile is free waits for rename, and its early L2 rows are dropped as an unknown tag, so the core hangs.
+     - serious
+     - disp_ready is high only when two more operations can be renamed, so every accepted operation is renamed in the next cycle and its tag is in the table before its first row can arrive.
+     - test=load_wakeup
+   * - SR4
+     - An operand beat on the port at a flush survives in the engine and shifts the pairing of later beats.
+     - serious
+     - An operand flush window: the engine discards the beats that arrive in the cycle after the flush and returns their credits. The block restores credits only for cancelled beats and sends no beat in that window.
+     - test=flush
+   * - SR5
+     - An asynchronously asserted reset changes handshake outputs inside the neighbours' setup window.
+     - serious
+     - Both resets are asserted synchronously to their clock at the port, with an input delay, and the paths from the reset ports to the gated outputs are timed.
+     - timing: reset input delays in the functional SDC; test=reset_core, test=reset_axi

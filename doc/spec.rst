@@ -1,0 +1,127 @@
+Kewanee-TRF specification
+=========================
+
+Kewanee-TRF is the tile register file of one core's matrix extension. It holds 16 physical tiles of 16 rows by 64 bytes behind the core's eight architectural tiles, renames tiles at dispatch, keeps tile operations in a queue until their source rows are written, and reads operands at issue for the matrix engine. It also carries the vector unit's 512-bit store-data bus from the west edge to the east edge in two pipeline stages. The block is ``kewanee_trf``, one flat level in ASAP7 at 1.0 GHz with eight fakeram7_64x256 macros.
+
+The organisation is the merged architectural-and-rename register file with issue-bound operand fetch (Sima, "Generic Datapath Alternatives of Advanced Superscalar Processors", section 2.3; Sima, "The Design Space of Register Renaming Techniques in Superscalar Processors"). Operations carry tile numbers, never data. What is seen at the ports is given in the interface note, which is the reference for verification.
+
+Data flow
+---------
+
+An operation enters at dispatch, is renamed in the next cycle and, if it reads tiles, waits in the operation queue. Loads fill their new tile from the L2 load port, row by row and in any order. Computes read their two sources beat by beat and send them to the matrix engine, which writes the destination tile back through the result port. Stores read their source row by row and send it to the L2 store port. Moves only change the map.
+
+We use these units:
+
+- rename: speculative map (8 entries of 4 bits), retirement map, free vector, reference count per physical tile and the rename history of (architectural destination, new tile, old tile);
+- row-ready table: 16 bits per physical tile, cleared at allocation and set by each row write;
+- operation queue (QUEUE_DEPTH entries, 16 planned, 8 to 24 accepted) with local copies of its sources' row-ready bits, woken by the row writes, and the age-ordered select of up to two reads a cycle;
+- pending B reads, a short queue that sends operand B reads in the order of their A reads;
+- four arrays, each a pair of macros with the row rotation and column access;
+- port datapath: L2 input register, tag table and load buffer, store buffer with reserved slots, the crossbar onto the two read buses, operand credits and port registers, result input register, result buffer and credits;
+- the two-stage pass-through;
+- the AXI4-Lite slave on aclk with the configuration registers, and the counters in clk_core.
+
+Tiles and arrays
+----------------
+
+Physical tile p lives in array p[1:0] at slot p[3:2]. Each array is a pair of macros, m0 and m1, both addressed by {slot, row}. Bytes 0 to 31 of row r are held in macro m[r[0]] and bytes 32 to 63 in the other macro, so the halves of odd rows are swapped across the pair. A row access reads or writes both macros at one address. A column access reads half h of rows 2j and 2j+1 in one cycle, with the two macros at different addresses, so one half of all 16 rows reads in eight cycles. Each array serves one access a cycle.
+
+The macros have no write mask. A row write always writes 64 bytes, so every row of a tile is written whole.
+
+Operand read pipeline
+---------------------
+
+=====  ==============================================================  ===================================
+Cycle  Step                                                            Place
+=====  ==============================================================  ===================================
+0      select (issue), credit taken, array request                      queue, west margin
+1      issue register to array address and rotation select, macro pins  queue to pair channel
+2      macro read, rotation multiplexer, read register                  pair channel
+3      crossbar (four arrays to each of two read buses), port register  central channel to south edge
+4      data at me_opa_data and me_opb_data                              south edge
+=====  ==============================================================  ===================================
+
+The operand read therefore takes exactly four cycles, which is the limit of the specification. An assertion in the RTL holds it. Store reads use the same pipeline on the second read bus and end in the store buffer instead of the operand B port register.
+
+Writes use the array's cycle 1 in the same way. A load row or result row that wins its array in cycle 0 is in the write register in cycle 1 and is written at the edge that ends cycle 1. Its row-ready bit is set at that edge, and a read of that row can be selected in cycle 2. The macro sees the read address in cycle 3, after the write.
+
+Wakeup and select
+-----------------
+
+The wakeup and select form one loop of one cycle. A queue entry holds its sources' tile numbers, read modes, the next A beat, its engine fields and its destination, together with local copies of the 16 row-ready bits of each source. Up to two row writes a cycle (one load row and one result row) are broadcast to every entry. An entry is ready for its next A beat when both operands' rows for that beat are ready. The select takes the oldest ready entry whose A array is free this cycle, and the oldest store entry or the head of the pending B reads for the second read bus, in a different array.
+
+Selecting the A read only when both operands are ready is what keeps the pairing of beats on the two operand ports. Since the B read is then always ready, it waits only for an array cycle and a credit, so an older compute's B reads can never wait behind a younger compute.
+
+Array arbitration
+-----------------
+
+Each array has one write request a cycle at most (the load buffer's oldest row for that array or the result buffer's oldest row for it, alternating when both want it) and up to one read from the select. A write and a read that want one array alternate. This lets an outer product start on a tile that is still loading while the L2 delivers a row every cycle into that array. The load then gets every second cycle of that array and l2_ld_ready falls when the load buffer could overflow.
+
+Sizes and margins
+-----------------
+
+- Operand credits: a credit is taken at select (cycle 0), the beat is at the port in cycle 4, the engine returns the credit at the earliest in cycle 5 and the block can use it in cycle 6. A round trip is six cycles, so we take OPERAND_CREDITS = 8, which also absorbs one cycle of the engine's own buffering.
+- Result credits: a credit pulse in cycle n lets the engine send a row in cycle n+1. The row is in the input register at the edge that ends n+1, wins its array in n+2 at the earliest, and its credit is returned in n+3. Four credits (RESULT_CREDITS = 4) sustain one row a cycle.
+- Store buffer: four store reads can be in the read pipeline and one more row is held while l2_st_ready is sampled, so at least five slots are needed. We take six.
+- Load buffer: four rows, the input register's row and the one that can still arrive after l2_ld_ready falls included.
+- Pending B reads: eight entries, one for each A credit.
+- History: 32 records. The core holds at most 32 unretired tile operations.
+- Queue: 16 entries. Loads and moves do not enter the queue.
+
+Timing budgets
+--------------
+
+The clk_core period is 1000 ps. With 30 ps of setup uncertainty and 5% derate on cells and wires, about 920 ps of logic delay is left at SS (0.63 V, 100 C). The macros have only a typical view and take a 10% derate, so their clock-to-output of 218 ps counts as 240 ps. The port budgets of the specification leave these internal shares, counted from the mean clock arrival at the port registers:
+
+========================  ========  ===============================
+Interface                 External  Left inside the block
+========================  ========  ===============================
+L2 load and store         500 ps    470 ps
+matrix engine             350 ps    620 ps
+dispatch and retire       450 ps    520 ps
+pass-through              550 ps    420 ps at each end
+AXI4-Lite (aclk, 2 ns)    800 ps    1170 ps
+========================  ========  ===============================
+
+Every functional port is registered, so each of these shares holds only the wire from the pin to the first or last register and its buffers. The resets are the exception. rst_core_n and aresetn are asserted on a clock edge outside the block and gate the accepting and valid outputs directly. The reset input delay is 300 ps for rst_core_n and 500 ps for aresetn, which leaves about 150 ps from the reset pin through the gate to a south-edge output at 350 ps.
+
+We expect these paths to bind: the wakeup and select loop, the macro read through the rotation multiplexer into the read register (about 240 ps of macro access with derate, plus the 2:1 multiplexer and wire from the pair channel), the crossbar across the central channel into the port registers, the tag lookup ahead of the load buffer, and the synchronous reset fan-out, which is pipelined.
+
+Clocks and resets
+-----------------
+
+clk_core (1.0 GHz) enters at the north edge's centre. aclk (500 MHz) is clk_core divided by two outside the block and arrives with its rising edges aligned. Both are clocks on their ports, timed together as related clocks. Registers that cross between them are timed like any other path. A command from an aclk register to clk_core logic is a toggle, so it acts once, and its clk_core copy follows the toggle while either reset is asserted.
+
+Each reset is released through a two-flop synchronizer of its own domain (trf_reset_sync), and every other flop uses a synchronous reset from that synchronizer. The synchronous reset is carried to the units through local reset registers so that its fan-out is pipelined. In test mode the synchronizer passes the port's reset straight through.
+
+Clock gates sit on every register group with an enable: port registers, pair-channel registers, buffers, pass-through stages and queue entries. Each gate's test enable is scan_en.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, wider than tall, sized for 48% utilization at floorplan (standard cells and macros over the core area). It is fixed from the first synthesis. The plan is about 300 by 150 um.
+
+- Arrays 0 and 1 form the north macro row and arrays 2 and 3 the south row. Each array is one pair, with m0 mirrored (MY) on the west and m1 unrotated (R0) on the east, so that both pin edges face a pair channel of about 26 um. A macro is 33.25 by 46.8 um, so a pair is about 93 um wide and a row about 215 um. Macros are never rotated by 90 degrees, because their M4 pins and rails would then lie across the M4 direction.
+- The macro rows sit near the north and south edges, so the central channel between them is about 50 um tall. It holds the crossbar and the store, load and result buffers.
+- The west margin holds pass-through stage 1, dispatch, rename, the queue and select. The east margin holds pass-through stage 2 and the AXI4-Lite slave.
+- Pins: clocks, resets, dispatch, retire and flush, both L2 ports, AXI4-Lite and the test ports on the north edge; the matrix engine ports on the south edge; pt_in on the west and pt_out on the east. Pins follow the bit order of their buses along each edge, so that no bus crosses the die more than once.
+- The pass-through is split across M6 over both macro rows. M6 over the macros carries signals, so the grid spreads power there on M8 and uses M6 only for via landings.
+
+About 2,560 horizontal wires cross the die's middle (four data buses at 512 each and the pass-through). The cut through the central channel offers about 3,300 M4 and M6 tracks after the router's adjustment, and the cut through the macro rows about 2,600. The first placement and global route judge the floorplan by the congestion map at those two cuts.
+
+Power grid
+----------
+
+Supply enters only through bumps on a 50 um grid, with centres at (25 + 50 i, 25 + 50 j) um from the block's origin. VDD bumps are in even columns i and VSS bumps in odd columns, so each rail's bumps are 50 um apart in y and 100 um apart in x. Each bump lands on a 20 by 20 um M9 area of its rail. M8 and M9 carry power only. The grid has M1 and M2 rails, M5 straps (over the macros too, to reach their M4 rails), and M6, M7, M8 and M9 straps.
+
+The limit is 3% per rail at 1.25 times the power-virus power. That is 2.4% (16.8 mV at 0.70 V) at the power that sign-off measures. Each macro counts 7 mW on top of its Liberty figure under the power virus, so a macro draws about 10 mW, and we estimate about 150 mW in all. We share the 2.4% as 1.0% from the bumps through M8, 0.6% from M7 to M2, 0.5% in the rails and 0.3% of margin, and check the first grid against it with the flow's own analysis before routing. Hot spots are expected where the pair channels meet the crossbar, under the macro pin rows and at clock leaf clusters.
+
+Clock tree
+----------
+
+clk_core drives about 12,000 flops, the clock gates and the eight macro clock pins. The macro clock pins are joined to the register tree after it is built, at a point about 50 ps ahead of the pair-channel registers, so the macros' 50 ps input hold is met without chains of hold buffers, and the read path from the macro gains the same time. Registers on port paths stay within 30 ps of their clock's mean arrival. aclk drives only the AXI4-Lite slave, and its tree is balanced to clk_core's insertion delay at the registers that cross.
+
+Test
+----
+
+Full scan with 32 chains of at most 500 flops, stitched by location, with aclk flops on chains of their own. Flops are swapped to SDFH cells by the flow's own script, because the stock scan replacement does not work on this platform. The reset synchronizer flops stay off the chains. In shift mode scan_en and test_mode are 1 and both clocks run at 10 ns. The scan ports are declared in the RTL, and scan_out is driven low until the chains are stitched.
