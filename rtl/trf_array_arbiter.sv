@@ -1,0 +1,111 @@
+// Write and read arbitration of the four arrays and their request multiplexers.
+module trf_array_arbiter (
+  input  logic          clock,
+  input  logic          reset_n,
+  input  logic          load_next_valid,
+  input  logic [1:0]    load_next_array,
+  input  logic          result_next_valid,
+  input  logic [1:0]    result_next_array,
+  input  logic [3:0]    a_want,
+  input  logic          a_idle,
+  input  logic [3:0]    bus_want,
+  output logic [3:0]    write_next,
+  output logic [3:0]    write_array,
+  output logic          load_write,
+  output logic          result_write,
+  output logic          result_write_next,
+  input  logic [1:0]    load_slot,
+  input  logic [3:0]    load_row,
+  input  logic [511:0]  load_data,
+  input  logic [1:0]    result_slot,
+  input  logic [3:0]    result_row,
+  input  logic [511:0]  result_data,
+  input  logic [3:0]    a_array,
+  input  logic [1:0]    a_slot,
+  input  logic [3:0]    a_beat,
+  input  logic          a_column,
+  input  logic [3:0]    bus_array,
+  input  logic [1:0]    bus_slot,
+  input  logic [3:0]    bus_index,
+  input  logic          bus_column,
+  output logic [3:0]    request_valid,
+  output logic [3:0]    request_write,
+  output logic [3:0]    request_column,
+  output logic [7:0]    request_slot,
+  output logic [15:0]   request_index,
+  output logic [2047:0] write_data
+);
+
+  // WRITE CANDIDATES FOR THE NEXT CYCLE
+  logic [3:0] load_wants;
+  logic [3:0] result_wants;
+
+  always_comb begin
+    load_wants = 4'd0;
+    load_wants[load_next_array] = load_next_valid;
+    result_wants = 4'd0;
+    result_wants[result_next_array] = result_next_valid;
+  end
+
+  // WRITE AND READ ALTERNATION
+  // Writes are granted a cycle ahead. When a write held an array that a read was waiting for, the
+  // array is left to the reads for the next cycle. An A read counts as waiting only when no other
+  // array could take it.
+  logic [3:0] load_select;
+  logic [3:0] result_select;
+  logic [3:0] read_lost;
+  logic [3:0] result_turn;
+  logic [3:0] load_select_next;
+  logic [3:0] result_select_next;
+
+  assign write_array = load_select | result_select;
+  assign read_lost = write_array & ((a_want & {4{a_idle}}) | bus_want);
+  assign load_select_next = load_wants & ~read_lost & ~(result_wants & result_turn);
+  assign result_select_next = result_wants & ~read_lost & ~(load_wants & ~result_turn);
+  assign write_next = load_select_next | result_select_next;
+  assign load_write = |load_select;
+  assign result_write = |result_select;
+  assign result_write_next = |result_select_next;
+
+  // A load row and a result row for one array take turns.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      load_select <= 4'd0;
+      result_select <= 4'd0;
+      result_turn <= 4'd0;
+    end else begin
+      load_select <= load_select_next;
+      result_select <= result_select_next;
+      for (int x = 0; x < 4; x++) begin
+        if (load_wants[x] && result_wants[x] && !read_lost[x])
+          result_turn[x] <= ~result_turn[x];
+      end
+    end
+  end
+
+  // ARRAY REQUESTS
+  // The A grant arrives last in the cycle, so it is the final multiplexer level.
+  for (genvar x = 0; x < 4; x++) begin : g_request
+    logic [1:0] early_slot;
+    logic [3:0] early_index;
+    logic       early_column;
+
+    assign early_slot = write_array[x] ? (load_select[x] ? load_slot : result_slot) : bus_slot;
+    assign early_index = write_array[x] ? (load_select[x] ? load_row : result_row) : bus_index;
+    assign early_column = ~write_array[x] & bus_column;
+
+    assign request_valid[x] = write_array[x] | bus_array[x] | a_array[x];
+    assign request_write[x] = write_array[x];
+    assign request_column[x] = a_array[x] ? a_column : early_column;
+    assign request_slot[2*x +: 2] = a_array[x] ? a_slot : early_slot;
+    assign request_index[4*x +: 4] = a_array[x] ? a_beat : early_index;
+    assign write_data[512*x +: 512] = load_select[x] ? load_data : result_data;
+  end
+
+  // CHECKS
+  one_access_per_array: assert property (
+    @(posedge clock) disable iff (!reset_n)
+    (write_array & (a_array | bus_array)) == 4'd0 && (load_select & result_select) == 4'd0
+  );
+
+endmodule

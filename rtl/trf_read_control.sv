@@ -1,0 +1,202 @@
+// Second read bus select, read pipeline tags and the crossbar from the four arrays to the two read buses.
+module trf_read_control (
+  input  logic          clock,
+  input  logic          reset_n,
+  input  logic          scan_enable,
+  input  logic          flush,
+  input  logic          a_fire,
+  input  logic [3:0]    a_array,
+  input  logic [49:0]   a_info,
+  input  logic [3:0]    a_beat,
+  input  logic          b_head_valid,
+  input  logic [3:0]    b_head_tile,
+  input  logic          b_head_column,
+  input  logic [3:0]    b_head_beat,
+  input  logic          b_credit_ok,
+  output logic          b_go,
+  input  logic          store_valid,
+  input  logic          store_ready,
+  input  logic [3:0]    store_tile,
+  input  logic [3:0]    store_row,
+  input  logic [4:0]    store_tag,
+  input  logic          slot_ok,
+  output logic          store_go,
+  input  logic [3:0]    write_next,
+  output logic [3:0]    bus_want,
+  output logic [3:0]    bus_array,
+  output logic [1:0]    bus_slot,
+  output logic [3:0]    bus_index,
+  output logic          bus_column,
+  output logic [1:0]    a_cancel,
+  output logic [2:0]    b_cancel,
+  input  logic [2047:0] read_data,
+  output logic          a_out_valid,
+  output logic [53:0]   a_out_info,
+  output logic [511:0]  a_out_data,
+  output logic          b_out_valid,
+  output logic          store_out_valid,
+  output logic [4:0]    store_out_tag,
+  output logic [3:0]    store_out_row,
+  output logic [511:0]  bus_out_data
+);
+
+  // SECOND BUS SELECT
+  // The second bus is chosen a cycle ahead from registered state, so the A select in the next
+  // cycle sees its array as busy without a long path. A pending B read goes first, then the store head.
+  logic [3:0] b_array;
+  logic [3:0] store_array;
+  logic       b_candidate;
+  logic       store_candidate;
+
+  always_comb begin
+    b_array = 4'd0;
+    b_array[b_head_tile[1:0]] = 1'b1;
+    store_array = 4'd0;
+    store_array[store_tile[1:0]] = 1'b1;
+  end
+
+  assign b_candidate = b_head_valid & b_credit_ok;
+  assign store_candidate = store_valid & store_ready & slot_ok;
+  assign b_go = b_candidate & ~|(b_array & write_next) & ~flush;
+  assign store_go = ~b_go & store_candidate & ~|(store_array & write_next) & ~flush;
+  assign bus_want = b_candidate ? b_array : (store_candidate ? store_array : 4'd0);
+
+  // SECOND BUS REQUEST
+  logic       bus_valid;
+  logic       bus_store;
+  logic [4:0] bus_tag;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      bus_valid <= 1'b0;
+      bus_store <= 1'b0;
+      bus_array <= 4'd0;
+    end else begin
+      bus_valid <= b_go | store_go;
+      bus_store <= store_go;
+      bus_array <= b_go ? b_array : (store_go ? store_array : 4'd0);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (b_go) begin
+      bus_slot <= b_head_tile[3:2];
+      bus_index <= b_head_beat;
+      bus_column <= b_head_column;
+    end else if (store_go) begin
+      bus_slot <= store_tile[3:2];
+      bus_index <= store_row;
+      bus_column <= 1'b0;
+      bus_tag <= store_tag;
+    end
+  end
+
+  // READ PIPELINE TAGS
+  // Stage k holds the reads issued k cycles ago. A flush cancels every stage.
+  logic [3:0]  a_stage_valid;
+  logic [3:0]  a_stage_array [4];
+  logic [53:0] a_stage_info [4];
+  logic [3:0]  bus_stage_valid;
+  logic [3:0]  bus_stage_store;
+  logic [3:0]  bus_stage_array [4];
+  logic [4:0]  bus_stage_tag [4];
+  logic [3:0]  bus_stage_row [4];
+
+  assign a_stage_valid[0] = a_fire;
+  assign a_stage_array[0] = a_array;
+  assign a_stage_info[0] = {a_info, a_beat};
+  assign bus_stage_valid[0] = bus_valid;
+  assign bus_stage_store[0] = bus_store;
+  assign bus_stage_array[0] = bus_array;
+  assign bus_stage_tag[0] = bus_tag;
+  assign bus_stage_row[0] = bus_index;
+
+  for (genvar s = 1; s < 4; s++) begin : g_stage
+    logic        a_info_clock;
+    logic        bus_info_clock;
+    logic [53:0] a_info_stage;
+    logic [4:0]  bus_tag_stage;
+    logic [3:0]  bus_row_stage;
+
+    always_ff @(posedge clock) begin
+      if (!reset_n || flush) begin
+        a_stage_valid[s] <= 1'b0;
+        bus_stage_valid[s] <= 1'b0;
+      end else begin
+        a_stage_valid[s] <= a_stage_valid[s-1];
+        bus_stage_valid[s] <= bus_stage_valid[s-1];
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      a_stage_array[s] <= a_stage_array[s-1];
+      bus_stage_array[s] <= bus_stage_array[s-1];
+      bus_stage_store[s] <= bus_stage_store[s-1];
+    end
+
+    trf_clock_gate u_gate_a_info (
+      .clock       (clock),
+      .enable      (a_stage_valid[s-1]),
+      .test_enable (scan_enable),
+      .gated_clock (a_info_clock)
+    );
+
+    always_ff @(posedge a_info_clock) begin
+      a_info_stage <= a_stage_info[s-1];
+    end
+
+    assign a_stage_info[s] = a_info_stage;
+
+    trf_clock_gate u_gate_bus_info (
+      .clock       (clock),
+      .enable      (bus_stage_valid[s-1] & bus_stage_store[s-1]),
+      .test_enable (scan_enable),
+      .gated_clock (bus_info_clock)
+    );
+
+    always_ff @(posedge bus_info_clock) begin
+      bus_tag_stage <= bus_stage_tag[s-1];
+      bus_row_stage <= bus_stage_row[s-1];
+    end
+
+    assign bus_stage_tag[s] = bus_tag_stage;
+    assign bus_stage_row[s] = bus_row_stage;
+  end
+
+  // CANCELLED BEATS
+  assign a_cancel = 2'(a_stage_valid[1]) + 2'(a_stage_valid[2]) + 2'(a_stage_valid[3]);
+  logic [3:0] b_stage_valid;
+
+  assign b_stage_valid = bus_stage_valid & ~bus_stage_store;
+  assign b_cancel = 3'(b_stage_valid[0]) + 3'(b_stage_valid[1]) + 3'(b_stage_valid[2]) + 3'(b_stage_valid[3]);
+
+  // CROSSBAR
+  // Each read bus takes the read register of the array that its stage 3 names.
+  always_comb begin
+    a_out_data = 512'd0;
+    bus_out_data = 512'd0;
+    for (int x = 0; x < 4; x++) begin
+      a_out_data = a_out_data | (read_data[512*x +: 512] & {512{a_stage_array[3][x]}});
+      bus_out_data = bus_out_data | (read_data[512*x +: 512] & {512{bus_stage_array[3][x]}});
+    end
+  end
+
+  assign a_out_valid = a_stage_valid[3] & ~flush;
+  assign a_out_info = a_stage_info[3];
+  assign b_out_valid = bus_stage_valid[3] & ~bus_stage_store[3] & ~flush;
+  assign store_out_valid = bus_stage_valid[3] & bus_stage_store[3] & ~flush;
+  assign store_out_tag = bus_stage_tag[3];
+  assign store_out_row = bus_stage_row[3];
+
+  // CHECKS
+  one_read_per_array: assert property (
+    @(posedge clock) disable iff (!reset_n)
+    (a_array & bus_array) == 4'd0
+  );
+
+  second_bus_after_write: assert property (
+    @(posedge clock) disable iff (!reset_n)
+    !(b_go && store_go)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+// Single-port 64x256 SRAM wrapper around one fakeram7_64x256 macro.
+module trf_sram (
+  input  logic         clock,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_64x256 u_macro (
+    .clk     (clock),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
