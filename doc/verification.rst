@@ -1,0 +1,87 @@
+Verification
+============
+
+The block is verified by one self-checking testbench, ``kewanee_trf_tb``, written from the interface note by another author than the RTL's. It drives every port of ``kewanee_trf`` from models of the block's neighbours and compares everything that comes out with a reference model in SystemVerilog. Sign-off runs it with Verilator, once for each entry of the plusargs list, with ``+period_ns=1`` added last. A run passes when its last line is ``BENCH PASS``.
+
+Testbench
+---------
+
+The bench is ``tb/kewanee_trf_tb.sv`` with its runs in ``tb/trf_tests.svh``, and the reference model is the package ``trf_model_pkg`` in ``model/trf_model.sv``. It builds in this order after the RTL file list and the macro model::
+
+    verilator --binary --timing --top-module kewanee_trf_tb -f rtl/files.f sim/fakeram7_64x256.sv \
+        model/trf_model.sv tb/kewanee_trf_tb.sv -Itb
+
+clk_core runs at ``+period_ns`` and aclk at twice that, with rising edges aligned. Both resets are driven from the bench on their own clock edges. scan_en, test_mode and scan_in are held at zero. Every clk_core input is driven on the rising edge and every output is sampled in the middle of the cycle.
+
+The bench holds these models:
+
+- The core dispatches a directed or random program, holds disp_valid until the operation is taken, and retires an operation only once it is complete: a load when its 16 rows have been accepted, a store when L2 has taken its 16 rows, a compute when the credit of its last result row is back, and a move in the cycle after it was taken. It raises rob_flush on request or at random, and dispatches nothing in the three cycles after a flush.
+- The L2 sends load rows by tag in any order, with random latency and gaps, from the cycle after the dispatch handshake on. It reuses a tag only after all 16 rows of the earlier load have gone, and sends nothing of a load cancelled by rst_core_n. On the store side it drives l2_st_ready at random, in bursts or toggling, and checks every row against the model.
+- The matrix engine counts the beats in its input buffers against the credit count taken at reset release, returns credits at a random rate, discards the beats of the operand flush window and pairs the i-th A beat with the i-th B beat. It writes random result rows, one per beat pair or all after the last pair, to the destination tile given in me_opa_info. It spends only the result credits it holds and may still send rows of squashed work up to the end of the result flush window.
+- The AXI4-Lite master starts the address and the data of a write in either order and drives bready and rready at random.
+- The pass-through source drives random beats and compares pt_out with pt_in two cycles earlier. After rst_core_n it compares again from the seventh cycle, since the valid stages leave reset through the synchronizer.
+
+The reference model keeps the contents of every tile value at the architectural level. A move makes two architectural tiles share one value, a retire updates the retirement view and a flush returns to it. From this it predicts the data of every operand beat and every store row, and it learns the contents of the undefined tiles after a reset from their first read, so that later reads must repeat them. A beat must not read a row earlier than six cycles after the row was taken at its port (port register, array write, select and the four-cycle read).
+
+The model also follows tile allocation, lowest free tile first. A tile is skipped while it may still have a row to write, and the bench cannot see when a load row leaves the load buffer. The model therefore keeps every reading of the rename state that the ports allow, treats a load row as possibly unwritten for 24 cycles, and prunes the readings with each compute's destination tile in me_opa_info. A destination tile that no reading allows fails the run.
+
+A failing run prints ``BENCH FAIL`` with the cycle and the operation concerned. The plusarg ``+trace`` also prints every transfer at the ports, cycle by cycle.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 64 14
+
+   * - Run
+     - What it covers
+     - Finding
+   * - test=rename_move
+     - A move and its retirement, an overwrite of its destination, flushes behind retired and squashed moves, a self-move, retire and flush in one cycle, then churn with moves and flushes. The map is read back through stores after each step.
+     - DR10
+   * - test=same_array
+     - t2 = t0 x t4 right after reset, one tile as both sources in all four mode pairs, a source and its move, every pair of tiles that share an array, and a slow engine that keeps B reads waiting. Pairing is checked beat by beat, and the older of two ready computes must finish its A beats first.
+     - DR1
+   * - test=load_wakeup
+     - A load at a row per cycle with a compute reading it, as source A or B, in row and column mode. The first A beat must come within 12 cycles of the first row. Loads whose first row comes in the cycle after dispatch, also as tiles run short.
+     - DR4
+   * - test=store_backpressure
+     - Random, burst, toggling and early drops of l2_st_ready, stores of loading tiles, and stores beside computes on the shared read bus. Every row and tag is checked once, and stores with ready sources leave in program order.
+     - DR2
+   * - test=late_write
+     - From the reset map, a load retiring while its last row waits behind a result burst into the same array, then the freed tile reused. Flushes with result rows in the block and in the engine's flush window, with the freed tile reloaded in reverse row order and read back.
+     - DR3
+   * - test=flush
+     - Flushes with beats on the operand ports, with store rows waiting on l2_st_ready, with loads half delivered and rows of squashed loads arriving late, in the cycle of a dispatch, and together with a retire. Operand credits are counted again afterwards.
+     - DR3
+   * - test=reset_core
+     - rst_core_n alone at a random cycle in mid-traffic. Handshake outputs stay low during it, counters are cleared, the AXI4-Lite registers are kept and their credit counts taken, a dispatch waits in the first cycle after it, and the command toggle does not clear again.
+     - DR5, DR11
+   * - test=reset_axi
+     - aresetn alone in mid-traffic. clk_core traffic and counters go on, the registers return to reset values, accesses come in the first aclk cycle after it, and the credits are taken at the next rst_core_n release.
+     - DR11
+   * - test=axi
+     - The register map, strobes, writes to read-only registers, SLVERR for unmapped addresses, an overlapping read and write, credit counts of 3, 2, 1, 0 and 12 taken at reset release, counters against the bench's own counts, and the clear command exactly once.
+     - 
+   * - test=random +seed=1, +seed=2
+     - A random mix of all classes and modes with random stalls on every handshake and credit, random L2 and engine latencies and random flushes.
+     - 
+   * - test=power_virus
+     - Every array accessed in every cycle of a steady window. It prints the figures below.
+     - 
+
+Every run checks the pass-through, reads all eight architectural tiles back at its end, and compares the eight counters with the bench's own counts once traffic has stopped.
+
+Power virus
+-----------
+
+Physical tile p lives in array p[1:0]. The run first loads t0 twice and t3 once before any of them retires, which leaves t0 on tile 9 (array 1), t3 on tile 10 (array 2) and tiles 0, 3, 8, 11 and 12 to 15 free. Each period of 16 cycles then loads t4 and computes t7 = t0 x t3. The core dispatches period k only after period k-2 has retired and retires period k-1 only after period k has been renamed, so the loads cycle through tiles 0, 8 and 4 (array 0) and the computes through 3, 11 and 7 (array 3). In every cycle of the steady window the block takes a load row for array 0, sends an A beat from array 1 and a B beat from array 2, and takes a result row for array 3. The data on all ports is random and every pass-through data bit toggles in every cycle.
+
+=====================================  ==============================================================================
+Figure                                 Meaning
+=====================================  ==============================================================================
+row_accesses_per_cycle                 load rows taken, A and B beats and result rows taken over the window, per cycle
+power_window_start_ns, _end_ns         the window, from the first beat of period 3 to the first beat of period 38
+passthrough_cycles                     cycles from pt_in_valid to pt_out_valid, measured in every run
+=====================================  ==============================================================================

@@ -1,0 +1,821 @@
+// RUNS
+
+task automatic flush_now(int mode = 1);
+  longint prior = last_flush_edge;
+  flush_request = mode;
+  while (last_flush_edge == prior && !finishing)
+    @(cycle_done);
+endtask
+
+function automatic TrfOp full_rate_load(int dest);
+  TrfOp op = op_load(dest);
+  op.load_latency = 1;
+  op.load_gap = 0;
+  op.load_in_order = 1;
+  return op;
+endfunction
+
+function automatic int other_arch(int avoid_a, int avoid_b);
+  int choice;
+  do
+    choice = rng.range(0, 7);
+  while (choice == avoid_a || choice == avoid_b);
+  return choice;
+endfunction
+
+task automatic randomize_knobs();
+  dispatch_percent = rng.range(50, 100);
+  retire_percent = rng.range(30, 100);
+  flush_permille = rng.range(1, 6);
+  l2_latency_min = 1;
+  l2_latency_max = rng.range(1, 14);
+  l2_gap_max = rng.range(0, 3);
+  l2_offer_percent = rng.range(50, 100);
+  l2_slow_percent = rng.range(0, 8);
+  st_ready_pattern = 0;
+  st_ready_percent = rng.range(30, 100);
+  engine_pop_percent = rng.range(30, 100);
+  result_latency_min = 0;
+  result_latency_max = rng.range(0, 10);
+  result_send_percent = rng.range(40, 100);
+  result_stream_percent = rng.range(0, 100);
+  engine_flush_send = rng.chance(70);
+  pt_valid_percent = rng.range(20, 100);
+endtask
+
+// RENAME, MOVE AND FREE
+task automatic test_rename_move();
+  TrfOp move_op;
+  TrfOp load_op;
+  TrfOp compute_op;
+
+  fill_arch();
+
+  // a move and its retirement, then an overwrite of its destination
+  move_op = op_move(1, 0);
+  issue(move_op);
+  wait_quiet();
+  check_arch("after a move");
+  issue(op_load(1));
+  for (int i = 0; i < 8; i++)
+    issue(op_load(4 + i % 4));
+  wait_quiet();
+  check_arch("after overwriting a move destination");
+
+  // a retired move, an overwrite of its destination, and a flush
+  move_op = op_move(2, 3);
+  issue(move_op);
+  wait_retired(move_op);
+  retire_hold = 1;
+  load_op = op_load(2);
+  compute_op = op_compute(5, 2, 3);
+  issue(load_op);
+  issue(compute_op);
+  while (!finishing && (load_op.complete_edge < 0 || compute_op.beats_a < 4))
+    @(cycle_done);
+  flush_now();
+  retire_hold = 0;
+  check_arch("after a flush behind a retired move");
+
+  // moves of moved tiles, a self-move and an overwritten source, all squashed
+  retire_hold = 1;
+  issue(op_move(6, 2));
+  issue(op_move(7, 7));
+  issue(op_load(3));
+  issue(op_move(0, 6));
+  issue(op_compute(4, 6, 0, 1, 0));
+  wait_cycles(40);
+  flush_now();
+  retire_hold = 0;
+  check_arch("after squashed moves");
+
+  // retire and flush in one cycle
+  issue(op_move(1, 5));
+  issue(op_load(5));
+  issue(op_move(4, 1));
+  issue(op_compute(6, 4, 5, 0, 1));
+  issue(op_load(1));
+  issue(op_move(5, 5));
+  retire_percent = 30;
+  wait_cycles(12);
+  flush_now(2);
+  retire_percent = 100;
+  check_arch("after a retire and a flush in one cycle");
+
+  // churn to expose a leaked or twice-freed tile
+  weight_load = 35;
+  weight_store = 10;
+  weight_move = 25;
+  weight_compute = 30;
+  retire_percent = 70;
+  flush_permille = 6;
+  random_traffic = 1;
+  wait_cycles(1500);
+  wait_quiet();
+  check_arch("after churn");
+endtask
+
+// BOTH SOURCES IN ONE ARRAY
+task automatic same_array_pairs(int limit);
+  int issued = 0;
+  for (int a = 0; a < ARCH_TILES && issued < limit; a++)
+    for (int b = 0; b < ARCH_TILES && issued < limit; b++)
+      if (a != b && model.phys_of(a) >= 0 && model.phys_of(a) % 4 == model.phys_of(b) % 4) begin
+        issue(op_compute(other_arch(a, b), a, b, rng.chance(50), rng.chance(50)));
+        issued++;
+      end
+  if (issued == 0)
+    note("no two architectural tiles share an array");
+endtask
+
+task automatic oldest_first();
+  TrfOp older;
+  TrfOp younger;
+  int source_a = -1;
+  int source_b = -1;
+
+  wait_quiet();
+  for (int a = 0; a < ARCH_TILES; a++)
+    for (int b = 0; b < ARCH_TILES; b++)
+      if (source_a < 0 && a != b && model.phys_of(a) >= 0 && model.phys_of(b) >= 0)
+        if (model.phys_of(a) % 4 != model.phys_of(b) % 4) begin
+          source_a = a;
+          source_b = b;
+        end
+  older = op_compute(other_arch(source_a, source_b), source_a, source_b, 1, 0);
+  younger = op_compute(other_arch(source_a, source_b), source_b, source_a, 0, 1);
+  older.result_stream = 0;
+  older.result_latency = 24;
+  younger.result_stream = 0;
+  younger.result_latency = 24;
+  issue(older);
+  issue(younger);
+  wait_quiet();
+  if (younger.first_beat_edge <= older.last_beat_edge)
+    fail($sformatf("%s sent A beats before the older %s had finished", younger.describe(), older.describe()));
+endtask
+
+task automatic test_same_array();
+  // the queue's order right after reset
+  oldest_first();
+
+  // right after reset the sources hold undefined data, which the first beat
+  // defines and every later beat must repeat
+  issue(op_compute(2, 0, 4));
+  issue(op_compute(6, 1, 1));
+  issue(op_compute(7, 5, 5, 1, 1));
+  issue(op_compute(3, 1, 5, 1, 0));
+  issue(op_compute(0, 2, 6, 0, 1));
+  wait_quiet();
+
+  fill_arch();
+  same_array_pairs(8);
+  wait_quiet();
+
+  // one tile as both sources, in every pair of modes
+  for (int m = 0; m < 4; m++)
+    issue(op_compute(6, 2, 2, m[0], m[1]));
+  wait_quiet();
+
+  // a source and its move
+  issue(op_move(5, 3));
+  issue(op_compute(6, 3, 5));
+  issue(op_compute(7, 5, 3, 1, 0));
+  issue(op_compute(0, 5, 5, 1, 1));
+  issue(op_compute(1, 3, 5, 0, 1));
+  wait_quiet();
+
+  // with every source row ready and no writes, the older compute takes the A bus first
+  oldest_first();
+
+  // a slow engine keeps B reads pending while other arrays are served
+  engine_pop_percent = 25;
+  for (int i = 0; i < 3; i++) begin
+    same_array_pairs(3);
+    issue(op_compute(rng.range(0, 7), rng.range(0, 7), rng.range(0, 7), rng.chance(50), rng.chance(50)));
+    issue(op_compute(4, 4, 4, 1, 0));
+  end
+  wait_quiet();
+  engine_pop_percent = 100;
+
+  // loads write the arrays that the computes read
+  weight_load = 30;
+  weight_store = 5;
+  weight_move = 15;
+  weight_compute = 50;
+  random_traffic = 1;
+  wait_cycles(800);
+  wait_quiet();
+endtask
+
+// WAKEUP ON A LOADING TILE
+task automatic test_load_wakeup();
+  TrfOp holders [$];
+  TrfOp first_load;
+  TrfOp second_load;
+  TrfOp third_load;
+  TrfOp load_op;
+  TrfOp compute_op;
+  TrfOp holder;
+  int list [$];
+  int target;
+  int other;
+  int tile;
+  longint latency;
+
+  fill_arch();
+  l2_oldest_first = 1;
+
+  for (int variant = 0; variant < 5; variant++) begin
+    target = 1 + variant;
+    other = -1;
+    wait_quiet();
+    free_tiles(list);
+    tile = list.size() > 0 ? list[0] : 0;
+    for (int a = 0; a < ARCH_TILES; a++)
+      if (a != target && model.phys_of(a) % 4 != tile % 4)
+        other = a;
+    if (other < 0)
+      other = other_arch(target, target);
+
+    load_op = full_rate_load(target);
+    case (variant)
+      0: compute_op = op_compute(0, target, other, 0, 0);
+      1: compute_op = op_compute(0, target, other, 1, 0);
+      2: compute_op = op_compute(0, other, target, 0, 0);
+      3: compute_op = op_compute(0, target, target, 0, 1);
+      default: compute_op = op_compute(0, target, other, 1, 1);
+    endcase
+    issue(load_op);
+    issue(compute_op);
+    wait_retired(compute_op);
+
+    latency = compute_op.first_beat_edge - load_op.first_row_edge;
+    $display("note: %s first A beat %0d cycles after the first row of %s", compute_op.describe(), latency,
+             load_op.describe());
+    if (latency > WAKEUP_BOUND)
+      fail($sformatf("%s started %0d cycles after the first row of its loading source, at most %0d expected",
+                     compute_op.describe(), latency, WAKEUP_BOUND));
+  end
+  wait_quiet();
+
+  // the first row in the cycle after the dispatch handshake
+  for (int i = 0; i < 8; i++) begin
+    load_op = op_load(i);
+    load_op.load_latency = 1;
+    issue(load_op);
+    if (i % 2 == 0)
+      issue(op_store(i));
+    else
+      issue(op_compute(other_arch(i, i), i, rng.range(0, 7), rng.chance(50), 0));
+  end
+  wait_quiet();
+
+  // the same as tiles run short: six loads hold six of the eight free tiles
+  retire_hold = 1;
+  for (int i = 0; i < 6; i++) begin
+    holder = op_load(1 + i);
+    for (int r = 0; r < ROWS; r++)
+      holder.row_hold[r] = 1;
+    holders.push_back(holder);
+    issue(holder);
+  end
+  first_load = op_load(7);
+  first_load.load_latency = 1;
+  second_load = op_load(0);
+  second_load.load_latency = 1;
+  third_load = op_load(3);
+  third_load.load_latency = 1;
+  issue(first_load);
+  issue(second_load);
+  issue(third_load);
+  wait_accepted(first_load);
+  wait_cycles(40);
+  if (third_load.accepted)
+    fail("a load was accepted with no tile left to allocate");
+  foreach (holders[i])
+    for (int r = 0; r < ROWS; r++)
+      holders[i].row_hold[r] = 0;
+  retire_hold = 0;
+  issue(op_store(7));
+  issue(op_store(0));
+  issue(op_store(3));
+  wait_quiet();
+
+  // loads at the full rate beside computes on the same arrays
+  l2_latency_min = 1;
+  l2_latency_max = 1;
+  l2_gap_max = 0;
+  weight_load = 45;
+  weight_store = 10;
+  weight_move = 5;
+  weight_compute = 40;
+  random_traffic = 1;
+  wait_cycles(800);
+  wait_quiet();
+endtask
+
+// STORE BACKPRESSURE
+// Sources are ready, so the stores leave in program order.
+task automatic store_batch(int stores);
+  TrfOp batch [$];
+  for (int i = 0; i < stores; i++) begin
+    batch.push_back(op_store(rng.range(0, 7)));
+    issue(batch[i]);
+  end
+  wait_quiet();
+  for (int i = 1; i < stores; i++)
+    if (batch[i].first_row_edge < batch[i - 1].first_row_edge)
+      fail($sformatf("%s left before the older %s", batch[i].describe(), batch[i - 1].describe()));
+endtask
+
+task automatic test_store_backpressure();
+  TrfOp load_op;
+
+  fill_arch();
+
+  st_ready_percent = 50;
+  store_batch(8);
+
+  st_ready_pattern = 1;
+  st_burst_low = 30;
+  st_burst_high = 3;
+  store_batch(6);
+
+  st_ready_pattern = 0;
+  st_ready_percent = 85;
+  store_batch(8);
+
+  st_ready_pattern = 2;
+  store_batch(6);
+
+  // ready low before the first row is offered
+  st_ready_pattern = 1;
+  st_burst_low = 60;
+  st_burst_high = 1;
+  st_burst_count = 0;
+  store_batch(4);
+
+  // stores of tiles that are still loading
+  st_ready_pattern = 0;
+  st_ready_percent = 60;
+  for (int i = 0; i < 6; i++) begin
+    load_op = op_load(i);
+    load_op.load_latency = rng.range(1, 3);
+    issue(load_op);
+    issue(op_store(i));
+  end
+  wait_quiet();
+
+  // stores and operand B share the second read bus
+  st_ready_percent = 40;
+  weight_load = 15;
+  weight_store = 45;
+  weight_move = 5;
+  weight_compute = 35;
+  random_traffic = 1;
+  wait_cycles(1500);
+  wait_quiet();
+  st_ready_percent = 100;
+endtask
+
+// LATE WRITES
+// From the reset map: L loads t1 into tile 8 (array 0) and its last row is
+// held until a compute streams result rows into tile 12 of the same array.
+// L and the move that overwrites t1 then retire at once, which frees tile 8
+// with that row possibly still unwritten, and the next loads must not get it
+// before the row is written.
+task automatic late_write_retire();
+  TrfOp first;
+  TrfOp move_op;
+  TrfOp compute_op;
+  TrfOp blockers [$];
+  TrfOp reusers [$];
+  TrfOp blocker;
+  TrfOp reuser;
+
+  first = full_rate_load(1);
+  first.row_hold[ROWS - 1] = 1;
+  move_op = op_move(1, 2);
+  issue(first);
+  issue(move_op);
+  for (int i = 0; i < 3; i++) begin
+    blocker = op_load(3);
+    for (int r = 0; r < ROWS; r++)
+      blocker.row_hold[r] = 1;
+    blockers.push_back(blocker);
+    issue(blocker);
+  end
+  compute_op = op_compute(4, 0, 5);
+  compute_op.result_stream = 1;
+  compute_op.result_latency = 0;
+  issue(compute_op);
+  for (int i = 0; i < 4; i++) begin
+    reuser = full_rate_load(i == 3 ? 2 : 5 + i);
+    reuser.row_hold[ROWS - 1] = 1;
+    if (i == 0)
+      reuser.dispatch_after_retire = move_op;
+    reusers.push_back(reuser);
+    issue(reuser);
+    issue(op_store(reuser.dest));
+  end
+
+  while (!finishing && compute_op.results_sent < 3)
+    @(cycle_done);
+  if (compute_op.dest_tile % 4 != 0)
+    note($sformatf("result rows go to tile %0d, not to the array of tile 8", compute_op.dest_tile));
+  first.row_hold[ROWS - 1] = 0;
+  while (!finishing && !reusers[3].accepted && now - first.first_row_edge < 200)
+    @(cycle_done);
+  wait_cycles(50);
+  foreach (reusers[i])
+    reusers[i].row_hold[ROWS - 1] = 0;
+  foreach (blockers[i])
+    for (int r = 0; r < ROWS; r++)
+      blockers[i].row_hold[r] = 0;
+  wait_quiet();
+endtask
+
+// A flush while result rows are in the block and in the engine's flush
+// window, then the freed tile is given to a load whose rows come in reverse
+// order, or to a compute, and is read back at once.
+task automatic late_write_flush();
+  TrfOp compute_op;
+  TrfOp reuser;
+  int dest;
+
+  for (int i = 0; i < 8; i++) begin
+    dest = rng.range(0, 7);
+    compute_op = op_compute(dest, rng.range(0, 7), rng.range(0, 7), rng.chance(50), rng.chance(50));
+    compute_op.result_stream = 1;
+    compute_op.result_latency = 0;
+    issue(compute_op);
+    while (!finishing && compute_op.results_sent < 2 + i % 4 && compute_op.beats_b < ROWS)
+      @(cycle_done);
+    flush_now();
+
+    if (i % 2 == 0) begin
+      reuser = op_load(dest);
+      reuser.load_latency = 1;
+      reuser.load_gap = 2;
+      reuser.load_reverse = 1;
+    end else begin
+      reuser = op_compute(dest, rng.range(0, 7), rng.range(0, 7), rng.chance(50), rng.chance(50));
+      reuser.result_stream = 0;
+      reuser.result_latency = 6;
+    end
+    issue(reuser);
+    issue(op_store(dest));
+    wait_quiet();
+  end
+endtask
+
+task automatic test_late_write();
+  l2_oldest_first = 1;
+  result_send_percent = 100;
+  late_write_retire();
+  check_arch("after a retire with a late row");
+  l2_slow_percent = 10;
+  late_write_flush();
+  result_latency_max = 0;
+  engine_flush_send = 1;
+  weight_load = 30;
+  weight_store = 20;
+  weight_move = 15;
+  weight_compute = 35;
+  flush_permille = 8;
+  random_traffic = 1;
+  wait_cycles(1200);
+  wait_quiet();
+endtask
+
+// FLUSH IN MID-TRAFFIC
+function automatic bit compute_in_flight();
+  foreach (rob[i])
+    if (rob[i].kind == CLASS_COMPUTE && rob[i].beats_a >= 2 && rob[i].beats_a < ROWS - 2)
+      return 1;
+  return 0;
+endfunction
+
+function automatic bit store_in_flight();
+  foreach (rob[i])
+    if (rob[i].kind == CLASS_STORE && rob[i].rows_stored >= 1 && rob[i].rows_stored < ROWS - 1)
+      return 1;
+  return 0;
+endfunction
+
+function automatic bit load_in_flight();
+  foreach (rob[i])
+    if (rob[i].kind == CLASS_LOAD && rob[i].rows_delivered >= 2 && rob[i].rows_delivered < ROWS - 2)
+      return 1;
+  return 0;
+endfunction
+
+task automatic flush_when(int trigger);
+  longint start = now;
+  bit hit = 0;
+  while (!finishing && !hit && now - start < 600) begin
+    @(cycle_done);
+    case (trigger)
+      0: hit = s_opa_valid && compute_in_flight();
+      1: hit = s_st_valid && !l2_st_ready && store_in_flight();
+      2: hit = load_in_flight();
+      3: hit = offered != null;
+      default: hit = 1;
+    endcase
+  end
+  if (!hit)
+    note($sformatf("flush condition %0d not reached", trigger));
+  flush_now(trigger == 4 ? 2 : 1);
+endtask
+
+task automatic test_flush();
+  fill_arch();
+  random_traffic = 1;
+  l2_latency_max = 10;
+  l2_slow_percent = 10;
+  engine_pop_percent = 70;
+  st_ready_percent = 70;
+  retire_percent = 60;
+  for (int round = 0; round < 6; round++)
+    for (int trigger = 0; trigger < 5; trigger++) begin
+      if (trigger == 1) begin
+        st_ready_pattern = 1;
+        st_burst_low = 10;
+        st_burst_high = 2;
+      end else begin
+        st_ready_pattern = 0;
+      end
+      wait_cycles(rng.range(20, 80));
+      flush_when(trigger);
+    end
+  st_ready_pattern = 0;
+  wait_quiet();
+  audit_operand_credits("after flushes");
+endtask
+
+// RESET OF CLK_CORE ALONE
+task automatic test_reset_core();
+  expect_write(ADDR_OPERAND_CREDITS, 32'd5);
+  expect_write(ADDR_RESULT_CREDITS, 32'd3);
+  fill_arch();
+  clear_command();
+  wait_cycles(16);
+  clear_bench_counters();
+
+  // in mid-traffic, with the clear command's toggle already set and B reads
+  // piling up behind slow B credits
+  randomize_knobs();
+  flush_permille = 3;
+  weight_compute = 60;
+  random_traffic = 1;
+  wait_cycles(rng.range(150, 350));
+  engine_pop_b_percent = 5;
+  wait_cycles(40);
+  random_traffic = 0;
+  request_core_reset(rng.range(2, 8));
+  default_knobs();
+  wait_cycles(24);
+  check_counters("after a clk_core reset");
+  check_registers("after a clk_core reset");
+  wait_quiet();
+  audit_operand_credits("after a clk_core reset");
+
+  // again, with a dispatch waiting in the first cycle after the reset
+  fill_arch();
+  randomize_knobs();
+  dispatch_percent = 100;
+  weight_compute = 60;
+  random_traffic = 1;
+  wait_cycles(rng.range(150, 350));
+  engine_pop_b_percent = 5;
+  wait_cycles(rng.range(10, 40));
+  request_core_reset(rng.range(2, 8));
+  engine_pop_b_percent = -1;
+  wait_cycles(600);
+  wait_quiet();
+  default_knobs();
+endtask
+
+// RESET OF ACLK ALONE
+task automatic test_reset_axi();
+  fill_arch();
+  clear_command();
+  wait_cycles(16);
+  clear_bench_counters();
+  expect_write(ADDR_OPERAND_CREDITS, 32'd3);
+  expect_write(ADDR_RESULT_CREDITS, 32'd2);
+
+  randomize_knobs();
+  flush_permille = 3;
+  random_traffic = 1;
+  repeat (rng.range(20, 150))
+    @(aclk_done);
+  request_axi_reset(rng.range(2, 6));
+
+  // accesses in the first aclk cycle after the reset
+  axi_no_wait = 1;
+  fork
+    expect_read(ADDR_OPERAND_CREDITS, 32'd8);
+    expect_write(ADDR_RESULT_CREDITS, 32'd1);
+  join
+  axi_no_wait = 0;
+
+  wait_cycles(400);
+  wait_quiet();
+  default_knobs();
+  check_counters("after an aclk reset");
+  check_registers("after an aclk reset");
+
+  // clk_core kept its credits, then takes the new values at its own reset
+  audit_operand_credits("after an aclk reset");
+  request_core_reset(3);
+  wait_cycles(20);
+  fill_arch();
+  audit_operand_credits("after a clk_core reset");
+endtask
+
+// AXI4-LITE
+task automatic test_axi();
+  logic [11:0] unmapped [10] = '{12'h010, 12'h014, 12'h0F8, 12'h0FC, 12'h120, 12'h124, 12'h200, 12'h7FC, 12'h800, 12'hFFC};
+
+  check_registers("after reset");
+  expect_read(ADDR_COMMAND, 32'd0);
+  check_counters("after reset");
+
+  // read-only registers ignore writes
+  expect_write(ADDR_ID, 32'hFFFF_FFFF);
+  for (int i = 0; i < 8; i++)
+    expect_write(ADDR_COUNTERS + 12'(4 * i), 32'(rng.next()));
+  check_registers("after writes to read-only registers");
+  check_counters("after writes to read-only registers");
+
+  // byte strobes
+  expect_write(ADDR_OPERAND_CREDITS, 32'hFFFF_FF03, 4'b0001);
+  expect_write(ADDR_OPERAND_CREDITS, 32'h0000_0007, 4'b1110);
+  expect_write(ADDR_OPERAND_CREDITS, 32'h0000_0006, 4'b0000);
+  expect_write(ADDR_RESULT_CREDITS, 32'hA5A5_A502, 4'b0001);
+  expect_write(ADDR_RESULT_CREDITS, 32'h0000_0001, 4'b1110);
+  check_registers("after strobed writes");
+
+  // unmapped addresses
+  foreach (unmapped[i]) begin
+    expect_write(unmapped[i], 32'(rng.next()));
+    expect_read(unmapped[i], 32'd0);
+  end
+
+  // a read beside a write
+  fork
+    expect_write(ADDR_RESULT_CREDITS, 32'd2);
+    expect_read(ADDR_ID, ID_VALUE);
+  join
+  fork
+    expect_read(ADDR_OPERAND_CREDITS, 32'd3);
+    expect_write(12'h010, 32'd0);
+  join
+  check_registers("after overlapping accesses");
+
+  // credits are taken at the release of rst_core_n
+  request_core_reset(3);
+  wait_cycles(20);
+  fill_arch();
+  audit_operand_credits("with three operand credits");
+  engine_pop_percent = 30;
+  result_send_percent = 100;
+  weight_compute = 70;
+  weight_load = 20;
+  weight_store = 10;
+  weight_move = 0;
+  random_traffic = 1;
+  wait_cycles(800);
+  wait_quiet();
+  default_knobs();
+  check_counters("after traffic");
+
+  // the clear command acts exactly once
+  clear_command();
+  wait_cycles(16);
+  clear_bench_counters();
+  check_counters("after a clear");
+  random_traffic = 1;
+  flush_permille = 3;
+  wait_cycles(500);
+  wait_quiet();
+  default_knobs();
+  wait_cycles(50);
+  check_counters("after a clear and traffic");
+  clear_command(4'b0000, 32'h1);
+  clear_command(4'hF, 32'h0);
+  wait_cycles(30);
+  check_counters("after writes that do not clear");
+
+  // out-of-range credit values mean the largest count
+  expect_write(ADDR_OPERAND_CREDITS, 32'd0);
+  expect_write(ADDR_RESULT_CREDITS, 32'd7);
+  request_core_reset(3);
+  wait_cycles(20);
+  audit_operand_credits("with operand credits written as 0");
+  expect_write(ADDR_OPERAND_CREDITS, 32'd12);
+  expect_write(ADDR_RESULT_CREDITS, 32'd0);
+  request_core_reset(2);
+  wait_cycles(20);
+  audit_operand_credits("with operand credits written as 12");
+  expect_write(ADDR_OPERAND_CREDITS, 32'd1);
+  expect_write(ADDR_RESULT_CREDITS, 32'd1);
+  request_core_reset(5);
+  wait_cycles(20);
+  audit_operand_credits("with one operand credit");
+  random_traffic = 1;
+  wait_cycles(400);
+  wait_quiet();
+endtask
+
+// RANDOM MIX
+task automatic test_random();
+  fill_arch();
+  random_traffic = 1;
+  for (int phase = 0; phase < 12; phase++) begin
+    randomize_knobs();
+    weight_load = rng.range(10, 40);
+    weight_store = rng.range(5, 30);
+    weight_move = rng.range(0, 20);
+    weight_compute = rng.range(20, 50);
+    wait_cycles(500);
+  end
+  wait_quiet();
+  default_knobs();
+  audit_operand_credits("after random traffic");
+endtask
+
+// POWER VIRUS
+// Physical tile p is in array p[1:0]. After the setup t0 sits on tile 9
+// (array 1) and t3 on tile 10 (array 2), tiles 0, 3, 8, 11 and 12 to 15
+// are free, and each period loads t4 and computes t7 = t0 x t3. The loads
+// then cycle through tiles 0, 8 and 4 (array 0) and the computes through
+// 3, 11 and 7 (array 3), provided that period k is renamed after period
+// k-2 has retired and before period k-1 retires.
+task automatic test_power_virus();
+  TrfOp setup [$];
+  TrfOp loads [VIRUS_PERIODS];
+  TrfOp computes [VIRUS_PERIODS];
+  longint first_edge;
+  longint last_edge;
+  longint accesses = 0;
+  real rate;
+
+  pt_toggle = 1;
+  l2_oldest_first = 1;
+  st_ready_pattern = 2;
+  engine_pop_percent = 100;
+  result_send_percent = 100;
+
+  retire_hold = 1;
+  setup.push_back(full_rate_load(0));
+  setup.push_back(full_rate_load(0));
+  setup.push_back(full_rate_load(3));
+  foreach (setup[i])
+    issue(setup[i]);
+  while (!finishing && setup[2].complete_edge < 0)
+    @(cycle_done);
+  retire_hold = 0;
+  wait_quiet();
+  if (model.phys_of(0) != 9 || model.phys_of(3) != 10)
+    fail($sformatf("power virus setup left t0 on tile %0d and t3 on tile %0d, tiles 9 and 10 expected",
+                   model.phys_of(0), model.phys_of(3)));
+
+  for (int k = 0; k < VIRUS_PERIODS; k++) begin
+    loads[k] = full_rate_load(4);
+    computes[k] = op_compute(7, 0, 3);
+    computes[k].result_stream = 1;
+    computes[k].result_latency = 0;
+    if (k >= 2)
+      loads[k].dispatch_after_retire = computes[k - 2];
+    if (k >= 1) begin
+      loads[k - 1].retire_after_rename = computes[k];
+      computes[k - 1].retire_after_rename = computes[k];
+    end
+  end
+  for (int k = 0; k < VIRUS_PERIODS; k++) begin
+    issue(loads[k]);
+    issue(computes[k]);
+  end
+
+  while (!finishing && computes[VIRUS_PERIODS - 2].first_beat_edge < 0)
+    @(cycle_done);
+  first_edge = computes[3].first_beat_edge - 1;
+  last_edge = computes[VIRUS_PERIODS - 2].first_beat_edge - 1;
+  for (longint e = first_edge + 1; e <= last_edge; e++)
+    if (access_log.exists(e))
+      accesses += access_log[e];
+  // truncated, so that the figure never rounds up to the target
+  rate = $floor(100.0 * real'(accesses) / real'(last_edge - first_edge)) / 100.0;
+  $display("note: %0d row accesses in %0d cycles", accesses, last_edge - first_edge);
+  $display("FIGURE row_accesses_per_cycle %0.2f", rate);
+  $display("FIGURE power_window_start_ns %0.1f", (real'(first_edge) - 0.5) * period_ns);
+  $display("FIGURE power_window_end_ns %0.1f", (real'(last_edge) - 0.5) * period_ns);
+  wait_quiet();
+  for (int k = 0; k < VIRUS_PERIODS; k++)
+    if (computes[k].dest_tile % 4 != 3)
+      fail($sformatf("%s wrote tile %0d, outside array 3", computes[k].describe(), computes[k].dest_tile));
+  pt_toggle = 0;
+endtask
