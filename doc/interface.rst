@@ -147,7 +147,7 @@ disp_ready is low while fewer than two tiles are free for allocation, fewer than
 Retire and flush
 ----------------
 
-rob_retire in cycle c pops the oldest history record at edge c+1. The retirement map takes the new tile at the architectural destination, and the count of the old tile falls by one. A store's record changes neither. The core raises rob_retire only while a renamed operation is outstanding, and retires an operation only after it is complete. The core learns completion from the L2 (a load's 16 rows delivered, a store's 16 rows accepted) and from the matrix engine (the credit of a compute's last result row returned).
+rob_retire in cycle c pops the oldest history record at edge c+1. The retirement map takes the new tile at the architectural destination, and the count of the old tile falls by one. A store's record changes neither. The core raises rob_retire only while a renamed operation is outstanding, and retires an operation only after it is complete. A move is complete at rename, so it may retire from the cycle after its dispatch handshake. The core learns completion from the L2 (a load's 16 rows delivered, a store's 16 rows accepted) and from the matrix engine (the credit of a compute's last result row returned).
 
 rob_flush in cycle c squashes every operation that has not retired, including one accepted in cycle c. If rob_retire is also high in cycle c, the oldest record retires first. From edge c+1:
 
@@ -157,7 +157,7 @@ rob_flush in cycle c squashes every operation that has not retired, including on
 - result rows in the result path are dropped and their credits returned;
 - accepted L2 rows are still written.
 
-disp_ready is low in cycles c+1 to c+3 while the counts are recomputed, and the core dispatches the first operation after the flush no earlier than cycle c+4.
+disp_ready is low in cycles c+1 to c+3 while the counts are recomputed. An operation accepted in cycle c is not renamed and is not counted in OPS_RENAMED.
 
 Row ready bits
 --------------
@@ -169,7 +169,7 @@ L2 load
 
 A row transfers in each cycle in which l2_ld_valid and l2_ld_ready are both high. l2_ld_ready is a register output. Rows of one load may come in any order, and each of its 16 rows exactly once. The first row of a load may transfer in the cycle after the load's dispatch handshake or later. The tag table maps the row's tag to the load's physical tile. A row whose tag is not in the table (a load squashed by a flush) is accepted and dropped. A tag leaves the table when its 16th row is accepted or at a flush. The core reuses a tag only after all 16 rows of its earlier load have transferred.
 
-Accepted rows wait in the load buffer (LOAD_BUFFER_ROWS) for a write cycle of their array. l2_ld_ready falls early enough that no row is ever refused.
+Accepted rows wait in the load buffer (LOAD_BUFFER_ROWS) for a write cycle of their array, and each is written within 24 cycles of its transfer. l2_ld_ready falls early enough that no row is ever refused.
 
 L2 store
 --------
@@ -187,12 +187,12 @@ Beat k of a compute's operand A is sent with me_opa_info = {engine fields, desti
 
 The operand read takes four cycles. A read selected in cycle c puts its beat on the port in cycle c+4.
 
-At a flush in cycle c, beats still in the read pipeline are cancelled and their credits are restored by the block. The beats on the ports in cycle c+1 were loaded before the block saw the flush. The engine discards every beat that arrives in cycle c+1 (its operand flush window) and returns its credit as usual. The block sends no beat in cycles c+1 to c+3.
+At a flush in cycle c, beats still in the read pipeline are cancelled and their credits are restored by the block. The beats on the ports in cycle c+1 were loaded before the block saw the flush. The engine discards every beat that arrives in cycle c+1 (its operand flush window) and returns its credit as usual. The block sends no beat of squashed work after cycle c+1.
 
 Result port
 -----------
 
-A result row is offered with me_res_valid and uses one result credit. After reset release the block returns RESULT_CREDITS credits (the AXI4-Lite register of that name, 1 to 4, reset value 4) with one me_res_credit pulse per cycle. The block returns one credit for each row after it is written into its array or dropped. The engine sends a row only while it holds a credit.
+A result row is offered with me_res_valid and uses one result credit. After reset release the block returns RESULT_CREDITS credits (the AXI4-Lite register of that name, 1 to 4, reset value 4) with one me_res_credit pulse per cycle. The block returns one credit for each row after it is written into its array or dropped. Credits come back in the order in which the rows were accepted. The engine sends a row only while it holds a credit.
 
 A result row for tile t and row r is written into t's array and sets the ready bit of row r. A compute is complete when the credit of its last result row has come back.
 
@@ -221,7 +221,7 @@ pt_in_valid and pt_in_data are registered twice, so pt_out_valid and pt_out_data
 Configuration and counters
 --------------------------
 
-The AXI4-Lite slave accepts one write and one read at a time. A write transfers its address and data in any order and answers on the B channel. Unmapped addresses answer SLVERR, and reads of them return zero. Writes to read-only registers are ignored and answer OKAY. Byte strobes are honoured on writable registers.
+The AXI4-Lite slave accepts one write and one read at a time. A write transfers its address and data in any order and answers on the B channel. Unmapped addresses answer SLVERR, and reads of them return zero. Writes to read-only registers are ignored and answer OKAY. COMMAND reads as zero. Byte strobes are honoured on writable registers.
 
 =======  ==================  ======  =============  ====================================================
 Offset   Register            Access  Reset          Meaning
@@ -240,7 +240,7 @@ Offset   Register            Access  Reset          Meaning
 0x11C    RESULT_ROWS         RO      0              result rows accepted
 =======  ==================  ======  =============  ====================================================
 
-The credit registers hold four bits. A value of 0, or above the largest count, is taken as the largest count. The counters are 32 bits wide, kept in clk_core and wrap. A clear command in the COMMAND register is sent to clk_core as a toggle and clears the counters exactly once, in the clk_core cycle after the edge on which the aclk register toggles.
+The credit registers hold four bits. A value of 0, or above the largest count, is taken as the largest count. The counters are 32 bits wide, kept in clk_core and wrap. A clear command in the COMMAND register is sent to clk_core as a toggle and clears the counters exactly once, in the clk_core cycle after the edge on which the aclk register toggles. An event in the cycle of a clear is not counted. The counters count from the cycle in which the block leaves reset, up to five cycles after rst_core_n is released.
 
 Resets
 ------
@@ -251,7 +251,7 @@ A reset of clk_core alone empties the queue, history, tag table, buffers and rea
 
 A reset of aclk alone returns the AXI4-Lite registers to their reset values and holds the AXI4-Lite ready and valid outputs low. clk_core traffic goes on unchanged. A command toggle never fires across a reset of either domain, because its clk_core copy follows the aclk toggle while either reset is asserted.
 
-The first transfer after a reset may come in the first cycle after the reset ends at each port whose ready output is high then. After rst_core_n is released, disp_ready and l2_ld_ready rise within 4 cycles, and the RESULT_CREDITS credit pulses start within 4 cycles. s_axi_awready and s_axi_arready rise within 4 aclk cycles of aresetn's release.
+The first transfer after a reset may come in the first cycle after the reset ends at each port whose ready output is high then. The cycles below count from the first edge that samples the reset high. After rst_core_n is released, disp_ready and l2_ld_ready rise within 4 cycles, and the RESULT_CREDITS credit pulses start within 4 cycles. s_axi_awready and s_axi_arready rise within 4 aclk cycles of aresetn's release.
 
 Where requests meet
 -------------------
