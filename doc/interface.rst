@@ -9,7 +9,7 @@ Parameters
 ==================  ========  =========================================================
 Parameter           Value     Meaning
 ==================  ========  =========================================================
-QUEUE_DEPTH         16        operation queue entries (8 to 24 accepted)
+QUEUE_DEPTH         8         operation queue entries (8 to 24 accepted)
 HISTORY_DEPTH       32        rename history records
 OPERAND_CREDITS     8         largest operand credit count on each operand port
 RESULT_CREDITS      4         result buffer rows, the largest result credit count
@@ -34,8 +34,8 @@ aclk            in     1      AXI4-Lite clock, clk_core divided by two, rising e
 aresetn         in     1      aclk domain reset, active low, asserted and released on aclk
 scan_en         in     1      scan shift enable, also the test enable of every clock gate
 test_mode       in     1      scan test mode, bypasses the reset synchronizers
-scan_in         in     32     scan chain inputs
-scan_out        out    32     scan chain outputs, driven low until the chains are stitched
+scan_in         in     40     scan chain inputs
+scan_out        out    40     scan chain outputs, driven low until the chains are stitched
 ==============  =====  =====  =====================================================================
 
 Dispatch, retire and flush (clk_core)
@@ -129,7 +129,7 @@ Every source is read in 16 beats of 64 bytes. Beat k of a row-mode source is row
 Dispatch and rename
 -------------------
 
-An operation transfers in each cycle in which disp_valid and disp_ready are both high. disp_ready is a register output. It is high only when the block can rename two more operations without stalling, so an operation accepted in cycle c is always renamed in cycle c+1. Its physical destination tile, history record and queue entry are taken in that cycle, and a load's tag is entered in the tag table at edge c+1.
+An operation transfers in each cycle in which disp_valid and disp_ready are both high. disp_ready is a register output. It is high only when the block can rename two more operations without stalling, so an operation accepted in cycle c is always renamed in cycle c+1. Exactly, disp_ready is high when the tiles free for allocation, the free queue entries and the free history records are each at least two, plus one if an operation is being renamed in the same cycle. Its physical destination tile, history record and queue entry are taken in that cycle, and a load's tag is entered in the tag table at edge c+1.
 
 Physical tiles are allocated lowest number first, among the tiles that have a reference count of zero and no row write outstanding (see Late writes). Renaming writes one history record per operation: (architectural destination, new tile, old tile). A store has no destination and its record only marks its place in program order.
 
@@ -167,7 +167,7 @@ Every physical tile has 16 row-ready bits. They are cleared when the tile is all
 L2 load
 -------
 
-A row transfers in each cycle in which l2_ld_valid and l2_ld_ready are both high. l2_ld_ready is a register output. Rows of one load may come in any order, and each of its 16 rows exactly once. The first row of a load may transfer in the cycle after the load's dispatch handshake or later. The tag table maps the row's tag to the load's physical tile. A row whose tag is not in the table (a load squashed by a flush) is accepted and dropped. A tag leaves the table when its 16th row is accepted or at a flush. The core reuses a tag only after all 16 rows of its earlier load have transferred.
+A row transfers in each cycle in which l2_ld_valid and l2_ld_ready are both high. l2_ld_ready is a register output. Rows of one load may come in any order, and each of its 16 rows exactly once. The first row of a load may transfer in the cycle after the load's dispatch handshake or later. The tag table maps the row's tag to the load's physical tile. A row whose tag is not in the table (a load squashed by a flush) is accepted and dropped. A tag leaves the table in the cycle after its 16th row is accepted, or at a flush. The core reuses a tag only after all 16 rows of its earlier load have transferred.
 
 Accepted rows wait in the load buffer (LOAD_BUFFER_ROWS) for a write cycle of their array, and each is written within 24 cycles of its transfer. l2_ld_ready falls early enough that no row is ever refused.
 
@@ -192,7 +192,7 @@ At a flush in cycle c, beats still in the read pipeline are cancelled and their 
 Result port
 -----------
 
-A result row is offered with me_res_valid and uses one result credit. After reset release the block returns RESULT_CREDITS credits (the AXI4-Lite register of that name, 1 to 4, reset value 4) with one me_res_credit pulse per cycle. The block returns one credit for each row after it is written into its array or dropped. Credits come back in the order in which the rows were accepted. The engine sends a row only while it holds a credit.
+A result row is offered with me_res_valid and uses one result credit. After reset release the block returns RESULT_CREDITS credits (the AXI4-Lite register of that name, 1 to 4, reset value 4) with one me_res_credit pulse per cycle. The block returns one credit for each row in the cycle in which the row's write is granted its array, or in which the row is dropped. Credits come back in the order in which the rows were accepted. The engine sends a row only while it holds a credit.
 
 A result row for tile t and row r is written into t's array and sets the ready bit of row r. A compute is complete when the credit of its last result row has come back.
 
@@ -206,12 +206,12 @@ A tile is never allocated while any row for it is in the load buffer, the result
 Array access
 ------------
 
-Each array serves one access a cycle: a write of one row, a row read, or a column read. A write and a read wanting one array in one cycle alternate: the one that lost the previous contest wins. A load row and a result row for one array also alternate. Two reads never go to one array in one cycle. When the two sources of a compute beat are in one array, its A read and B read go out in different cycles. A read and a write of one row never meet, because a row is read only after it is ready and is written once between allocations.
+Each array serves one access a cycle: a write of one row, a row read, or a column read. Writes are granted one cycle ahead. When reads wanted an array in the previous cycle and a write holds it in this one, the next cycle goes to the reads, so a write and a read that keep wanting one array alternate. A load row and a result row for one array take turns. Two reads never go to one array in one cycle. When the A read and the second bus want one array, the second bus goes first. A B read follows its A read by at least two cycles, so when the two sources of a compute beat are in one array, its reads never meet. A read and a write of one row never meet, because a row is read only after it is ready and is written once between allocations.
 
 Select
 ------
 
-Each cycle the select picks at most two reads in two different arrays: one for operand A, and one for the second read bus, which serves operand B and the store port. The A read goes to the oldest queue entry whose next beat is ready for both operands and has an A credit. The second bus serves the oldest pending B read (in A order) when its array is free and it has a B credit, else the oldest store entry whose next row is ready and has a store buffer slot. Both give way to the array's write as the alternation above decides.
+Each cycle the select picks at most two reads in two different arrays: one for operand A, and one for the second read bus, which serves operand B and the store port. The second bus is chosen first, one cycle ahead. It serves the oldest pending B read (in A order) when its array is free and it has a B credit, else the oldest store entry whose next row is ready and has a store buffer slot. The A read then goes to the oldest queue entry whose next beat is ready for both operands, whose array is not taken by the second bus, and which has an A credit. Both give way to the array's write as the alternation above decides.
 
 Pass-through
 ------------
@@ -240,7 +240,7 @@ Offset   Register            Access  Reset          Meaning
 0x11C    RESULT_ROWS         RO      0              result rows accepted
 =======  ==================  ======  =============  ====================================================
 
-The credit registers hold four bits. A value of 0, or above the largest count, is taken as the largest count. The counters are 32 bits wide, kept in clk_core and wrap. A clear command in the COMMAND register is sent to clk_core as a toggle and clears the counters exactly once, in the clk_core cycle after the edge on which the aclk register toggles. An event in the cycle of a clear is not counted. The counters count from the cycle in which the block leaves reset, up to five cycles after rst_core_n is released.
+The credit registers hold four bits. A value of 0, or above the largest count, is taken as the largest count. The counters are 32 bits wide, kept in clk_core and wrap. A clear command in the COMMAND register is sent to clk_core as a toggle and clears the counters exactly once, in the clk_core cycle after the edge on which the aclk register toggles. An event in the cycle of a clear is not counted. The counters count from the third cycle after rst_core_n is released.
 
 Resets
 ------
@@ -261,7 +261,7 @@ Case                                                     Outcome
 ======================================================  =================================================================
 a read and a write of one row in one cycle               cannot occur: a row is read only after its write has set it ready
 a write and a read wanting one array                     they alternate, the loser of the previous contest first
-two reads in one array                                   one waits a cycle; A before B of one beat, older before younger
+two reads in one array                                   the second bus first, the A read a cycle later
 a load row and a result row for one array                they alternate
 retire and flush in one cycle                            the retire acts first
 a flush with credits and rows in flight                  see Retire and flush, Operand ports and Result port

@@ -48,7 +48,7 @@ Writes use the array's cycle 1 in the same way. A load row or result row that wi
 Wakeup and select
 -----------------
 
-The wakeup and select form one loop of one cycle. A queue entry holds its sources' tile numbers, read modes, the next A beat, its engine fields and its destination, together with local copies of the 16 row-ready bits of each source. Up to two row writes a cycle (one load row and one result row) are broadcast to every entry. An entry is ready for its next A beat when both operands' rows for that beat are ready. The select takes the oldest ready entry whose A array is free this cycle, and the oldest store entry or the head of the pending B reads for the second read bus, in a different array.
+The wakeup and select form one loop of one cycle. A queue entry holds its sources' tile numbers, read modes, the next A beat, its engine fields and its destination, together with local copies of the 16 row-ready bits of each source. Up to two row writes a cycle (one load row and one result row) are broadcast to every entry. An entry is ready for its next A beat when both operands' rows for that beat are ready. The select chooses the second read bus one cycle ahead (the head of the pending B reads, else the oldest ready store entry), and then takes the oldest ready entry whose A array is free for operand A.
 
 Selecting the A read only when both operands are ready is what keeps the pairing of beats on the two operand ports. Since the B read is then always ready, it waits only for an array cycle and a credit, so an older compute's B reads can never wait behind a younger compute.
 
@@ -60,13 +60,27 @@ Each array has one write request a cycle at most (the load buffer's oldest row f
 Sizes and margins
 -----------------
 
-- Operand credits: a credit is taken at select (cycle 0), the beat is at the port in cycle 4, the engine returns the credit at the earliest in cycle 5 and the block can use it in cycle 6. A round trip is six cycles, so we take OPERAND_CREDITS = 8, which also absorbs one cycle of the engine's own buffering.
+- Operand credits: a credit is taken at select (cycle 0) and the beat is at the port in cycle 4. An engine that takes a beat out of its buffer in the cycle after it arrives returns the credit in cycle 6, and the block can spend it in the select of cycle 8. The round trip is eight cycles, so OPERAND_CREDITS = 8 sustains one beat a cycle for such an engine. A slower engine lowers the operand rate by its extra cycles.
 - Result credits: a credit pulse in cycle n lets the engine send a row in cycle n+1. The row is in the input register at the edge that ends n+1, wins its array in n+2 at the earliest, and its credit is returned in n+3. Four credits (RESULT_CREDITS = 4) sustain one row a cycle.
 - Store buffer: four store reads can be in the read pipeline and one more row is held while l2_st_ready is sampled, so at least five slots are needed. We take six.
 - Load buffer: four rows, the input register's row and the one that can still arrive after l2_ld_ready falls included.
 - Pending B reads: eight entries, one for each A credit.
 - History: 32 records. The core holds at most 32 unretired tile operations.
-- Queue: 16 entries. Loads and moves do not enter the queue.
+- Queue: QUEUE_DEPTH is 8, the value within 8 to 24 that comes nearest the planned 48,000 placed instances (see Size). Loads and moves do not enter the queue.
+
+Size
+----
+
+The first synthesis (ORFS with the project's synthesis script, LVT and RVT, macros as black boxes) gave these counts. They include the eight macros.
+
+===========  ======  ========  ============================
+QUEUE_DEPTH  Cells   Flops     Cell area, macros included
+===========  ======  ========  ============================
+16           62,142  18,041    21,548 um2
+8            56,756  about 17,200  20,831 um2
+===========  ======  ========  ============================
+
+Each queue entry costs about 670 cells, so QUEUE_DEPTH 8 comes nearest the planned 48,000 placed instances, and we use it. The design is larger than planned because the plan counted about 12,000 flops. The 512-bit registers of the store buffer (3,700 flops), the load port (2,800), the result port (2,100), the four arrays' write and read registers (4,100) and the pass-through (1,000) make up most of the 17,200. None of them can go without cutting a function that the specification asks for, so the size stays above the plan and the placed count is recorded beside the target.
 
 Timing budgets
 --------------
@@ -124,4 +138,4 @@ clk_core drives about 12,000 flops, the clock gates and the eight macro clock pi
 Test
 ----
 
-Full scan with 32 chains of at most 500 flops, stitched by location, with aclk flops on chains of their own. Flops are swapped to SDFH cells by the flow's own script, because the stock scan replacement does not work on this platform. The reset synchronizer flops stay off the chains. In shift mode scan_en and test_mode are 1 and both clocks run at 10 ns. The scan ports are declared in the RTL, and scan_out is driven low until the chains are stitched.
+Full scan with 40 chains of at most 500 flops, stitched by location, with the aclk flops on a chain of their own. The plan started from 32 chains for about 12,000 flops. The first synthesis gave about 17,200 flops at QUEUE_DEPTH 8 and 18,000 at 16, most of them in the 512-bit buffers and pipeline registers, and 32 chains would then exceed 500 flops. 39 chains for clk_core hold about 440 flops each. Flops are swapped to SDFH cells by the flow's own script, because the stock scan replacement does not work on this platform. The reset synchronizer flops stay off the chains. In shift mode scan_en and test_mode are 1 and both clocks run at 10 ns. The scan ports are declared in the RTL, and scan_out is driven low until the chains are stitched.

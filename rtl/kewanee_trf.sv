@@ -1,6 +1,6 @@
 // Renamed tile register file of the matrix extension, with its ports, arrays and pass-through.
 module kewanee_trf #(
-  parameter int QUEUE_DEPTH = 16,
+  parameter int QUEUE_DEPTH = 8,
   parameter int HISTORY_DEPTH = 32,
   parameter int OPERAND_CREDITS = 8,
   parameter int RESULT_CREDITS = 4,
@@ -14,9 +14,9 @@ module kewanee_trf #(
   input  logic         scan_en,
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]  scan_in,
+  input  logic [39:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [31:0]  scan_out,
+  output logic [39:0]  scan_out,
   input  logic         disp_valid,
   output logic         disp_ready,
   input  logic [63:0]  disp_op,
@@ -88,7 +88,7 @@ module kewanee_trf #(
 
   // SCAN
   // The chains are stitched after synthesis.
-  assign scan_out = 32'd0;
+  assign scan_out = 40'd0;
 
   // RESETS
   logic             reset_core_n;
@@ -249,19 +249,17 @@ module kewanee_trf #(
   // A store keeps its tag where a compute keeps its engine fields and destination tile.
   logic [49:0] fill_info;
   logic [3:0]  array_busy;
-  logic [3:0]  write_array;
   logic [3:0]  bus_array;
   logic        a_credit_ok;
   logic        b_credit_ok;
   logic        pending_room;
   logic [3:0]  a_want;
-  logic        a_idle;
   logic        a_fire;
   logic [3:0]  a_array;
   logic [1:0]  a_slot;
   logic [3:0]  a_beat;
   logic        a_column;
-  logic [49:0] a_info;
+  logic [49:0] a_issued_info;
   logic [3:0]  a_tile_b;
   logic        a_column_b;
   logic        store_go;
@@ -272,7 +270,6 @@ module kewanee_trf #(
   logic [4:0]  store_tag;
 
   assign fill_info = rename_store ? {45'd0, rename_tag} : {rename_engine, rename_tile};
-  assign array_busy = write_array | bus_array;
 
   trf_queue #(
     .DEPTH (QUEUE_DEPTH)
@@ -301,13 +298,12 @@ module kewanee_trf #(
     .a_credit_ok        (a_credit_ok),
     .pending_room       (pending_room),
     .a_want             (a_want),
-    .a_idle             (a_idle),
     .a_fire             (a_fire),
     .a_array            (a_array),
     .a_slot             (a_slot),
     .a_beat             (a_beat),
     .a_column           (a_column),
-    .a_info             (a_info),
+    .issued_info        (a_issued_info),
     .a_tile_b           (a_tile_b),
     .a_column_b         (a_column_b),
     .store_go           (store_go),
@@ -347,6 +343,7 @@ module kewanee_trf #(
   // READ CONTROL AND CROSSBAR
   logic [3:0]    write_next;
   logic [3:0]    bus_want;
+  logic [3:0]    bus_next;
   logic [1:0]    bus_slot;
   logic [3:0]    bus_index;
   logic          bus_column;
@@ -370,8 +367,8 @@ module kewanee_trf #(
     .flush           (flush),
     .a_fire          (a_fire),
     .a_array         (a_array),
-    .a_info          (a_info),
     .a_beat          (a_beat),
+    .a_issued_info   (a_issued_info),
     .b_head_valid    (b_head_valid),
     .b_head_tile     (b_head_tile),
     .b_head_column   (b_head_column),
@@ -387,6 +384,7 @@ module kewanee_trf #(
     .store_go        (store_go),
     .write_next      (write_next),
     .bus_want        (bus_want),
+    .bus_next        (bus_next),
     .bus_array       (bus_array),
     .bus_slot        (bus_slot),
     .bus_index       (bus_index),
@@ -543,10 +541,10 @@ module kewanee_trf #(
     .result_next_valid (result_next_valid),
     .result_next_array (result_next_array),
     .a_want            (a_want),
-    .a_idle            (a_idle),
     .bus_want          (bus_want),
+    .bus_next          (bus_next),
     .write_next        (write_next),
-    .write_array       (write_array),
+    .array_busy        (array_busy),
     .load_write        (load_write),
     .result_write      (result_write),
     .result_write_next (result_write_next),

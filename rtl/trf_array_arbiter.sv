@@ -7,10 +7,10 @@ module trf_array_arbiter (
   input  logic          result_next_valid,
   input  logic [1:0]    result_next_array,
   input  logic [3:0]    a_want,
-  input  logic          a_idle,
   input  logic [3:0]    bus_want,
+  input  logic [3:0]    bus_next,
   output logic [3:0]    write_next,
-  output logic [3:0]    write_array,
+  output logic [3:0]    array_busy,
   output logic          load_write,
   output logic          result_write,
   output logic          result_write_next,
@@ -48,18 +48,19 @@ module trf_array_arbiter (
   end
 
   // WRITE AND READ ALTERNATION
-  // Writes are granted a cycle ahead. When a write held an array that a read was waiting for, the
-  // array is left to the reads for the next cycle. An A read counts as waiting only when no other
-  // array could take it.
+  // Writes are granted a cycle ahead from registered state. A write that holds an array while reads
+  // wanted it in the cycle before gives the next cycle to the reads, so the two alternate while both wait.
   logic [3:0] load_select;
   logic [3:0] result_select;
+  logic [3:0] write_array;
+  logic [3:0] read_waiting;
   logic [3:0] read_lost;
   logic [3:0] result_turn;
   logic [3:0] load_select_next;
   logic [3:0] result_select_next;
 
   assign write_array = load_select | result_select;
-  assign read_lost = write_array & ((a_want & {4{a_idle}}) | bus_want);
+  assign read_lost = write_array & read_waiting;
   assign load_select_next = load_wants & ~read_lost & ~(result_wants & result_turn);
   assign result_select_next = result_wants & ~read_lost & ~(load_wants & ~result_turn);
   assign write_next = load_select_next | result_select_next;
@@ -73,14 +74,25 @@ module trf_array_arbiter (
       load_select <= 4'd0;
       result_select <= 4'd0;
       result_turn <= 4'd0;
+      read_waiting <= 4'd0;
     end else begin
       load_select <= load_select_next;
       result_select <= result_select_next;
+      read_waiting <= a_want | bus_want;
       for (int x = 0; x < 4; x++) begin
         if (load_wants[x] && result_wants[x] && !read_lost[x])
           result_turn[x] <= ~result_turn[x];
       end
     end
+  end
+
+  // BUSY ARRAYS FOR THE A SELECT
+  // The A select reads its own copy, which keeps the write data select fanout off the select path.
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      array_busy <= 4'd0;
+    else
+      array_busy <= write_next | bus_next;
   end
 
   // ARRAY REQUESTS

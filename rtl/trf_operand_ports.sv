@@ -54,24 +54,34 @@ module trf_operand_ports #(
   // Beats cancelled in the read pipeline at a flush give their credits back at once.
   logic [3:0] a_credits;
   logic [3:0] b_credits;
-  logic [3:0] a_restored;
-  logic [3:0] b_restored;
+  logic [3:0] a_available;
+  logic [3:0] b_available;
 
-  assign a_restored = flush ? 4'(a_cancel) : 4'd0;
-  assign b_restored = flush ? 4'(b_cancel) : 4'd0;
+  assign a_available = a_credits + 4'(a_returned) + (flush ? 4'(a_cancel) : 4'd0);
+  assign b_available = b_credits + 4'(b_returned) + (flush ? 4'(b_cancel) : 4'd0);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       a_credits <= credit_limit;
       b_credits <= credit_limit;
     end else begin
-      a_credits <= a_credits - 4'(a_take) + 4'(a_returned) + a_restored;
-      b_credits <= b_credits - 4'(b_take) + 4'(b_returned) + b_restored;
+      a_credits <= a_available - 4'(a_take);
+      b_credits <= b_available - 4'(b_take);
     end
   end
 
-  assign a_credit_ok = a_credits != 4'd0;
-  assign b_credit_ok = b_credits != 4'd0;
+  // CREDIT FLAGS
+  // The select reads registered flags. A credit returned by a pulse can be spent in the cycle
+  // after the pulse, which keeps the round trip within eight cycles when the engine pairs A and B beats.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      a_credit_ok <= 1'b1;
+      b_credit_ok <= 1'b1;
+    end else begin
+      a_credit_ok <= (a_take ? a_available > 4'd1 : a_available != 4'd0) | me_opa_credit;
+      b_credit_ok <= (b_take ? b_available > 4'd1 : b_available != 4'd0) | me_opb_credit;
+    end
+  end
 
   // PORT REGISTERS
   logic a_valid;
@@ -121,12 +131,12 @@ module trf_operand_ports #(
   // CHECKS
   a_credit_in_range: assert property (
     @(posedge clock) disable iff (!reset_n)
-    a_credits <= 4'(MAX_CREDITS) && !(a_take && a_credits == 4'd0)
+    a_credits <= 4'(MAX_CREDITS) && !(a_take && a_available == 4'd0)
   );
 
   b_credit_in_range: assert property (
     @(posedge clock) disable iff (!reset_n)
-    b_credits <= 4'(MAX_CREDITS) && !(b_take && b_credits == 4'd0)
+    b_credits <= 4'(MAX_CREDITS) && !(b_take && b_available == 4'd0)
   );
 
 endmodule

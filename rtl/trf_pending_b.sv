@@ -25,22 +25,27 @@ module trf_pending_b #(
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS:0]   count;
 
+  logic [INDEX_BITS:0] count_kept;
+
+  assign count_kept = count - (INDEX_BITS+1)'(pop);
+
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
       write_index <= '0;
       read_index <= '0;
       count <= '0;
+      room <= 1'b1;
     end else begin
+      room <= push ? count_kept < (INDEX_BITS+1)'(DEPTH - 1) : count_kept < (INDEX_BITS+1)'(DEPTH);
       if (push)
         write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
       if (pop)
         read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
-      count <= count + (INDEX_BITS+1)'(push) - (INDEX_BITS+1)'(pop);
+      count <= count_kept + (INDEX_BITS+1)'(push);
     end
   end
 
   assign head_valid = count != '0;
-  assign room = count != (INDEX_BITS+1)'(DEPTH);
 
   // ENTRIES
   logic [3:0] tile [DEPTH];
@@ -78,7 +83,7 @@ module trf_pending_b #(
   // CHECKS
   no_overflow: assert property (
     @(posedge clock) disable iff (!reset_n)
-    !push || room || pop
+    !push || room
   );
 
   no_underflow: assert property (

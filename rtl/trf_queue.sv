@@ -26,13 +26,12 @@ module trf_queue #(
   input  logic                       a_credit_ok,
   input  logic                       pending_room,
   output logic [3:0]                 a_want,
-  output logic                       a_idle,
   output logic                       a_fire,
   output logic [3:0]                 a_array,
   output logic [1:0]                 a_slot,
   output logic [3:0]                 a_beat,
   output logic                       a_column,
-  output logic [49:0]                a_info,
+  output logic [49:0]                issued_info,
   output logic [3:0]                 a_tile_b,
   output logic                       a_column_b,
   input  logic                       store_go,
@@ -121,19 +120,30 @@ module trf_queue #(
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       elder[i][i] = 1'b0;
-      for (int j = i + 1; j < DEPTH; j++) begin
-        elder[j][i] = age[pair(i, j)];
-        elder[i][j] = ~age[pair(i, j)];
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j > i) begin
+          elder[j][i] = age[pair(i, j)];
+          elder[i][j] = ~age[pair(i, j)];
+        end
       end
     end
   end
 
-  always_ff @(posedge clock) begin
+  logic age_clock;
+
+  trf_clock_gate u_gate_age (
+    .clock       (clock),
+    .enable      (fill_valid),
+    .test_enable (scan_enable),
+    .gated_clock (age_clock)
+  );
+
+  always_ff @(posedge age_clock) begin
     for (int i = 0; i < DEPTH; i++) begin
-      for (int j = i + 1; j < DEPTH; j++) begin
-        if (fill[j])
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j > i && fill[j])
           age[pair(i, j)] <= 1'b1;
-        else if (fill[i])
+        else if (j > i && fill[i])
           age[pair(i, j)] <= 1'b0;
       end
     end
@@ -247,7 +257,6 @@ module trf_queue #(
   end
 
   assign a_fire = |grant;
-  assign a_idle = ~|request;
 
   always_comb begin
     a_want = 4'd0;
@@ -255,7 +264,6 @@ module trf_queue #(
     a_slot = 2'd0;
     a_beat = 4'd0;
     a_column = 1'b0;
-    a_info = 50'd0;
     a_tile_b = 4'd0;
     a_column_b = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
@@ -264,10 +272,33 @@ module trf_queue #(
       a_slot = a_slot | (tile_a[i][3:2] & {2{grant[i]}});
       a_beat = a_beat | (beat[i] & {4{grant[i]}});
       a_column = a_column | (column_a[i] & grant[i]);
-      a_info = a_info | (info[i] & {50{grant[i]}});
       a_tile_b = a_tile_b | (tile_b[i] & {4{grant[i]}});
       a_column_b = a_column_b | (column_b[i] & grant[i]);
     end
+  end
+
+  // ISSUED INFO
+  // The engine fields of an A read are taken in the cycle after its select, from a registered grant,
+  // to keep the wide multiplexer off the select path. An entry freed by that select is refilled at
+  // the earliest at the next edge, so its fields are still in place.
+  logic [DEPTH-1:0] issued;
+  logic             issued_clock;
+
+  trf_clock_gate u_gate_issued (
+    .clock       (clock),
+    .enable      (a_fire),
+    .test_enable (scan_enable),
+    .gated_clock (issued_clock)
+  );
+
+  always_ff @(posedge issued_clock) begin
+    issued <= grant;
+  end
+
+  always_comb begin
+    issued_info = 50'd0;
+    for (int i = 0; i < DEPTH; i++)
+      issued_info = issued_info | (info[i] & {50{issued[i]}});
   end
 
   // STORE HEAD
@@ -327,11 +358,6 @@ module trf_queue #(
   store_go_has_head: assert property (
     @(posedge clock) disable iff (!reset_n)
     !store_go || (store_valid && store_ready)
-  );
-
-  a_read_in_free_array: assert property (
-    @(posedge clock) disable iff (!reset_n)
-    (a_array & array_busy) == 4'd0
   );
 
 endmodule

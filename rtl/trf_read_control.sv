@@ -6,8 +6,8 @@ module trf_read_control (
   input  logic          flush,
   input  logic          a_fire,
   input  logic [3:0]    a_array,
-  input  logic [49:0]   a_info,
   input  logic [3:0]    a_beat,
+  input  logic [49:0]   a_issued_info,
   input  logic          b_head_valid,
   input  logic [3:0]    b_head_tile,
   input  logic          b_head_column,
@@ -23,6 +23,7 @@ module trf_read_control (
   output logic          store_go,
   input  logic [3:0]    write_next,
   output logic [3:0]    bus_want,
+  output logic [3:0]    bus_next,
   output logic [3:0]    bus_array,
   output logic [1:0]    bus_slot,
   output logic [3:0]    bus_index,
@@ -60,6 +61,7 @@ module trf_read_control (
   assign b_go = b_candidate & ~|(b_array & write_next) & ~flush;
   assign store_go = ~b_go & store_candidate & ~|(store_array & write_next) & ~flush;
   assign bus_want = b_candidate ? b_array : (store_candidate ? store_array : 4'd0);
+  assign bus_next = b_go ? b_array : (store_go ? store_array : 4'd0);
 
   // SECOND BUS REQUEST
   logic       bus_valid;
@@ -74,7 +76,7 @@ module trf_read_control (
     end else begin
       bus_valid <= b_go | store_go;
       bus_store <= store_go;
-      bus_array <= b_go ? b_array : (store_go ? store_array : 4'd0);
+      bus_array <= bus_next;
     end
   end
 
@@ -92,10 +94,15 @@ module trf_read_control (
   end
 
   // READ PIPELINE TAGS
-  // Stage k holds the reads issued k cycles ago. A flush cancels every stage.
+  // Stage k holds the reads issued k cycles ago, and a flush cancels every stage. The A engine
+  // fields join in stage 2, one cycle after the select.
   logic [3:0]  a_stage_valid;
   logic [3:0]  a_stage_array [4];
-  logic [53:0] a_stage_info [4];
+  logic [3:0]  a_first_beat;
+  logic [53:0] a_info_2;
+  logic [53:0] a_info_3;
+  logic        a_info_clock_2;
+  logic        a_info_clock_3;
   logic [3:0]  bus_stage_valid;
   logic [3:0]  bus_stage_store;
   logic [3:0]  bus_stage_array [4];
@@ -104,7 +111,6 @@ module trf_read_control (
 
   assign a_stage_valid[0] = a_fire;
   assign a_stage_array[0] = a_array;
-  assign a_stage_info[0] = {a_info, a_beat};
   assign bus_stage_valid[0] = bus_valid;
   assign bus_stage_store[0] = bus_store;
   assign bus_stage_array[0] = bus_array;
@@ -112,40 +118,36 @@ module trf_read_control (
   assign bus_stage_row[0] = bus_index;
 
   for (genvar s = 1; s < 4; s++) begin : g_stage
-    logic        a_info_clock;
     logic        bus_info_clock;
-    logic [53:0] a_info_stage;
+    logic        a_valid_stage;
+    logic [3:0]  a_array_stage;
+    logic        bus_valid_stage;
+    logic        bus_store_stage;
+    logic [3:0]  bus_array_stage;
     logic [4:0]  bus_tag_stage;
     logic [3:0]  bus_row_stage;
 
     always_ff @(posedge clock) begin
       if (!reset_n || flush) begin
-        a_stage_valid[s] <= 1'b0;
-        bus_stage_valid[s] <= 1'b0;
+        a_valid_stage <= 1'b0;
+        bus_valid_stage <= 1'b0;
       end else begin
-        a_stage_valid[s] <= a_stage_valid[s-1];
-        bus_stage_valid[s] <= bus_stage_valid[s-1];
+        a_valid_stage <= a_stage_valid[s-1];
+        bus_valid_stage <= bus_stage_valid[s-1];
       end
     end
 
     always_ff @(posedge clock) begin
-      a_stage_array[s] <= a_stage_array[s-1];
-      bus_stage_array[s] <= bus_stage_array[s-1];
-      bus_stage_store[s] <= bus_stage_store[s-1];
+      a_array_stage <= a_stage_array[s-1];
+      bus_array_stage <= bus_stage_array[s-1];
+      bus_store_stage <= bus_stage_store[s-1];
     end
 
-    trf_clock_gate u_gate_a_info (
-      .clock       (clock),
-      .enable      (a_stage_valid[s-1]),
-      .test_enable (scan_enable),
-      .gated_clock (a_info_clock)
-    );
-
-    always_ff @(posedge a_info_clock) begin
-      a_info_stage <= a_stage_info[s-1];
-    end
-
-    assign a_stage_info[s] = a_info_stage;
+    assign a_stage_valid[s] = a_valid_stage;
+    assign a_stage_array[s] = a_array_stage;
+    assign bus_stage_valid[s] = bus_valid_stage;
+    assign bus_stage_array[s] = bus_array_stage;
+    assign bus_stage_store[s] = bus_store_stage;
 
     trf_clock_gate u_gate_bus_info (
       .clock       (clock),
@@ -161,6 +163,33 @@ module trf_read_control (
 
     assign bus_stage_tag[s] = bus_tag_stage;
     assign bus_stage_row[s] = bus_row_stage;
+  end
+
+  always_ff @(posedge clock) begin
+    if (a_fire)
+      a_first_beat <= a_beat;
+  end
+
+  trf_clock_gate u_gate_a_info_2 (
+    .clock       (clock),
+    .enable      (a_stage_valid[1]),
+    .test_enable (scan_enable),
+    .gated_clock (a_info_clock_2)
+  );
+
+  always_ff @(posedge a_info_clock_2) begin
+    a_info_2 <= {a_issued_info, a_first_beat};
+  end
+
+  trf_clock_gate u_gate_a_info_3 (
+    .clock       (clock),
+    .enable      (a_stage_valid[2]),
+    .test_enable (scan_enable),
+    .gated_clock (a_info_clock_3)
+  );
+
+  always_ff @(posedge a_info_clock_3) begin
+    a_info_3 <= a_info_2;
   end
 
   // CANCELLED BEATS
@@ -182,7 +211,7 @@ module trf_read_control (
   end
 
   assign a_out_valid = a_stage_valid[3] & ~flush;
-  assign a_out_info = a_stage_info[3];
+  assign a_out_info = a_info_3;
   assign b_out_valid = bus_stage_valid[3] & ~bus_stage_store[3] & ~flush;
   assign store_out_valid = bus_stage_valid[3] & bus_stage_store[3] & ~flush;
   assign store_out_tag = bus_stage_tag[3];

@@ -207,9 +207,10 @@ module trf_rename #(
     end else begin
       if (retire_maps)
         retirement_map[retire_destination] <= retire_new;
-      if (flush_second)
-        speculative_map <= retirement_map;
-      else if (rename_valid && !is_store)
+      if (flush_second) begin
+        for (int i = 0; i < 8; i++)
+          speculative_map[i] <= retirement_map[i];
+      end else if (rename_valid && !is_store)
         speculative_map[destination] <= record_new;
     end
   end

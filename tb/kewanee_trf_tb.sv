@@ -44,8 +44,8 @@ module kewanee_trf_tb;
   // DESIGN
   logic scan_en = 0;
   logic test_mode = 0;
-  logic [31:0] scan_in = '0;
-  wire [31:0] scan_out;
+  logic [39:0] scan_in = '0;
+  wire [39:0] scan_out;
 
   logic disp_valid = 0;
   wire disp_ready;
