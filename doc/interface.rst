@@ -136,7 +136,7 @@ Physical tiles are allocated lowest number first, among the tiles that have a re
 =========  ==============================================  =====================  ============
 Class      Rename action                                    Queue entry            Complete when
 =========  ==============================================  =====================  ============
-load       new tile for dest, rows cleared, tag entered     no                     all 16 rows written
+load       new tile for dest, rows cleared, tag entered     no                     all 16 rows transferred
 store      none                                             yes, 16 reads          all 16 rows accepted by L2
 move       dest maps to source's tile, its count + 1       no                     at rename
 compute    new tile for dest, rows cleared                  yes, 16 A and 16 B     all 16 result rows written
@@ -206,7 +206,7 @@ A tile is never allocated while any row for it is in the load buffer, the result
 Array access
 ------------
 
-Each array serves one access a cycle: a write of one row, a row read, or a column read. Writes are granted one cycle ahead. When reads wanted an array in the previous cycle and a write holds it in this one, the next cycle goes to the reads, so a write and a read that keep wanting one array alternate. A load row and a result row for one array take turns. Two reads never go to one array in one cycle. When the A read and the second bus want one array, the second bus goes first. A B read follows its A read by at least two cycles, so when the two sources of a compute beat are in one array, its reads never meet. A read and a write of one row never meet, because a row is read only after it is ready and is written once between allocations.
+Each array serves one access a cycle: a write of one row, a row read, or a column read. Writes are granted one cycle ahead. When reads wanted an array in the previous cycle and a write holds it in this one, the next cycle goes to the reads, so a write and a read that keep wanting one array alternate. A load row and a result row for one array take turns, and the turn passes only when a write gets the array. Two reads never go to one array in one cycle. When the A read and the second bus want one array, the second bus goes first. A B read follows its A read by at least two cycles, so when the two sources of a compute beat are in one array, its reads never meet. A read and a write of one row never meet, because a row is read only after it is ready and is written once between allocations.
 
 Select
 ------

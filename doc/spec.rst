@@ -82,6 +82,54 @@ QUEUE_DEPTH  Cells   Flops     Cell area, macros included
 
 Each queue entry costs about 670 cells, so QUEUE_DEPTH 8 comes nearest the planned 48,000 placed instances, and we use it. The design is larger than planned because the plan counted about 12,000 flops. The 512-bit registers of the store buffer (3,700 flops), the load port (2,800), the result port (2,100), the four arrays' write and read registers (4,100) and the pass-through (1,000) make up most of the 17,200. None of them can go without cutting a function that the specification asks for, so the size stays above the plan and the placed count is recorded beside the target.
 
+Protocol models
+---------------
+
+We model-checked the rename, retire, flush and load-tag protocol in Murphi before writing its RTL. ``make model`` runs both models with Rumur on two threads, each under a five-minute limit, together with one seeded fault per model that must be reported. Both models run at the smallest size at which requests collide. Row data is abstracted to the identity of the tile that produced it. The core keeps its own ghost copy of the architectural map, so a read that finds another producer's data or an unwritten row is reported.
+
+The message model treats the core, the block, the L2 and the matrix engine as agents exchanging dispatch, retire and flush, L2 load rows by tag in any order, store rows, result rows and result credits. Every interleaving is explored, and a message that its receiver does not expect stops the run. It has 2 architectural and 4 physical tiles, 2 rows, 2 tags, 2 history records, 2 queue entries, 2 result credits, a load buffer of 1 row and a store buffer of 1 row.
+
+The pipeline model steps the block one clk_core edge at a time. It has the rename tables, counts and free tiles, row-ready bits, the queue with per-row wakeup, the select with its pending B reads, the per-array alternation, the load and result buffers, the read pipeline and flush cancellation. Two arrays hold two tiles each, with 2 architectural tiles, 2 rows, 2 queue entries, 2 history records, one L2 tag, 2 operand credits, 1 result credit, a load buffer of 2 rows and a store buffer of 1 row.
+
+The models check:
+
+- a tile is never allocated while it is referenced or while a row write or read for it is outstanding, and the count of every tile equals its references;
+- every row lands in the tile its operation owns, and every read sees its producer's data;
+- retirement follows program order, and the retirement map matches the core;
+- A and B beats pair in order, and no array serves two accesses in one cycle;
+- credits are conserved;
+- a waiting write is served within three contested cycles, and a read loses at most one contest;
+- no deadlock: from every state the block can drain without another flush.
+
+==============  ==========  =============  ====
+Model           States      Rules fired    Time
+==============  ==========  =============  ====
+messages        894,070     4,195,966      83 s
+pipeline        1,661,792   3,214,928      43 s
+==============  ==========  =============  ====
+
+Rules fixed by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Result credits are returned in the order the rows were accepted. A row may be written out of order, but its credit waits for all older rows. Otherwise the engine counts a later row's credit as its compute's last, and a retired compute can still have a row in the buffer that a flush drops.
+- disp_ready for cycle c+1 is computed in cycle c from the free tiles, queue entries and history records, less what the operation in rename takes in that cycle. Counting only the resources in use lets a third operation in, and it finds no record at its rename.
+- The turn between a load row and a result row for one array passes only when a write gets the array. If it passed at every contest, one of them could lose every cycle in which a read also waits.
+- A load row is looked up in the tag table in the cycle after it transfers, and its physical tile travels with it in the load buffer. A row that transferred in the cycle of a flush is still looked up and written. The first row of a load may transfer only from the cycle after the handshake, because a row that came in the handshake cycle would be looked up before the tag is written, and its load would retire with a row missing.
+- A retire and a flush at one edge retire first, and the result drop window runs through cycle c+2.
+- A load is complete for the core when its 16 rows have transferred on the L2 port. Some may still wait in the load buffer at its retire. This is safe because the tile cannot be allocated while any of its rows is outstanding.
+- The port register in cycle c+1 of a flush holds a beat loaded before the flush was seen, and the engine discards it. The block sends no beat of squashed work after that, and disp_ready is held low from cycle c+1 because rob_flush feeds its next-state logic in cycle c.
+- A B read goes out at the earliest in the cycle after its A read. The second bus takes pending B reads before stores, and only the oldest store reads.
+- A tile allocated at rename comes from the free vector of that cycle. A retire or a row write at the same edge frees a tile for the next rename only.
+- Each array's contest is decided before the select. A read wants the array if any read that could go this cycle targets it, and an array cycle won by reads but used by none is lost.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Resets, the AXI4-Lite slave and the pass-through.
+- The message model reads in row mode only, takes operand beats without credits, and has no arrays. It allocates any free tile rather than the lowest, closes the result flush window when no row is in flight, and keeps dispatch stopped while the window is open.
+- The pipeline model's read pipeline is two cycles instead of four. The L2 sends a pending row, in any order, in every cycle in which l2_ld_ready is high. The core retires as soon as it can. The engine pairs beats and returns credits at once, with one result credit. Counts are recomputed in one edge, with disp_ready held low for the three recovery cycles.
+- At these sizes the pipeline model holds at most two operations. It never reaches a late write into a reused tile, which the message model covers, nor a result row that waits on consecutive contested cycles. A history depth of three ran past five minutes.
+
 Timing budgets
 --------------
 
