@@ -1,0 +1,73 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ROOT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = kewanee_trf
+export WORK_HOME ?= $(ROOT_DIR)/build/flow
+export NUM_CORES = 8
+
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT_DIR)/design.json 2>/dev/null)
+DESIGN_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(ROOT_DIR)/design.json 2>/dev/null)
+export VERILOG_FILES ?= $(addprefix $(ROOT_DIR)/,$(DESIGN_FILES))
+export VERILOG_INCLUDE_DIRS ?= $(addprefix $(ROOT_DIR)/,$(DESIGN_INCLUDES))
+export SYNTH_HDL_FRONTEND = slang
+
+export SDC_FILE = $(ROOT_DIR)/constraints/kewanee_trf_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# LIBRARIES AND CORNERS
+# LVT first gives the flops and the clock buffers. SLVT stays out of synthesis.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns DONT_USE_CELLS after this file is read, so only an override keeps DFFHQx4 out. It is the one
+# flop with Q, and it has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# SYNTHESIS
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export CLOCK_GATE_MAP = $(FLOW_DIR)/clock_gate_map.v
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# FLOORPLAN
+# Sized at 48% from the first full synthesis and kept from then on.
+export DIE_AREA = 0 0 312.12 156.06
+export CORE_AREA = 1.08 1.08 311.04 154.98
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_HALO = 2.0
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+# Standard cells fill about a third of the free core. A local density of 0.60 lets the pair channels take their
+# registers while the crossbar spreads over the central channel.
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 40
+export SCAN_CHAIN_LENGTH = 500
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

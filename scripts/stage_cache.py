@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Keep flow stages whose inputs have the same content as when they were built.
+
+make judges stages by file dates, which a fresh checkout resets. 'save STAGE'
+records a hash of the stage's inputs after it was built. 'restore' walks the
+stages in order and, while each stage's recorded hash equals the hash of its
+inputs now, makes its results newer than every input, so make keeps them.
+"""
+import glob
+import hashlib
+import os
+import sys
+import time
+
+RESULTS = "build/flow/results/asap7/kewanee_trf/base"
+STAMPS = "build/flow/stamps"
+
+COMMON = ["flow/config.mk", "Makefile"]
+STAGES = [
+    ("synth", ["rtl/*.sv", "rtl/files.f", "flow/synth*.tcl", "flow/*.v", "constraints/*.sdc"], "1_"),
+    ("floorplan", ["flow/floorplan*.tcl", "flow/pins*.tcl", "flow/pdn*.tcl", "flow/macro*.tcl", "flow/tap*.tcl", "flow/scan*.tcl"], "2_"),
+    ("place", ["flow/place*.tcl", "flow/scan*.tcl"], "3_"),
+    ("cts", ["flow/cts*.tcl"], "4_"),
+    ("grt", ["flow/grt*.tcl", "flow/route*.tcl"], "5_1_"),
+    ("route", ["flow/route*.tcl", "flow/drt*.tcl"], "5_"),
+    ("finish", ["flow/final*.tcl", "flow/fill*.tcl"], "6_"),
+]
+
+
+def digest(patterns, previous):
+    hasher = hashlib.sha256(previous.encode())
+    for pattern in COMMON + patterns:
+        for path in sorted(glob.glob(pattern)):
+            hasher.update(path.encode())
+            with open(path, "rb") as handle:
+                hasher.update(handle.read())
+    return hasher.hexdigest()
+
+
+def hashes():
+    previous = ""
+    for name, patterns, _ in STAGES:
+        previous = digest(patterns, previous)
+        yield name, previous
+
+
+def outputs(prefix):
+    return sorted(glob.glob(os.path.join(RESULTS, prefix + "*")))
+
+
+def save(stage):
+    os.makedirs(STAMPS, exist_ok=True)
+    for name, value in hashes():
+        if name == stage:
+            with open(os.path.join(STAMPS, name + ".sha256"), "w") as handle:
+                handle.write(value + "\n")
+            return 0
+    print(f"stage_cache: unknown stage {stage}", file=sys.stderr)
+    return 1
+
+
+def restore():
+    now = time.time()
+    for step, (name, value) in enumerate(hashes()):
+        stamp = os.path.join(STAMPS, name + ".sha256")
+        prefix = next(p for n, _, p in STAGES if n == name)
+        files = outputs(prefix)
+        if not files or not os.path.exists(stamp):
+            break
+        with open(stamp) as handle:
+            if handle.read().strip() != value:
+                print(f"stage_cache: {name} inputs changed, rebuilt from here")
+                break
+        for path in files:
+            os.utime(path, (now + step, now + step))
+        print(f"stage_cache: {name} kept")
+    return 0
+
+
+if __name__ == "__main__":
+    if len(sys.argv) == 2 and sys.argv[1] == "restore":
+        sys.exit(restore())
+    if len(sys.argv) == 3 and sys.argv[1] == "save":
+        sys.exit(save(sys.argv[2]))
+    print("usage: stage_cache.py restore | save STAGE", file=sys.stderr)
+    sys.exit(2)
