@@ -34,8 +34,9 @@ set_load 10 [all_outputs]
 set core_outside [at_mean_arrival clk_core]
 
 # rst_core_n comes from a register in the core and also gates the accepting and valid outputs, so it is timed in and
-# through like data.
-set_input_delay {*}$core_outside -max 300 [get_ports rst_core_n]
+# through like data. The path from the north pin to pt_out_valid on the east edge leaves about 120 ps inside the block
+# at a 300 ps budget, so the driving register must sit at the block's north edge and gets 100 ps.
+set_input_delay {*}$core_outside -max 100 [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 
 set dispatch_in [get_ports {disp_valid disp_op[*] rob_retire rob_flush}]

@@ -35,7 +35,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # CLK_CORE PORTS
 # Functional ports keep their functional budgets, since the reset gating of the outputs and the port flops still
 # switch while shifting.
-set_input_delay {*}$core_outside -max 300 [get_ports rst_core_n]
+set_input_delay {*}$core_outside -max 100 [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 
 set dispatch_in [get_ports {disp_valid disp_op[*] rob_retire rob_flush}]

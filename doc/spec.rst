@@ -145,7 +145,7 @@ pass-through              550 ps    420 ps at each end
 AXI4-Lite (aclk, 2 ns)    800 ps    1170 ps
 ========================  ========  ===============================
 
-Every functional port is registered, so each of these shares holds only the wire from the pin to the first or last register and its buffers. The resets are the exception. rst_core_n and aresetn are asserted on a clock edge outside the block and gate the accepting and valid outputs directly. The reset input delay is 300 ps for rst_core_n and 500 ps for aresetn, which leaves about 150 ps from the reset pin through the gate to a south-edge output at 350 ps.
+Every functional port is registered, so each of these shares holds only the wire from the pin to the first or last register and its buffers. The resets are the exception. rst_core_n and aresetn are asserted on a clock edge outside the block and gate the accepting and valid outputs directly. The reset input delay is 100 ps for rst_core_n and 500 ps for aresetn. The first placement showed that 300 ps for rst_core_n left only 120 ps for the path from the north pin through the gate to pt_out_valid on the east edge (550 ps outside), so the core must drive rst_core_n from a register at the block's north edge.
 
 We expect these paths to bind: the wakeup and select loop, the macro read through the rotation multiplexer into the read register (about 240 ps of macro access with derate, plus the 2:1 multiplexer and wire from the pair channel), the crossbar across the central channel into the port registers, the tag lookup ahead of the load buffer, and the synchronous reset fan-out, which is pipelined.
 

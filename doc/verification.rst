@@ -85,3 +85,40 @@ row_accesses_per_cycle                 load rows taken, A and B beats and result
 power_window_start_ns, _end_ns         the window, from the first beat of period 3 to the first beat of period 38
 passthrough_cycles                     cycles from pt_in_valid to pt_out_valid, measured in every run
 =====================================  ==============================================================================
+
+Mutants
+-------
+
+Sign-off draws its mutants from the RTL as Yosys reads it, without assertions, and a mutant is caught when a run fails. A surviving mutant gets a directed sequence when it changes what the ports show within the rules of the interface note. The others in the table change no output in any cycle, valid or not, so no bench can catch them. The draw follows the text of the RTL, so the list holds the survivors of the draws at QUEUE_DEPTH 16 and at QUEUE_DEPTH 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - ``age`` in ``trf_queue``
+     - An entry filled below an occupied entry is taken as older than it.
+     - Caught by test=same_array. A compute in entry 1 and a younger one refilled into entry 0 both wait on row 0 of a load, which comes last, and the older must send all its A beats first.
+   * - ``rows_b_next`` of queue entry 6
+     - A load row written into the B source sets ready bit 7 as well, unless the row is 7.
+     - Caught by test=load_wakeup. Six stores of a held load fill entries 0 to 5, and the compute in entry 6 must stop at A beat 7 while row 7 of its B source is held.
+   * - ``count`` in ``trf_pending_b``
+     - The pending B count is kept through a clk_core reset.
+     - Caught by test=reset_core. A reset of two cycles comes while the pending B reads wait for B credits, and reads still counted after it would reach the port with no A beat.
+   * - ``read_valid`` of array 3
+     - The read register also loads in the cycle after a write.
+     - No port shows it. The register is read only in the cycle after its own read loaded it, and a write one cycle behind that read reloads it at the edge at which the port register takes the data. The array's assertion ``read_in_cycle_three`` fails on it, but mutants run without assertions.
+   * - Dynamic clock gate of queue entry 14 (QUEUE_DEPTH 16)
+     - The gate stays open.
+     - No port shows it. While the enable is low the entry's rows, beat and ready bit reload the values they hold, and a free entry is rewritten at its next fill.
+   * - ``table_tags`` entry 13 in ``trf_load_port``
+     - The tag is also written at a reset or flush.
+     - No port shows it. The entry's valid bit clears in the same cycle, a tag is compared only while its valid bit is set, and only a table write, which writes the tag too, sets it again. Sign-off proves the same change on entry 14 equivalent.
+   * - ``fill_info`` bit 32 of a store
+     - A store entry's engine field bit 32 is set.
+     - No port shows it. A store entry uses only its tag bits, and the engine fields are taken only for the A reads of computes.
+   * - ``bus_slot`` in ``trf_read_control``
+     - The request fields of the second read bus take the store head in every cycle without a B read.
+     - No port shows it. The fields are used only in the cycle after a B read or a store read was selected, and both versions load the same values then.

@@ -139,3 +139,8 @@ foreach chain $chains {
 }
 close $report
 utl::info FLW 932 "Stitched $index scan chains, [dict get $chains_of clk_core] on clk_core and $axi_chains on aclk."
+
+# SUPPLY PINS
+# Placement adds port and repair buffers without joining their supply pins, which the flow otherwise does only in
+# its final report. Join them here, so the placed database is complete for the checks that read it.
+global_connect

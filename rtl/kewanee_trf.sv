@@ -156,12 +156,13 @@ module kewanee_trf #(
     .clear_toggle    (clear_toggle)
   );
 
-  // The handshake outputs fall with aresetn itself, ahead of the synchronized reset.
-  assign s_axi_awready = axi_awready & aresetn;
-  assign s_axi_wready = axi_wready & aresetn;
-  assign s_axi_bvalid = axi_bvalid & aresetn;
-  assign s_axi_arready = axi_arready & aresetn;
-  assign s_axi_rvalid = axi_rvalid & aresetn;
+  // The handshake outputs fall with aresetn itself, ahead of the synchronized reset, and stay low until the
+  // synchronized reset has cleared the registers behind them, however short the reset was.
+  assign s_axi_awready = axi_awready & aresetn & reset_axi_n;
+  assign s_axi_wready = axi_wready & aresetn & reset_axi_n;
+  assign s_axi_bvalid = axi_bvalid & aresetn & reset_axi_n;
+  assign s_axi_arready = axi_arready & aresetn & reset_axi_n;
+  assign s_axi_rvalid = axi_rvalid & aresetn & reset_axi_n;
 
   // RENAME
   logic                             flush;
@@ -191,7 +192,7 @@ module kewanee_trf #(
   ) u_rename (
     .clock           (clk_core),
     .reset_n         (unit_reset_n[UNIT_RENAME]),
-    .reset_port_n    (rst_core_n),
+    .reset_port_n    (rst_core_n & unit_reset_n[UNIT_RENAME]),
     .scan_enable     (scan_en),
     .disp_valid      (disp_valid),
     .disp_ready      (disp_ready),
@@ -411,7 +412,7 @@ module kewanee_trf #(
   ) u_operand_ports (
     .clock          (clk_core),
     .reset_n        (unit_reset_n[UNIT_OPERAND]),
-    .reset_port_n   (rst_core_n),
+    .reset_port_n   (rst_core_n & unit_reset_n[UNIT_OPERAND]),
     .scan_enable    (scan_en),
     .flush          (flush),
     .credit_setting (operand_credit_setting),
@@ -447,7 +448,7 @@ module kewanee_trf #(
   ) u_load_port (
     .clock        (clk_core),
     .reset_n      (unit_reset_n[UNIT_LOAD]),
-    .reset_port_n (rst_core_n),
+    .reset_port_n (rst_core_n & unit_reset_n[UNIT_LOAD]),
     .scan_enable  (scan_en),
     .flush        (flush),
     .l2_ld_valid  (l2_ld_valid),
@@ -479,7 +480,7 @@ module kewanee_trf #(
   ) u_result_port (
     .clock          (clk_core),
     .reset_n        (unit_reset_n[UNIT_RESULT]),
-    .reset_port_n   (rst_core_n),
+    .reset_port_n   (rst_core_n & unit_reset_n[UNIT_RESULT]),
     .scan_enable    (scan_en),
     .flush          (flush),
     .flush_window   (flush_window),
@@ -508,7 +509,7 @@ module kewanee_trf #(
   ) u_store_port (
     .clock        (clk_core),
     .reset_n      (unit_reset_n[UNIT_STORE]),
-    .reset_port_n (rst_core_n),
+    .reset_port_n (rst_core_n & unit_reset_n[UNIT_STORE]),
     .scan_enable  (scan_en),
     .flush        (flush),
     .reserve      (store_go),
@@ -636,7 +637,7 @@ module kewanee_trf #(
     .out_data    (pt_out_data)
   );
 
-  assign pt_out_valid = passthrough_valid & rst_core_n;
+  assign pt_out_valid = passthrough_valid & rst_core_n & unit_reset_n[UNIT_PASSTHROUGH];
 
   // COUNTERS
   // The order follows the counter registers from 0x100.

@@ -48,7 +48,7 @@ mode = "func"
 [[timing.port]]
 name = ["rst_core_n"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["aresetn"]

@@ -43,6 +43,77 @@ task automatic randomize_knobs();
   pt_valid_percent = rng.range(20, 100);
 endtask
 
+// DISPATCH LIMITS
+// disp_ready looks two operations ahead, so with F history records, tiles or
+// queue entries free and none coming back, exactly F - 1 operations are taken
+// however closely they come. Offered back to back, the last three meet the
+// limit in consecutive cycles, and every operation taken must be renamed.
+task automatic dispatch_limit(int resource);
+  TrfOp blocker;
+  TrfOp ops [$];
+  int list [$];
+  int free_count;
+  int taken;
+  int blocked;
+
+  wait_quiet();
+  retire_hold = 1;
+  case (resource)
+    0: begin
+      free_count = HISTORY_DEPTH;
+      for (int i = 0; i < free_count + 2; i++)
+        ops.push_back(op_move(rng.range(0, 7), rng.range(0, 7)));
+    end
+    1: begin
+      free_tiles(list);
+      free_count = list.size();
+      for (int i = 0; i < free_count + 2; i++) begin
+        ops.push_back(op_load(rng.range(0, 7)));
+        ops[i].load_latency = 1;
+        for (int r = 0; r < ROWS; r++)
+          ops[i].row_hold[r] = 1;
+      end
+    end
+    default: begin
+      blocked = rng.range(0, 7);
+      blocker = op_load(blocked);
+      for (int r = 0; r < ROWS; r++)
+        blocker.row_hold[r] = 1;
+      issue(blocker);
+      free_count = QUEUE_DEPTH;
+      for (int i = 0; i < free_count + 2; i++)
+        ops.push_back(op_store(blocked));
+    end
+  endcase
+  foreach (ops[i])
+    issue(ops[i]);
+  while (!finishing && !ops[0].accepted)
+    @(cycle_done);
+  wait_cycles(free_count + 40);
+
+  taken = 0;
+  foreach (ops[i])
+    taken += ops[i].accepted;
+  if (taken != free_count - 1)
+    fail($sformatf("%0d of %0d operations taken at the %s limit with %0d free, %0d expected",
+                   taken, ops.size(), resource == 0 ? "history" : resource == 1 ? "tile" : "queue",
+                   free_count, free_count - 1));
+  for (int i = 1; i < taken; i++)
+    if (ops[i].accept_edge != ops[i - 1].accept_edge + 1)
+      note($sformatf("%s taken %0d cycles after the one before", ops[i].describe(),
+                     ops[i].accept_edge - ops[i - 1].accept_edge));
+
+  retire_hold = 0;
+  foreach (ops[i])
+    for (int r = 0; r < ROWS; r++)
+      ops[i].row_hold[r] = 0;
+  if (blocker != null)
+    for (int r = 0; r < ROWS; r++)
+      blocker.row_hold[r] = 0;
+  wait_quiet();
+  check_arch("after the dispatch limit");
+endtask
+
 // RENAME, MOVE AND FREE
 task automatic test_rename_move();
   TrfOp move_op;
@@ -102,6 +173,10 @@ task automatic test_rename_move();
   retire_percent = 100;
   check_arch("after a retire and a flush in one cycle");
 
+  // three operations in consecutive cycles at each dispatch limit
+  for (int resource = 0; resource < 3; resource++)
+    dispatch_limit(resource);
+
   // churn to expose a leaked or twice-freed tile
   weight_load = 35;
   weight_store = 10;
@@ -155,6 +230,154 @@ task automatic oldest_first();
     fail($sformatf("%s sent A beats before the older %s had finished", younger.describe(), older.describe()));
 endtask
 
+// A queue entry is filled lowest free first, so a younger compute can take an
+// entry below an older one. The first operation holds entry 0 while the older
+// compute, waiting on a loading tile, takes entry 1. Entry 0 is refilled by the
+// younger compute once the first has read its last row, and both then wait on
+// row 0 of the load, which comes last.
+task automatic oldest_first_refilled(bit first_is_store);
+  TrfOp first;
+  TrfOp load_op;
+  TrfOp older;
+  TrfOp younger;
+  int target;
+  int other;
+
+  wait_quiet();
+  target = rng.range(0, 7);
+  other = other_arch(target, target);
+  if (first_is_store)
+    first = op_store(other);
+  else
+    first = op_compute(other_arch(target, other), other, other);
+  load_op = op_load(target);
+  load_op.load_reverse = 1;
+  load_op.load_latency = 1;
+  load_op.load_gap = 0;
+  for (int r = 0; r < ROWS; r++)
+    load_op.row_hold[r] = 1;
+  older = op_compute(other_arch(target, other), target, other);
+  younger = op_compute(other_arch(target, other), target, other);
+  older.result_stream = 0;
+  younger.result_stream = 0;
+  issue(first);
+  issue(load_op);
+  issue(older);
+  wait_accepted(older);
+
+  // the first operation leaves entry 0 with its last read
+  while (!finishing && (first_is_store ? first.rows_stored : first.beats_a) < ROWS)
+    @(cycle_done);
+  issue(younger);
+  wait_accepted(younger);
+  wait_cycles(4);
+  if (older.beats_a > 0 || younger.beats_a > 0)
+    fail("a compute started before its loading source had row 0");
+  for (int r = 0; r < ROWS; r++)
+    load_op.row_hold[r] = 0;
+  wait_quiet();
+  if (younger.first_beat_edge <= older.last_beat_edge)
+    fail($sformatf("%s in a refilled entry sent A beats before the older %s had finished",
+                   younger.describe(), older.describe()));
+endtask
+
+// ONE ARRAY WANTED BY ALL
+// The writer streams result rows into array p while the loader loads into p,
+// the reader reads the loader's tile row by row as it comes, and the steady
+// reader reads a ready tile in p. Filler loads between the writer and the
+// loader move the loader's tile into the writer's array. A waiting write is
+// served within three contested cycles and a read loses at most one contest,
+// so at the ports:
+// - the reader's A beat k comes within 30 cycles of the transfer of row k (24
+//   cycles to its write, a lost contest, the select and the four-cycle read),
+//   or within 2 cycles of beat k-1;
+// - from the writer's last A beat to the steady reader's last, every A read
+//   goes to p and the A bus is never idle in two cycles in a row.
+task automatic contested_array();
+  TrfOp writer;
+  TrfOp loader;
+  TrfOp reader;
+  TrfOp steady;
+  TrfOp filler;
+  int list [$];
+  int inside [$];
+  int outside [$];
+  int spare [$];
+  int array_p;
+  int fillers;
+  int idle;
+  longint limit;
+
+  wait_quiet();
+  free_tiles(list);
+  array_p = list.size() > 0 ? list[0] % 4 : 0;
+  fillers = -1;
+  for (int i = 1; i < list.size() && fillers < 0; i++)
+    if (list[i] % 4 == array_p)
+      fillers = i - 1;
+  for (int a = 0; a < ARCH_TILES; a++)
+    if (model.phys_of(a) % 4 == array_p)
+      inside.push_back(a);
+    else
+      outside.push_back(a);
+  if (fillers < 0 || list.size() < fillers + 4 || inside.size() == 0 || outside.size() < 2) begin
+    note("no free tiles put a load and a result stream into one array");
+    return;
+  end
+  for (int a = 0; a < ARCH_TILES; a++)
+    if (a != inside[0] && a != outside[0] && a != outside[1])
+      spare.push_back(a);
+
+  writer = op_compute(spare[0], outside[0], outside[1]);
+  writer.result_stream = 1;
+  writer.result_latency = 14;
+  issue(writer);
+  for (int i = 0; i < fillers; i++) begin
+    filler = full_rate_load(spare[2]);
+    issue(filler);
+  end
+  loader = full_rate_load(spare[1]);
+  loader.load_latency = 18;
+  issue(loader);
+  reader = op_compute(spare[3], spare[1], outside[0]);
+  reader.result_stream = 0;
+  reader.result_latency = 40;
+  issue(reader);
+  steady = op_compute(spare[3], inside[0], outside[1], 1, 0);
+  steady.result_stream = 0;
+  steady.result_latency = 40;
+  issue(steady);
+  wait_quiet();
+
+  $display("note: contested array %0d: results into tile %0d in cycles %0d to %0d, load rows in cycles %0d to %0d, reader beats in cycles %0d to %0d, steady beats in cycles %0d to %0d",
+           array_p, writer.dest_tile, writer.result_edge[0], writer.result_edge[ROWS - 1],
+           loader.row_edge[0], loader.row_edge[ROWS - 1], reader.beat_edge[0], reader.beat_edge[ROWS - 1],
+           steady.beat_edge[0], steady.beat_edge[ROWS - 1]);
+  if (writer.dest_tile % 4 != array_p)
+    note($sformatf("result rows went to tile %0d, outside array %0d", writer.dest_tile, array_p));
+
+  for (int k = 0; k < ROWS; k++) begin
+    limit = loader.row_edge[k] + 30;
+    if (k > 0 && reader.beat_edge[k - 1] + 2 > limit)
+      limit = reader.beat_edge[k - 1] + 2;
+    if (reader.beat_edge[k] > limit)
+      fail($sformatf("%s A beat %0d in cycle %0d, row %0d transferred in cycle %0d, beat %0d in cycle %0d",
+                     reader.describe(), k, reader.beat_edge[k], k, loader.row_edge[k], k - 1,
+                     k > 0 ? reader.beat_edge[k - 1] : -1));
+  end
+
+  idle = 0;
+  for (longint e = writer.last_beat_edge + 1; e <= steady.last_beat_edge; e++) begin
+    if (a_beat_log.exists(e))
+      idle = 0;
+    else
+      idle++;
+    if (idle == 2)
+      fail($sformatf("no A beat in cycles %0d and %0d while %s had beats left in the contested array",
+                     e - 1, e, steady.describe()));
+  end
+endtask
+
 task automatic test_same_array();
   // the queue's order right after reset
   oldest_first();
@@ -188,6 +411,14 @@ task automatic test_same_array();
   // with every source row ready and no writes, the older compute takes the A bus first
   oldest_first();
 
+  // the same when the younger compute sits in the lower entry
+  oldest_first_refilled(1);
+  oldest_first_refilled(0);
+
+  // a load row, result rows and reads all want one array
+  for (int i = 0; i < 3; i++)
+    contested_array();
+
   // a slow engine keeps B reads pending while other arrays are served
   engine_pop_percent = 25;
   for (int i = 0; i < 3; i++) begin
@@ -209,6 +440,47 @@ task automatic test_same_array();
 endtask
 
 // WAKEUP ON A LOADING TILE
+// Six stores of a held load fill entries 0 to 5, so the compute lands in entry
+// 6, the highest but one of the planned queue. Its B source loads in order up
+// to a held row 7, and its A beats must stop at beat 7 until that row is in.
+task automatic wakeup_in_high_entry();
+  TrfOp blocker;
+  TrfOp load_op;
+  TrfOp compute_op;
+  int blocked;
+  int loading;
+  int ready;
+
+  wait_quiet();
+  blocked = rng.range(0, 7);
+  loading = other_arch(blocked, blocked);
+  ready = other_arch(blocked, loading);
+  blocker = op_load(blocked);
+  for (int r = 0; r < ROWS; r++)
+    blocker.row_hold[r] = 1;
+  issue(blocker);
+  for (int i = 0; i < 6; i++)
+    issue(op_store(blocked));
+  load_op = full_rate_load(loading);
+  load_op.row_hold[7] = 1;
+  compute_op = op_compute(other_arch(blocked, loading), ready, loading);
+  issue(load_op);
+  issue(compute_op);
+
+  while (!finishing && load_op.rows_delivered < 7)
+    @(cycle_done);
+  wait_cycles(30);
+  if (compute_op.beats_a != 7)
+    fail($sformatf("%s sent %0d A beats while row 7 of its B source was held, 7 expected",
+                   compute_op.describe(), compute_op.beats_a));
+  load_op.row_hold[7] = 0;
+  while (!finishing && compute_op.beats_a < ROWS)
+    @(cycle_done);
+  for (int r = 0; r < ROWS; r++)
+    blocker.row_hold[r] = 0;
+  wait_quiet();
+endtask
+
 task automatic test_load_wakeup();
   TrfOp holders [$];
   TrfOp first_load;
@@ -258,6 +530,9 @@ task automatic test_load_wakeup();
                      compute_op.describe(), latency, WAKEUP_BOUND));
   end
   wait_quiet();
+
+  // a compute in a high queue entry behind six waiting stores
+  wakeup_in_high_entry();
 
   // the first row in the cycle after the dispatch handshake
   for (int i = 0; i < 8; i++) begin
@@ -529,7 +804,114 @@ task automatic flush_when(int trigger);
   flush_now(trigger == 4 ? 2 : 1);
 endtask
 
+// RETIRED ROWS KEPT AT A FLUSH
+// The older compute's result rows go into the array that the younger one
+// reads, so they wait there while the younger one's rows are written into a
+// free array. Credits still come back in acceptance order, the older compute
+// retires at its last credit with a flush in the same cycle or the next, and
+// its tile must then hold all 16 rows.
+task automatic retired_rows_kept(bit same_cycle);
+  TrfOp older;
+  TrfOp younger;
+  int list [$];
+  int inside [$];
+  int outside [$];
+  int spare [$];
+  int younger_rows;
+
+  wait_quiet();
+  free_tiles(list);
+  if (list.size() < 2) begin
+    note("fewer than two tiles free for the retired-rows case");
+    return;
+  end
+  for (int a = 0; a < ARCH_TILES; a++)
+    if (model.phys_of(a) % 4 == list[0] % 4)
+      inside.push_back(a);
+    else if (model.phys_of(a) % 4 != list[1] % 4)
+      outside.push_back(a);
+    else
+      spare.push_back(a);
+  if (inside.size() == 0 || outside.size() == 0) begin
+    note("no sources around the retired-rows case");
+    return;
+  end
+  foreach (outside[i])
+    spare.push_back(outside[i]);
+
+  older = op_compute(spare[0], outside[0], outside[$]);
+  older.result_stream = 0;
+  older.result_latency = 0;
+  younger = op_compute(spare[$], inside[0], inside[$], 1, 0);
+  younger.result_stream = 1;
+  younger.result_latency = 0;
+  issue(older);
+  issue(younger);
+  wait_accepted(younger);
+  if (same_cycle)
+    flush_request = 2;
+  while (!finishing && older.complete_edge < 0)
+    @(cycle_done);
+  younger_rows = younger.results_sent;
+  if (!same_cycle)
+    flush_request = 1;
+  while (!finishing && last_flush_edge < older.complete_edge)
+    @(cycle_done);
+  if (!older.retired || older.retire_edge != older.complete_edge + 1)
+    fail($sformatf("%s did not retire in the cycle after its last credit", older.describe()));
+  $display("note: %s into tile %0d, last credit in cycle %0d with %0d rows of %s sent, flush in cycle %0d",
+           older.describe(), older.dest_tile, older.complete_edge, younger_rows, younger.describe(),
+           younger.squash_edge);
+  issue(op_store(older.dest));
+  wait_quiet();
+endtask
+
+// RESULT ROWS IN THE FLUSH WINDOW
+// The engine still sends rows of the squashed compute in cycles c+1 and c+2.
+// They are dropped, their credits come back, and the tile that the flush
+// frees is reloaded and read back.
+task automatic result_flush_window();
+  TrfOp op;
+  TrfOp reuser;
+  int dest;
+  int late;
+
+  for (int attempt = 0; attempt < 6; attempt++) begin
+    wait_quiet();
+    dest = rng.range(0, 7);
+    op = op_compute(dest, rng.range(0, 7), rng.range(0, 7), rng.chance(50), rng.chance(50));
+    op.result_stream = 0;
+    op.result_latency = 0;
+    issue(op);
+    while (!finishing && !(op.results_sent >= 4 + attempt && res_held >= 2))
+      @(cycle_done);
+    flush_now();
+    wait_cycles(4);
+    late = 0;
+    for (int i = 0; i < ROWS; i++)
+      if (op.result_edge[i] == last_flush_edge + 1 || op.result_edge[i] == last_flush_edge + 2)
+        late++;
+    reuser = op_load(dest);
+    reuser.load_latency = 1;
+    reuser.load_gap = 0;
+    reuser.load_reverse = 1;
+    issue(reuser);
+    issue(op_store(dest));
+    wait_quiet();
+    if (op.results_credited != op.results_sent)
+      fail($sformatf("%s sent %0d result rows and got %0d credits back after the flush in cycle %0d",
+                     op.describe(), op.results_sent, op.results_credited, last_flush_edge));
+    if (late == 2)
+      return;
+  end
+  note("no flush met result rows in both cycles c+1 and c+2");
+endtask
+
 task automatic test_flush();
+  retired_rows_kept(1);
+  retired_rows_kept(0);
+  retired_rows_kept(1);
+  result_flush_window();
   fill_arch();
   random_traffic = 1;
   l2_latency_max = 10;
@@ -595,6 +977,18 @@ task automatic test_reset_core();
   wait_cycles(600);
   wait_quiet();
   default_knobs();
+
+  // a short reset while every pending B read waits for a B credit
+  engine_pop_b_percent = 0;
+  for (int i = 0; i < 3; i++)
+    issue(op_compute(rng.range(0, 7), rng.range(0, 7), rng.range(0, 7), rng.chance(50), rng.chance(50)));
+  while (!finishing && opb_buffer < eff_operand_credits)
+    @(cycle_done);
+  wait_cycles(40);
+  request_core_reset(2);
+  engine_pop_b_percent = -1;
+  wait_cycles(100);
+  wait_quiet();
 endtask
 
 // RESET OF ACLK ALONE
