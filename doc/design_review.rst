@@ -87,24 +87,24 @@ Second review
      - Reads selected on their own pair operand A of one compute with operand B of a younger one when a B source row is still loading. Making B follow A alone can deadlock two computes.
      - serious
      - An A read is selected only when both operands' rows of that beat are ready. B reads go out strictly in the order of their A reads, from a queue of pending B reads.
-     - test=same_array, test=load_wakeup, test=random
+     - test=same_array (oldest_first_refilled), test=load_wakeup (wakeup_in_high_entry), test=random; held in the design from its first RTL
    * - SR2
      - Store completion and flush were undefined, so store rows could be lost at a flush or left in the buffer for a reused tag.
      - serious
      - A store is complete when L2 has accepted its 16 rows, and the core retires it only then. At a flush the store buffer is cleared, and L2 discards the rows of unretired stores accepted through the cycle after the flush.
-     - test=flush, test=store_backpressure
+     - test=flush, test=store_backpressure; held in the design from its first RTL
    * - SR3
      - A load accepted while no tile is free waits for rename, and its early L2 rows are dropped as an unknown tag, so the core hangs.
      - serious
      - disp_ready is high only when two more operations can be renamed, so every accepted operation is renamed in the next cycle and its tag is in the table before its first row can arrive.
-     - test=load_wakeup
+     - test=load_wakeup (first row in the cycle after the handshake, also as tiles run short); held in the design from its first RTL
    * - SR4
      - An operand beat on the port at a flush survives in the engine and shifts the pairing of later beats.
      - serious
      - An operand flush window: the engine discards the beats that arrive in the cycle after the flush and returns their credits. The block restores credits only for cancelled beats and sends no beat in that window.
-     - test=flush
+     - test=flush; held in the design from its first RTL
    * - SR5
      - An asynchronously asserted reset changes handshake outputs inside the neighbours' setup window.
      - serious
      - Both resets are asserted synchronously to their clock at the port, with an input delay, and the paths from the reset ports to the gated outputs are timed.
-     - timing: reset input delays in the functional SDC; test=reset_core, test=reset_axi
+     - timing: reset input delays in the functional SDC, run r05 (-198.5 ps at a 300 ps budget, now 100 ps); test=reset_core and test=reset_axi with one-cycle pulses, which found stale outputs after a short reset (fixed)

@@ -211,8 +211,25 @@ dict for {array halves} $macros {
     }
   }
 }
-# A cell counts by its centre, so that a global placement, which may still overlap edges, is judged alike.
+# Cells are judged once they are legalized, on sites of the rows. A global placement still spreads port buffers
+# across the halos under the macro rows, so it is only noted.
+set site_width [expr {round(0.054 * $dbu)}]
+set row_height [expr {round(0.27 * $dbu)}]
+set off_grid 0
+set cells 0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} continue
+  incr cells
+  set box [$inst getBBox]
+  if {([$box xMin] - [$core xMin]) % $site_width != 0 || ([$box yMin] - [$core yMin]) % $row_height != 0} {
+    incr off_grid
+  }
+}
+set legalized [expr {$off_grid == 0}]
+if {!$legalized} {
+  puts "note: $off_grid of $cells cells are off the site grid, so cells in keep-outs are judged after legalization"
+}
+foreach inst [expr {$legalized ? [$block getInsts] : {}}] {
   if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -1,0 +1,89 @@
+Runs
+====
+
+Every run of the flow that decided something, failed ones too. WNS and TNS are setup at SS (0.63 V, 100 C) with 5% derate, 10% on the macros and 30 ps uncertainty, ideal clocks and placement parasitics unless the row says otherwise. Hold is the worst hold slack at the same state. Overflow is the global router's total. All figures rest on the fakeram7_64x256 typical-only view and are estimates where that view matters. A record in ``runs/records/`` goes with each run that has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 16 10 11 9 10 7 21
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - a792a6d
+     - synthesis, QUEUE_DEPTH 16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 62,142 cells, 21,548 um2 with macros
+   * - r02
+     - a792a6d
+     - placement, QUEUE_DEPTH 16; scan stitch failed
+     - -301.7
+     - -2,216
+     - -3.9
+     - GPL weighted congestion 1.40
+     - n/a
+     - 24,060 um2, 50% of the core
+   * - r03
+     - 941ccce
+     - synthesis, QUEUE_DEPTH 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 56,943 cells, 20,812 um2 with macros
+   * - r04
+     - 941ccce
+     - grid analysis on the r05 placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - static drop 1.99% VDD, 1.82% VSS at 124 mW
+   * - r05
+     - 941ccce
+     - placement, QUEUE_DEPTH 8, 40 chains
+     - -198.5
+     - -1,516
+     - -3.3
+     - GPL weighted congestion 1.33
+     - n/a
+     - 63,489 placed instances
+   * - r06
+     - 941ccce
+     - global route of r05
+     - -211.6 (global-route parasitics)
+     - -82.7
+     - +18.7
+     - 47,972
+     - n/a
+     - wire 1,659,224 um
+   * - r07
+     - b56a2f3
+     - CI on a clean clone, through global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - check_placed failed: 20,208 supply pins of placement buffers unconnected
+
+Records
+-------
+
+- ``records/r02_first_placement.rst``: scan_en fan-out, chain count and queue depth.
+- ``records/r05_placement_q8.rst``: reset-gated outputs and the placed instance count.
+- ``records/r06_global_route.rst``: the congestion map at the central gap and the macro rows.
+- ``records/r07_ci_supply_pins.rst``: unconnected supply pins of placement buffers.
