@@ -652,15 +652,19 @@ module kewanee_trf #(
   );
 
   // OPERAND READ LATENCY
-  // A read selected in cycle c is on its port in cycle c+4 unless a flush cancelled it.
+  // A read selected in cycle c is on its port in cycle c+4 unless a flush or a reset cancelled it.
   operand_a_in_four_cycles: assert property (
     @(posedge clk_core) disable iff (!unit_reset_n[UNIT_READ])
-    !$past(a_fire, 4) || !$past(unit_reset_n[UNIT_READ], 4) || a_beat_event || $past(flush, 1) || $past(flush, 2) || $past(flush, 3)
+    !$past(a_fire, 4) || a_beat_event || $past(flush, 1) || $past(flush, 2) || $past(flush, 3)
+      || !$past(unit_reset_n[UNIT_READ], 1) || !$past(unit_reset_n[UNIT_READ], 2) || !$past(unit_reset_n[UNIT_READ], 3)
+      || !$past(unit_reset_n[UNIT_READ], 4)
   );
 
   operand_b_in_four_cycles: assert property (
     @(posedge clk_core) disable iff (!unit_reset_n[UNIT_READ])
-    !$past(b_go, 5) || !$past(unit_reset_n[UNIT_READ], 5) || b_beat_event || $past(flush, 1) || $past(flush, 2) || $past(flush, 3) || $past(flush, 4)
+    !$past(b_go, 5) || b_beat_event || $past(flush, 1) || $past(flush, 2) || $past(flush, 3) || $past(flush, 4)
+      || !$past(unit_reset_n[UNIT_READ], 1) || !$past(unit_reset_n[UNIT_READ], 2) || !$past(unit_reset_n[UNIT_READ], 3)
+      || !$past(unit_reset_n[UNIT_READ], 4) || !$past(unit_reset_n[UNIT_READ], 5)
   );
 
 endmodule
