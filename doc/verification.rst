@@ -19,7 +19,9 @@ The bench holds these models:
 - The L2 sends load rows by tag in any order, with random latency and gaps, from the cycle after the dispatch handshake on. It reuses a tag only after all 16 rows of the earlier load have gone, and sends nothing of a load cancelled by rst_core_n. On the store side it drives l2_st_ready at random, in bursts or toggling, and checks every row against the model.
 - The matrix engine counts the beats in its input buffers against the credit count taken at reset release, returns credits at a random rate, discards the beats of the operand flush window and pairs the i-th A beat with the i-th B beat. It writes random result rows, one per beat pair or all after the last pair, to the destination tile given in me_opa_info. It spends only the result credits it holds and may still send rows of squashed work up to the end of the result flush window.
 - The AXI4-Lite master starts the address and the data of a write in either order and drives bready and rready at random.
-- The pass-through source drives random beats and compares pt_out with pt_in two cycles earlier. After rst_core_n it compares again from the seventh cycle, since the valid stages leave reset through the synchronizer.
+- The pass-through source drives random beats and compares pt_out with pt_in two cycles earlier. After rst_core_n it compares again from the seventh cycle, since the valid stages leave reset through the synchronizer. Before that, pt_out_valid may only carry a beat that entered after the reset ended.
+
+A reset may be as short as one cycle, so the bench treats what comes out after one as stale until the block has taken new work. After rst_core_n, a beat or store row before the first accepted operation fails the run, and so does a result credit beyond the RESULT_CREDITS initial ones before the first result row. After aresetn, a B or R response fails the run until the master has had a write or a read taken.
 
 The reference model keeps the contents of every tile value at the architectural level. A move makes two architectural tiles share one value, a retire updates the retirement view and a flush returns to it. From this it predicts the data of every operand beat and every store row, and it learns the contents of the undefined tiles after a reset from their first read, so that later reads must repeat them. A beat must not read a row earlier than six cycles after the row was taken at its port (port register, array write, select and the four-cycle read).
 
@@ -38,13 +40,13 @@ Runs
      - What it covers
      - Finding
    * - test=rename_move
-     - A move and its retirement, an overwrite of its destination, flushes behind retired and squashed moves, a self-move, retire and flush in one cycle, then churn with moves and flushes. The map is read back through stores after each step.
+     - A move and its retirement, an overwrite of its destination, flushes behind retired and squashed moves, a self-move, retire and flush in one cycle, then churn with moves and flushes. At the history, tile and queue limits, operations are offered back to back with nothing retiring, and exactly as many are taken as records, tiles or entries were free. The map is read back through stores after each step.
      - DR10
    * - test=same_array
-     - t2 = t0 x t4 right after reset, one tile as both sources in all four mode pairs, a source and its move, every pair of tiles that share an array, and a slow engine that keeps B reads waiting. Pairing is checked beat by beat, and the older of two ready computes must finish its A beats first.
+     - t2 = t0 x t4 right after reset, one tile as both sources in all four mode pairs, a source and its move, every pair of tiles that share an array, and a slow engine that keeps B reads waiting. Pairing is checked beat by beat, and the older of two ready computes must finish its A beats first, also when the younger one sits in a lower queue entry that was refilled. Three times, one array takes load rows, result rows and A reads at once. The A beat of each load row must come within 30 cycles of the row's transfer (24 cycles to its write, one lost contest, the select and the read). Each result credit must come within 4 cycles of the credit before it, or of the second cycle after its row was taken if that is later, since a read, a load write and a read may go first. The A bus, whose reads all go to that array, is never idle in two cycles in a row.
      - DR1
    * - test=load_wakeup
-     - A load at a row per cycle with a compute reading it, as source A or B, in row and column mode. The first A beat must come within 12 cycles of the first row. Loads whose first row comes in the cycle after dispatch, also as tiles run short.
+     - A load at a row per cycle with a compute reading it, as source A or B, in row and column mode. The first A beat must come within 12 cycles of the first row. Six stores of a held load put a compute into queue entry 6, and it must stop at A beat 7 while row 7 of its B source is held. Loads whose first row comes in the cycle after dispatch, also as tiles run short.
      - DR4
    * - test=store_backpressure
      - Random, burst, toggling and early drops of l2_st_ready, stores of loading tiles, and stores beside computes on the shared read bus. Every row and tag is checked once, and stores with ready sources leave in program order.
@@ -53,13 +55,13 @@ Runs
      - From the reset map, a load retiring while its last row waits behind a result burst into the same array, then the freed tile reused. Flushes with result rows in the block and in the engine's flush window, with the freed tile reloaded in reverse row order and read back.
      - DR3
    * - test=flush
-     - Flushes with beats on the operand ports, with store rows waiting on l2_st_ready, with loads half delivered and rows of squashed loads arriving late, in the cycle of a dispatch, and together with a retire. Operand credits are counted again afterwards.
+     - A compute retires at the credit of its last result row while a younger compute's rows go into a free array and its own wait in an array that the younger one reads. The flush comes in the cycle of the retire or the next, and the retired tile must hold all 16 rows. Result rows of a squashed compute arrive in cycles c to c+2 of a flush, and all their credits must come back. Then flushes with beats on the operand ports, with store rows waiting on l2_st_ready, with loads half delivered and rows of squashed loads arriving late, in the cycle of a dispatch, and together with a retire. Operand credits are counted again afterwards.
      - DR3
    * - test=reset_core
-     - rst_core_n alone at a random cycle in mid-traffic. Handshake outputs stay low during it, counters are cleared, the AXI4-Lite registers are kept and their credit counts taken, a dispatch waits in the first cycle after it, and the command toggle does not clear again.
+     - rst_core_n alone at a random cycle in mid-traffic. Handshake outputs stay low during it, counters are cleared, the AXI4-Lite registers are kept and their credit counts taken, a dispatch waits in the first cycle after it, and the command toggle does not clear again. A reset of two cycles comes while every pending B read waits for a B credit. Resets of one and two cycles come while A and B beats, store rows, result credits and pass-through beats are all on the ports, with an operation offered in the first cycle after each. A compute taken first must be renamed into tile 8 and send its first A beat within 40 cycles, and after a load taken first the next compute must get tile 9.
      - DR5, DR11
    * - test=reset_axi
-     - aresetn alone in mid-traffic. clk_core traffic and counters go on, the registers return to reset values, accesses come in the first aclk cycle after it, and the credits are taken at the next rst_core_n release.
+     - aresetn alone in mid-traffic. clk_core traffic and counters go on, the registers return to reset values, accesses come in the first aclk cycle after it, and the credits are taken at the next rst_core_n release. Then a pulse of one aclk cycle while a read and a write wait for rready and bready, again with accesses in the first aclk cycle after it.
      - DR11
    * - test=axi
      - The register map, strobes, writes to read-only registers, SLVERR for unmapped addresses, an overlapping read and write, credit counts of 3, 2, 1, 0 and 12 taken at reset release, counters against the bench's own counts, and the clear command exactly once.
@@ -72,6 +74,18 @@ Runs
      - 
 
 Every run checks the pass-through, reads all eight architectural tiles back at its end, and compares the eight counters with the bench's own counts once traffic has stopped.
+
+Protocol model counterexamples
+------------------------------
+
+Each counterexample of the Murphi models has a sequence in the bench:
+
+- Result credits out of acceptance order, so that a retired compute still has a row in the buffer when a flush drops it: test=flush, the retired compute with a flush in the cycle of its retire or the next.
+- disp_ready counted from the resources in use, which lets a third operation in with no record for it: test=rename_move, the dispatch limits.
+- The turn between a load row and a result row passed at every contest, which lets one write lose while reads wait: test=same_array, the array that takes load rows, result rows and A reads at once.
+- The first L2 row in the handshake cycle, before the tag is written: test=load_wakeup, the loads whose first row comes in the cycle after dispatch. The L2 model never sends a row earlier.
+- Result rows in cycles c+1 and c+2 after a flush: test=flush, the squashed compute's rows in the result flush window, and at random in test=late_write.
+- A retire and a flush in one cycle: test=rename_move, retire and flush in one cycle, and test=flush, the retired compute and the flush together with a retire.
 
 Power virus
 -----------

@@ -6,6 +6,7 @@ package trf_model_pkg;
   localparam int ROWS = 16;
   localparam int ARCH_TILES = 8;
   localparam int HISTORY_DEPTH = 32;
+  localparam int QUEUE_DEPTH = 8;
 
   localparam int CLASS_LOAD = 0;
   localparam int CLASS_STORE = 1;
@@ -187,6 +188,10 @@ package trf_model_pkg;
     int results_credited;
     longint first_beat_edge = -1;
     longint last_beat_edge = -1;
+    longint row_edge [ROWS];        // L2 transfer of each load row
+    longint beat_edge [ROWS];       // operand A beat k on the port
+    longint result_edge [ROWS];     // result rows taken, in the order sent
+    longint credit_edge [ROWS];     // their credits, in the same order
 
     // script controls
     TrfOp dispatch_after_retire;   // offered only after this one has retired
@@ -204,8 +209,13 @@ package trf_model_pkg;
       next_id++;
       kind = kind_in;
       tag = 0;
-      for (int r = 0; r < ROWS; r++)
+      for (int r = 0; r < ROWS; r++) begin
         row_hold[r] = 0;
+        row_edge[r] = -1;
+        beat_edge[r] = -1;
+        result_edge[r] = -1;
+        credit_edge[r] = -1;
+      end
     endfunction
 
     function bit allocates();

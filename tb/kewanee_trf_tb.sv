@@ -284,6 +284,10 @@ module kewanee_trf_tb;
   bit seen_disp_ready;
   bit seen_ld_ready;
   bit seen_res_credit;
+  bit accepted_since_release;
+  bit result_sent_since_release;
+  int credits_since_release;
+  TrfOp after_reset_ops [$];     // offered in the first cycle after the next release
   int eff_operand_credits = OPERAND_CREDITS_MAX;
   int eff_result_credits = RESULT_CREDITS_MAX;
 
@@ -340,6 +344,7 @@ module kewanee_trf_tb;
 
   // row accesses at the ports in each cycle
   int access_log [longint];
+  bit a_beat_log [longint];
 
   // REPORTING
   function automatic void fail(string text);
@@ -501,6 +506,7 @@ module kewanee_trf_tb;
       offered = null;
       op.accepted = 1;
       op.accept_edge = now;
+      accepted_since_release = 1;
       rob.push_back(op);
       pending_rename = op;
       last_progress = now;
@@ -662,6 +668,7 @@ module kewanee_trf_tb;
       count_rows_loaded++;
       last_progress = now;
       op.rows_delivered++;
+      op.row_edge[row] = now;
       if (op.first_row_edge < 0)
         op.first_row_edge = now;
       if (!op.squashed) begin
@@ -801,6 +808,7 @@ module kewanee_trf_tb;
     bit window = now == last_flush_edge + 1;
 
     if (s_opa_valid) begin
+      a_beat_log[now] = 1;
       count_beats_a++;
       last_progress = now;
       opa_buffer++;
@@ -870,6 +878,8 @@ module kewanee_trf_tb;
     message = op.val_b.beat_readiness(op.mode_b, beat, now, OPERAND_READ_GAP);
     if (message != "")
       fail($sformatf("%s A beat %0d issued before its B source: %s", op.describe(), beat, message));
+    if (beat < ROWS)
+      op.beat_edge[beat] = now;
     op.beats_a++;
     op.last_beat_edge = now;
     pair_op.push_back(op);
@@ -929,7 +939,10 @@ module kewanee_trf_tb;
       model.result_pending[me_res_tile]++;
       if (!op.squashed)
         op.val_dest.write_row(int'(me_res_row), me_res_data, now);
+      if (op.results_sent < ROWS)
+        op.result_edge[op.results_sent] = now;
       op.results_sent++;
+      result_sent_since_release = 1;
     end
 
     if (s_res_credit) begin
@@ -942,6 +955,8 @@ module kewanee_trf_tb;
         op = fifo_op.pop_front();
         tile = fifo_tile.pop_front();
         model.result_pending[tile]--;
+        if (op.results_credited < ROWS)
+          op.credit_edge[op.results_credited] = now;
         op.results_credited++;
         if (op.results_credited == ROWS && !op.squashed)
           op.complete_edge = now;
@@ -1006,7 +1021,13 @@ module kewanee_trf_tb;
     if (!rst_core_n) begin
       if (s_pt_valid)
         fail("pt_out_valid high during rst_core_n");
-    end else if (now >= pt_check_from && now >= 2) begin
+    end else if (now < pt_check_from) begin
+      // Until the synchronized reset has cleared both stages, a beat that
+      // entered before or during the reset must not come out.
+      if (s_pt_valid && (now <= core_release_edge + 2 || !pt_hist_valid[slot] || s_pt_data !== pt_hist_data[slot]))
+        fail($sformatf("stale pt_out_valid in cycle %0d, %0d cycles after rst_core_n was released",
+                       now, now - core_release_edge));
+    end else if (now >= 2) begin
       if (s_pt_valid !== pt_hist_valid[slot])
         fail($sformatf("pt_out_valid is %0d, pt_in_valid two cycles before was %0d", s_pt_valid, pt_hist_valid[slot]));
       else if (s_pt_valid && s_pt_data !== pt_hist_data[slot])
@@ -1038,6 +1059,21 @@ module kewanee_trf_tb;
     if (s_disp_ready || s_ld_ready || s_res_credit || s_st_valid || s_opa_valid || s_opb_valid)
       fail($sformatf("clk_core handshake output high during rst_core_n (disp_ready %0d l2_ld_ready %0d me_res_credit %0d l2_st_valid %0d me_opa_valid %0d me_opb_valid %0d)",
                      s_disp_ready, s_ld_ready, s_res_credit, s_st_valid, s_opa_valid, s_opb_valid));
+  endtask
+
+  // After a reset the queue, store buffer and result path are empty, so a
+  // beat or store row before the first accepted operation, or a credit beyond
+  // the initial ones before the first result row, is left over from before it.
+  task automatic check_stale_outputs();
+    if (!accepted_since_release && (s_opa_valid || s_opb_valid || s_st_valid))
+      fail($sformatf("stale output in cycle %0d, %0d cycles after rst_core_n was released and before any dispatch (l2_st_valid %0d me_opa_valid %0d me_opb_valid %0d)",
+                     now, now - core_release_edge, s_st_valid, s_opa_valid, s_opb_valid));
+    if (s_res_credit && !result_sent_since_release) begin
+      credits_since_release++;
+      if (credits_since_release > eff_result_credits)
+        fail($sformatf("stale me_res_credit in cycle %0d, %0d cycles after rst_core_n was released: credit %0d with %0d given and no result row sent",
+                       now, now - core_release_edge, credits_since_release, eff_result_credits));
+    end
   endtask
 
   task automatic clear_bench_counters();
@@ -1107,6 +1143,11 @@ module kewanee_trf_tb;
     seen_disp_ready = 0;
     seen_ld_ready = 0;
     seen_res_credit = 0;
+    accepted_since_release = 0;
+    result_sent_since_release = 0;
+    credits_since_release = 0;
+    while (after_reset_ops.size() > 0)
+      pending_ops.push_back(after_reset_ops.pop_front());
     clear_bench_counters();
     model.reset_core();
     last_progress = now;
@@ -1183,6 +1224,7 @@ module kewanee_trf_tb;
         check_reset_outputs();
     end else begin
       apply_model_edge();
+      check_stale_outputs();
       observe_core();
       observe_l2_load();
       observe_l2_store();
@@ -1256,6 +1298,9 @@ module kewanee_trf_tb;
   event aclk_done;
   realtime aclk_edge_time = -1.0;
   bit axi_no_wait = 0;
+  bit axi_aw_taken = 0;
+  bit axi_w_taken = 0;
+  bit axi_ar_taken = 0;
 
   // An access starts on an aclk edge, in the cycle after it when called on one.
   task automatic align_aclk();
@@ -1273,7 +1318,30 @@ module kewanee_trf_tb;
                        s_awready, s_wready, s_arready, s_bvalid, s_rvalid));
       axi_prev_bvalid = 0;
       axi_prev_rvalid = 0;
+      axi_aw_taken = 0;
+      axi_w_taken = 0;
+      axi_ar_taken = 0;
     end else begin
+      // a response with no request taken since the reset is left over from before it
+      if (s_bvalid && !(axi_aw_taken && axi_w_taken))
+        fail($sformatf("stale s_axi_bvalid in aclk cycle %0d, %0d cycles after aresetn was released, with no write taken",
+                       aclk_now, aclk_now - axi_release_edge));
+      if (s_rvalid && !axi_ar_taken)
+        fail($sformatf("stale s_axi_rvalid in aclk cycle %0d, %0d cycles after aresetn was released, with no read taken",
+                       aclk_now, aclk_now - axi_release_edge));
+      if (s_bvalid && s_axi_bready) begin
+        axi_aw_taken = 0;
+        axi_w_taken = 0;
+      end
+      if (s_rvalid && s_axi_rready)
+        axi_ar_taken = 0;
+      if (s_axi_awvalid && s_awready)
+        axi_aw_taken = 1;
+      if (s_axi_wvalid && s_wready)
+        axi_w_taken = 1;
+      if (s_axi_arvalid && s_arready)
+        axi_ar_taken = 1;
+
       if (axi_prev_bvalid && !axi_prev_bready && (!s_bvalid || s_bresp != axi_prev_bresp))
         fail("s_axi_bvalid or bresp changed before bready");
       if (axi_prev_rvalid && !axi_prev_rready && (!s_rvalid || s_rdata != axi_prev_rdata || s_rresp != axi_prev_rresp))

@@ -44,10 +44,11 @@ task automatic randomize_knobs();
 endtask
 
 // DISPATCH LIMITS
-// disp_ready looks two operations ahead, so with F history records, tiles or
-// queue entries free and none coming back, exactly F - 1 operations are taken
-// however closely they come. Offered back to back, the last three meet the
-// limit in consecutive cycles, and every operation taken must be renamed.
+// disp_ready for a cycle is computed in the cycle before, from what is free
+// less what the operation in rename takes. With F history records, tiles or
+// queue entries free and none coming back, exactly F operations are taken.
+// Offered back to back, the last two taken and the first refused come in
+// consecutive cycles, and every operation taken must be renamed.
 task automatic dispatch_limit(int resource);
   TrfOp blocker;
   TrfOp ops [$];
@@ -94,10 +95,9 @@ task automatic dispatch_limit(int resource);
   taken = 0;
   foreach (ops[i])
     taken += ops[i].accepted;
-  if (taken != free_count - 1)
-    fail($sformatf("%0d of %0d operations taken at the %s limit with %0d free, %0d expected",
-                   taken, ops.size(), resource == 0 ? "history" : resource == 1 ? "tile" : "queue",
-                   free_count, free_count - 1));
+  if (taken != free_count)
+    fail($sformatf("%0d of %0d operations taken at the %s limit with %0d free",
+                   taken, ops.size(), resource == 0 ? "history" : resource == 1 ? "tile" : "queue", free_count));
   for (int i = 1; i < taken; i++)
     if (ops[i].accept_edge != ops[i - 1].accept_edge + 1)
       note($sformatf("%s taken %0d cycles after the one before", ops[i].describe(),
@@ -282,17 +282,21 @@ task automatic oldest_first_refilled(bit first_is_store);
 endtask
 
 // ONE ARRAY WANTED BY ALL
-// The writer streams result rows into array p while the loader loads into p,
-// the reader reads the loader's tile row by row as it comes, and the steady
-// reader reads a ready tile in p. Filler loads between the writer and the
-// loader move the loader's tile into the writer's array. A waiting write is
-// served within three contested cycles and a read loses at most one contest,
-// so at the ports:
+// The writer's result rows and the loader's rows go into array p, the reader
+// reads the loader's tile as its rows come, and the steady reader reads a
+// ready tile in p. Filler computes, whose rows come much later, move the
+// loader's tile into the writer's array. The result rows and load rows are
+// held until the steady reader has started, so that all three want p at
+// once. A waiting write is served within three contested cycles and a read
+// loses at most one contest, so at the ports:
 // - the reader's A beat k comes within 30 cycles of the transfer of row k (24
 //   cycles to its write, a lost contest, the select and the four-cycle read),
 //   or within 2 cycles of beat k-1;
-// - from the writer's last A beat to the steady reader's last, every A read
-//   goes to p and the A bus is never idle in two cycles in a row.
+// - the writer's result credit j comes within 4 cycles of the later of credit
+//   j-1 and two cycles after row j was taken (a read, a load write and a read
+//   may go first);
+// - while the steady reader has beats left, the A bus, whose reads all go to
+//   p, is never idle in two cycles in a row.
 task automatic contested_array();
   TrfOp writer;
   TrfOp loader;
@@ -300,53 +304,93 @@ task automatic contested_array();
   TrfOp steady;
   TrfOp filler;
   int list [$];
-  int inside [$];
+  int in_array [$];
   int outside [$];
   int spare [$];
   int array_p;
-  int fillers;
+  int first;
+  int second;
   int idle;
+  int worst_credit = 0;
   longint limit;
 
+  // the array: an architectural tile in it and two tiles free
   wait_quiet();
   free_tiles(list);
-  array_p = list.size() > 0 ? list[0] % 4 : 0;
-  fillers = -1;
-  for (int i = 1; i < list.size() && fillers < 0; i++)
-    if (list[i] % 4 == array_p)
-      fillers = i - 1;
+  array_p = -1;
+  for (int p = 0; p < 4 && array_p < 0; p++) begin
+    first = -1;
+    second = -1;
+    foreach (list[i])
+      if (list[i] % 4 == p) begin
+        if (first < 0)
+          first = i;
+        else if (second < 0)
+          second = i;
+      end
+    for (int a = 0; a < ARCH_TILES; a++)
+      if (model.phys_of(a) % 4 == p && second >= 0 && second + 3 <= list.size())
+        array_p = p;
+  end
+  if (array_p < 0) begin
+    fill_arch();
+    free_tiles(list);
+    array_p = list[0] % 4;
+    first = 0;
+    second = -1;
+    foreach (list[i])
+      if (i > 0 && second < 0 && list[i] % 4 == array_p)
+        second = i;
+  end
   for (int a = 0; a < ARCH_TILES; a++)
     if (model.phys_of(a) % 4 == array_p)
-      inside.push_back(a);
+      in_array.push_back(a);
     else
       outside.push_back(a);
-  if (fillers < 0 || list.size() < fillers + 4 || inside.size() == 0 || outside.size() < 2) begin
-    note("no free tiles put a load and a result stream into one array");
+  if (second < 0 || second + 3 > list.size() || in_array.size() == 0 || outside.size() < 2) begin
+    fail($sformatf("no two free tiles and a ready tile in one array (%0d free, %0d and %0d sources)",
+                   list.size(), in_array.size(), outside.size()));
     return;
   end
   for (int a = 0; a < ARCH_TILES; a++)
-    if (a != inside[0] && a != outside[0] && a != outside[1])
+    if (a != in_array[0] && a != outside[0] && a != outside[1])
       spare.push_back(a);
 
-  writer = op_compute(spare[0], outside[0], outside[1]);
-  writer.result_stream = 1;
-  writer.result_latency = 14;
-  issue(writer);
-  for (int i = 0; i < fillers; i++) begin
-    filler = full_rate_load(spare[2]);
-    issue(filler);
+  // fillers take the free tiles around the two in array p
+  retire_hold = 1;
+  result_send_percent = 0;
+  for (int i = 0; i < second; i++) begin
+    if (i == first) begin
+      writer = op_compute(spare[0], outside[0], outside[1]);
+      writer.result_stream = 0;
+      writer.result_latency = 0;
+      issue(writer);
+    end else begin
+      filler = op_compute(spare[2], outside[0], outside[1]);
+      filler.result_stream = 0;
+      filler.result_latency = 300;
+      issue(filler);
+    end
   end
   loader = full_rate_load(spare[1]);
-  loader.load_latency = 18;
+  for (int r = 0; r < ROWS; r++)
+    loader.row_hold[r] = 1;
   issue(loader);
   reader = op_compute(spare[3], spare[1], outside[0]);
   reader.result_stream = 0;
-  reader.result_latency = 40;
+  reader.result_latency = 300;
   issue(reader);
-  steady = op_compute(spare[3], inside[0], outside[1], 1, 0);
+  steady = op_compute(spare[3], in_array[0], outside[1], 1, 0);
   steady.result_stream = 0;
-  steady.result_latency = 40;
+  steady.result_latency = 300;
   issue(steady);
+  wait_accepted(steady);
+  retire_hold = 0;
+  while (!finishing && steady.beats_a < 2)
+    @(cycle_done);
+  result_send_percent = 100;
+  for (int r = 0; r < ROWS; r++)
+    loader.row_hold[r] = 0;
   wait_quiet();
 
   $display("note: contested array %0d: results into tile %0d in cycles %0d to %0d, load rows in cycles %0d to %0d, reader beats in cycles %0d to %0d, steady beats in cycles %0d to %0d",
@@ -354,7 +398,7 @@ task automatic contested_array();
            loader.row_edge[0], loader.row_edge[ROWS - 1], reader.beat_edge[0], reader.beat_edge[ROWS - 1],
            steady.beat_edge[0], steady.beat_edge[ROWS - 1]);
   if (writer.dest_tile % 4 != array_p)
-    note($sformatf("result rows went to tile %0d, outside array %0d", writer.dest_tile, array_p));
+    fail($sformatf("result rows went to tile %0d, outside array %0d", writer.dest_tile, array_p));
 
   for (int k = 0; k < ROWS; k++) begin
     limit = loader.row_edge[k] + 30;
@@ -366,8 +410,18 @@ task automatic contested_array();
                      k > 0 ? reader.beat_edge[k - 1] : -1));
   end
 
+  for (int j = 1; j < ROWS; j++) begin
+    limit = writer.credit_edge[j - 1] > writer.result_edge[j] + 2 ? writer.credit_edge[j - 1] : writer.result_edge[j] + 2;
+    if (writer.credit_edge[j] > limit + 4)
+      fail($sformatf("%s result row %0d taken in cycle %0d got its credit in cycle %0d, the row before in cycle %0d",
+                     writer.describe(), j, writer.result_edge[j], writer.credit_edge[j], writer.credit_edge[j - 1]));
+    if (writer.credit_edge[j] - limit > worst_credit)
+      worst_credit = int'(writer.credit_edge[j] - limit);
+  end
+  $display("note: result credits at most %0d cycles behind", worst_credit);
+
   idle = 0;
-  for (longint e = writer.last_beat_edge + 1; e <= steady.last_beat_edge; e++) begin
+  for (longint e = steady.first_beat_edge + 1; e <= steady.last_beat_edge; e++) begin
     if (a_beat_log.exists(e))
       idle = 0;
     else
@@ -806,15 +860,16 @@ endtask
 
 // RETIRED ROWS KEPT AT A FLUSH
 // The older compute's result rows go into the array that the younger one
-// reads, so they wait there while the younger one's rows are written into a
-// free array. Credits still come back in acceptance order, the older compute
-// retires at its last credit with a flush in the same cycle or the next, and
-// its tile must then hold all 16 rows.
+// reads, and the younger one's rows into a free array, so the block may write
+// them out of acceptance order. Credits still come back in acceptance order,
+// the older compute retires at its last credit with a flush in the same cycle
+// or the next, and its tile must then hold all 16 rows.
 task automatic retired_rows_kept(bit same_cycle);
   TrfOp older;
   TrfOp younger;
+  TrfOp probe;
   int list [$];
-  int inside [$];
+  int in_array [$];
   int outside [$];
   int spare [$];
   int younger_rows;
@@ -827,12 +882,12 @@ task automatic retired_rows_kept(bit same_cycle);
   end
   for (int a = 0; a < ARCH_TILES; a++)
     if (model.phys_of(a) % 4 == list[0] % 4)
-      inside.push_back(a);
+      in_array.push_back(a);
     else if (model.phys_of(a) % 4 != list[1] % 4)
       outside.push_back(a);
     else
       spare.push_back(a);
-  if (inside.size() == 0 || outside.size() == 0) begin
+  if (in_array.size() == 0 || outside.size() == 0) begin
     note("no sources around the retired-rows case");
     return;
   end
@@ -842,7 +897,7 @@ task automatic retired_rows_kept(bit same_cycle);
   older = op_compute(spare[0], outside[0], outside[$]);
   older.result_stream = 0;
   older.result_latency = 0;
-  younger = op_compute(spare[$], inside[0], inside[$], 1, 0);
+  younger = op_compute(spare[$], in_array[0], in_array[$], 1, 0);
   younger.result_stream = 1;
   younger.result_latency = 0;
   issue(older);
@@ -862,12 +917,19 @@ task automatic retired_rows_kept(bit same_cycle);
   $display("note: %s into tile %0d, last credit in cycle %0d with %0d rows of %s sent, flush in cycle %0d",
            older.describe(), older.dest_tile, older.complete_edge, younger_rows, younger.describe(),
            younger.squash_edge);
-  issue(op_store(older.dest));
+  probe = op_store(older.dest);
+  issue(probe);
+  while (!finishing && probe.rows_stored < ROWS && now - older.retire_edge < 300)
+    @(cycle_done);
+  if (probe.rows_stored < ROWS)
+    fail($sformatf("%s read %0d rows of the tile of %s in 300 cycles after its retire in cycle %0d",
+                   probe.describe(), probe.rows_stored, older.describe(), older.retire_edge));
   wait_quiet();
 endtask
 
 // RESULT ROWS IN THE FLUSH WINDOW
-// The engine still sends rows of the squashed compute in cycles c+1 and c+2.
+// The engine holds back the rows of a compute until it has every credit, and
+// the flush comes as it sends them, so rows arrive in cycles c, c+1 and c+2.
 // They are dropped, their credits come back, and the tile that the flush
 // frees is reloaded and read back.
 task automatic result_flush_window();
@@ -876,41 +938,46 @@ task automatic result_flush_window();
   int dest;
   int late;
 
-  for (int attempt = 0; attempt < 6; attempt++) begin
-    wait_quiet();
-    dest = rng.range(0, 7);
-    op = op_compute(dest, rng.range(0, 7), rng.range(0, 7), rng.chance(50), rng.chance(50));
-    op.result_stream = 0;
-    op.result_latency = 0;
-    issue(op);
-    while (!finishing && !(op.results_sent >= 4 + attempt && res_held >= 2))
-      @(cycle_done);
-    flush_now();
-    wait_cycles(4);
-    late = 0;
-    for (int i = 0; i < ROWS; i++)
-      if (op.result_edge[i] == last_flush_edge + 1 || op.result_edge[i] == last_flush_edge + 2)
-        late++;
-    reuser = op_load(dest);
-    reuser.load_latency = 1;
-    reuser.load_gap = 0;
-    reuser.load_reverse = 1;
-    issue(reuser);
-    issue(op_store(dest));
-    wait_quiet();
-    if (op.results_credited != op.results_sent)
-      fail($sformatf("%s sent %0d result rows and got %0d credits back after the flush in cycle %0d",
-                     op.describe(), op.results_sent, op.results_credited, last_flush_edge));
-    if (late == 2)
-      return;
-  end
-  note("no flush met result rows in both cycles c+1 and c+2");
+  wait_quiet();
+  dest = rng.range(0, 7);
+  op = op_compute(dest, rng.range(0, 7), rng.range(0, 7), rng.chance(50), rng.chance(50));
+  op.result_stream = 0;
+  op.result_latency = 0;
+  result_send_percent = 0;
+  issue(op);
+  while (!finishing && !(op.beats_b == ROWS && res_held == eff_result_credits))
+    @(cycle_done);
+  wait_cycles(2);
+  flush_request = 1;
+  result_send_percent = 100;
+  while (!finishing && !op.squashed)
+    @(cycle_done);
+  wait_cycles(4);
+  late = 0;
+  for (int i = 0; i < ROWS; i++)
+    if (op.result_edge[i] == last_flush_edge + 1 || op.result_edge[i] == last_flush_edge + 2)
+      late++;
+  if (late != 2)
+    fail($sformatf("%0d result rows of %s came in the two cycles after the flush in cycle %0d, 2 intended",
+                   late, op.describe(), last_flush_edge));
+
+  reuser = op_load(dest);
+  reuser.load_latency = 1;
+  reuser.load_gap = 0;
+  reuser.load_reverse = 1;
+  issue(reuser);
+  issue(op_store(dest));
+  wait_quiet();
+  if (op.results_credited != op.results_sent)
+    fail($sformatf("%s sent %0d result rows and got %0d credits back after the flush in cycle %0d",
+                   op.describe(), op.results_sent, op.results_credited, last_flush_edge));
 endtask
 
 task automatic test_flush();
   retired_rows_kept(1);
   retired_rows_kept(0);
   retired_rows_kept(1);
+  result_flush_window();
   result_flush_window();
   fill_arch();
   random_traffic = 1;
@@ -934,6 +1001,79 @@ task automatic test_flush();
   st_ready_pattern = 0;
   wait_quiet();
   audit_operand_credits("after flushes");
+endtask
+
+// SHORT CLK_CORE RESETS
+// A reset of one or two cycles comes while A and B beats, store rows, result
+// credits and pass-through beats are on the ports, and an operation is offered
+// in the first cycle after it. That operation must be renamed into tile 8, the
+// lowest tile that the reset map leaves free, and a compute then sends its
+// first A beat within 40 cycles of being taken. The bench's reset checks
+// reject any stale valid or credit after the reset.
+task automatic short_core_reset(int cycles, bit first_is_load);
+  TrfOp first;
+  TrfOp probe;
+  longint start;
+
+  randomize_knobs();
+  flush_permille = 0;
+  dispatch_percent = 100;
+  st_ready_percent = 40;
+  engine_pop_percent = 100;
+  result_send_percent = 100;
+  result_stream_percent = 100;
+  result_latency_max = 2;
+  pt_valid_percent = 100;
+  weight_load = 20;
+  weight_store = 30;
+  weight_move = 0;
+  weight_compute = 50;
+  random_traffic = 1;
+  wait_cycles(rng.range(60, 120));
+  start = now;
+  while (!finishing && now - start < 400 && !(s_opa_valid && s_opb_valid && s_st_valid && s_res_credit))
+    @(cycle_done);
+  if (!(s_opa_valid && s_opb_valid && s_st_valid && s_res_credit))
+    note("short reset without every port busy");
+  random_traffic = 0;
+
+  if (first_is_load) begin
+    first = op_load(rng.range(0, 7));
+    first.load_latency = 1;
+    probe = op_compute(other_arch(first.dest, first.dest), first.dest, rng.range(0, 7));
+  end else begin
+    first = op_compute(rng.range(0, 7), rng.range(0, 7), rng.range(0, 7), rng.chance(50), rng.chance(50));
+    probe = op_store(first.dest);
+  end
+  after_reset_ops.push_back(first);
+  after_reset_ops.push_back(probe);
+  request_core_reset(cycles);
+  default_knobs();
+  pt_valid_percent = 70;
+
+  while (!finishing && !first.accepted && now - core_release_edge < 40)
+    @(cycle_done);
+  if (!first.accepted) begin
+    fail($sformatf("%s, offered in the first cycle after a reset of %0d cycles, not taken within 40 cycles",
+                   first.describe(), cycles));
+    return;
+  end
+  note($sformatf("%s taken %0d cycles after a reset of %0d cycles", first.describe(),
+                 first.accept_edge - core_release_edge, cycles));
+  if (!first_is_load) begin
+    while (!finishing && first.first_beat_edge < 0 && now - first.accept_edge < 40)
+      @(cycle_done);
+    if (first.first_beat_edge < 0)
+      fail($sformatf("%s, taken in cycle %0d after a reset of %0d cycles, sent no A beat in 40 cycles",
+                     first.describe(), first.accept_edge, cycles));
+    else if (first.dest_tile != 8)
+      fail($sformatf("%s, the first compute after a reset of %0d cycles, was renamed into tile %0d, tile 8 expected",
+                     first.describe(), cycles, first.dest_tile));
+  end
+  wait_quiet();
+  if (first_is_load && probe.dest_tile != 9)
+    fail($sformatf("%s after the load taken first after a reset of %0d cycles was renamed into tile %0d, tile 9 expected",
+                   probe.describe(), cycles, probe.dest_tile));
 endtask
 
 // RESET OF CLK_CORE ALONE
@@ -989,6 +1129,45 @@ task automatic test_reset_core();
   engine_pop_b_percent = -1;
   wait_cycles(100);
   wait_quiet();
+
+  // resets of one and two cycles in mid-traffic
+  short_core_reset(1, 0);
+  short_core_reset(1, 1);
+  short_core_reset(2, 0);
+  short_core_reset(2, 1);
+  short_core_reset(1, 0);
+endtask
+
+// SHORT ACLK RESET
+// A pulse of one aclk cycle comes while a read and a write wait for rready and
+// bready. The bench drops both, and its reset checks reject a response that
+// reaches the port after the pulse.
+task automatic short_axi_reset();
+  int waited = 0;
+
+  align_aclk();
+  s_axi_arvalid <= 1;
+  s_axi_araddr <= ADDR_ID;
+  s_axi_rready <= 0;
+  s_axi_awvalid <= 1;
+  s_axi_awaddr <= ADDR_RESULT_CREDITS;
+  s_axi_wvalid <= 1;
+  s_axi_wdata <= 32'd2;
+  s_axi_wstrb <= 4'hF;
+  s_axi_bready <= 0;
+  while (!finishing && waited < 20 && !(s_rvalid && s_bvalid)) begin
+    @(aclk_done);
+    waited++;
+    if (s_arready)
+      s_axi_arvalid <= 0;
+    if (s_awready)
+      s_axi_awvalid <= 0;
+    if (s_wready)
+      s_axi_wvalid <= 0;
+  end
+  if (!(s_rvalid && s_bvalid))
+    fail("read and write responses not both waiting before the aresetn pulse");
+  request_axi_reset(1);
 endtask
 
 // RESET OF ACLK ALONE
@@ -1012,6 +1191,17 @@ task automatic test_reset_axi();
   fork
     expect_read(ADDR_OPERAND_CREDITS, 32'd8);
     expect_write(ADDR_RESULT_CREDITS, 32'd1);
+  join
+  axi_no_wait = 0;
+
+  // a pulse of one aclk cycle with both responses waiting, then accesses in
+  // the first aclk cycle after it
+  wait_cycles(rng.range(20, 60));
+  short_axi_reset();
+  axi_no_wait = 1;
+  fork
+    expect_read(ADDR_RESULT_CREDITS, 32'd4);
+    expect_write(ADDR_OPERAND_CREDITS, 32'd3);
   join
   axi_no_wait = 0;
 
