@@ -4,18 +4,18 @@ Kewanee-TRF is the renamed tile register file of a server core's matrix extensio
 
 ![Placement at QUEUE_DEPTH 8 (run r05): macro rows north and south, crossbar in the central channel](runs/images/layout_small.png)
 
-The figures below come from commit b56a2f3 and earlier runs named in `runs/runs.rst`. The design is not signed off: the flow has reached placement and one global route, and `signoff/pending` lists every open item.
+The function figures come from commit f3e88a2 and the layout figures from the runs named in `runs/runs.rst` (commits 941ccce and b56a2f3). The design is not signed off: the flow has reached placement and one global route, and `signoff/pending` lists every open item.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| function: bench runs | all pass | 12 of 12 pass, 1.6 s of simulation | signoff --only bench, commit b56a2f3 |
+| function: bench runs | all pass | 12 of 12 pass, 1.64 s of simulation | signoff --only bench, commit f3e88a2 |
 | peak throughput | 4.0 row accesses per cycle | 4.00 | bench +test=power_virus |
 | pass-through latency | exactly 2 cycles | 2 | bench +test=power_virus |
 | operand read | at most 4 cycles | 4, held by an RTL assertion | bench, all runs |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff --only coverage, commit 510e3d8 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants, commit 941ccce |
+| coverage | 90% lines and branches | 100% lines, 99.56% branches | signoff --only coverage, commit f3e88a2 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants, commit f3e88a2 |
 | clk_core | 1.0 GHz at SS | placed WNS -198.5 ps, TNS -1,516 ns (reset-gated outputs at a 300 ps reset budget, since changed) | r05 |
 | size | about 48,000 placed instances | 63,489 (QUEUE_DEPTH 8), 10,207 of them buffers | r05 |
 | outline | 2:1 at 48% starting utilization | 300.24 x 150.12 um, 47.2% at floorplan (20,812 um2 of cells and macros in a 44,104 um2 core) | r03, r05 |
