@@ -48,6 +48,7 @@ floorplan: synth
 
 place_gp: floorplan
 	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+	python3 scripts/stage_cache.py save place
 
 place: floorplan
 	$(ORFS) place

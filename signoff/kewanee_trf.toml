@@ -78,5 +78,5 @@ output_ns = [0.0, 2.5]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.35]
