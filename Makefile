@@ -4,13 +4,14 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export NUM_CORES ?= 8
 export TMPDIR := /tmp
+PYTHON_EXE ?= python3
 
 CONFIG := signoff/kewanee_trf.toml
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 RESULTS := build/flow/results/asap7/kewanee_trf/base
 
 .PHONY: all help ci test bench mutants coverage model synth floorplan place place_gp grt cts route finish \
-        early check-floorplan check-placed check-cells check-clock bump-sources scan-placed scan-sim reset-x signoff \
+        early check-floorplan check-placed check-cells check-clock bump-sources scan-placed scan-sim reset-x ir-map signoff \
         clean-flow restore
 
 all: place
@@ -23,6 +24,7 @@ help:
 	@echo "make synth | floorplan | place_gp | place | grt | cts | route | finish"
 	@echo "make scan-sim    scan shift simulation through every chain of the final netlist"
 	@echo "make reset-x     four-state simulation of the control outputs after reset (Icarus, synthesized netlist)"
+	@echo "make ir-map      IR maps and hot spots of each rail from the last sign-off run's voltage files"
 	@echo "make signoff     every stage from a clean checkout, then the whole sign-off and the own checks"
 
 # FUNCTION
@@ -116,6 +118,17 @@ scan-sim: finish
 reset-x: synth
 	NETLIST=$(RESULTS)/1_2_yosys.v scripts/reset_x_sim.sh
 
+# IR MAPS
+# Drawn from the voltage files of the last whole sign-off run, which must have run on the final database.
+IR_DIR := build/ir
+ir-map:
+	mkdir -p $(IR_DIR)
+	ODB=$(RESULTS)/6_final.odb OUT=$(IR_DIR)/kewanee_trf.def openroad -exit -no_init -threads $(NUM_CORES) scripts/write_def.tcl
+	for net in VDD VSS; do \
+	  $(PYTHON_EXE) scripts/ir_map.py --csv build/signoff/kewanee_trf/ir/$$net.voltage.csv --net $$net --supply 0.70 \
+	    --def $(IR_DIR)/kewanee_trf.def --out $(IR_DIR)/$${net}_ir.png --report $(IR_DIR)/$${net}_hotspots.txt; \
+	done
+
 # CI AND SIGN-OFF
 ci: bench coverage mutants early check-placed check-floorplan check-cells scan-placed reset-x
 
@@ -123,6 +136,7 @@ ci: bench coverage mutants early check-placed check-floorplan check-cells scan-p
 signoff: finish
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory ir-map || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \

@@ -56,10 +56,10 @@ export POST_TAPCELL_TCL = $(FLOW_DIR)/passthrough.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
-# Standard cells fill about a third of the free core. A local density of 0.60 lets the pair channels take their
-# registers while the crossbar spreads over the central channel.
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Standard cells fill about a third of the free core. At a local density of 0.45 the logic spreads into the east and
+# west margins and off the central channel, which took a quarter off the global-route overflow (run r13).
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # Port and repair buffers that global placement leaves over the macro rows and the blocked gap between the pairs
 # are legalized into the nearest channel, up to a macro's height away (DPL-0036 at the default limit).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
@@ -71,6 +71,10 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# The stock flags, with no non-default rule on the tree's nets. With the rule, the global router took it off net by
+# net and began its congestion iterations again each time (GRT-0273, run r11). Balancing the gated branches by level
+# made the tree 40 ps longer with the same skew (run r14).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # ROUTING

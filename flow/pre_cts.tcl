@@ -28,6 +28,44 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 920 "Removed $removed clock gates with their enable tied high."
 
+# UNGATED REGISTERS ON A BRANCH OF THEIR OWN
+# The tree builder clusters the root's sinks by place, so an ungated register that shares a leaf cluster with a clock
+# gate's clock pin is clocked as early as the gate, while the others are delayed to the gated branches' latency
+# (227 to 601 ps over 698 ungated registers, run r15). A clock buffer at their centre takes the ungated registers of
+# each clock off the root net, so that the root net holds only branch roots and macros.
+set branch_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach clock_name {clk_core aclk} {
+  set root [$block findNet $clock_name]
+  set registers {}
+  foreach pin [$root getITerms] {
+    set inst [$pin getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend registers $pin
+    }
+  }
+  if {[llength $registers] == 0} continue
+  set sum_x 0
+  set sum_y 0
+  foreach pin $registers {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set branch [odb::dbInst_create $block $branch_master ${clock_name}_ungated_buffer]
+  set branch_net [odb::dbNet_create $block ${clock_name}_ungated]
+  $branch_net setSigType CLOCK
+  foreach pin $registers {
+    $pin disconnect
+    $pin connect $branch_net
+  }
+  [$branch findITerm A] connect $root
+  [$branch findITerm Y] connect $branch_net
+  $branch setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $branch setPlacementStatus PLACED
+  utl::info FLW 950 "[llength $registers] ungated registers of $clock_name moved to [$branch getName]."
+}
+global_connect
+
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The tree is routed mainly on M5, which has 19, so the tree builder
 # sizes its buffers against M5's values.

@@ -200,15 +200,20 @@ module trf_read_control (
   assign b_cancel = 3'(b_stage_valid[0]) + 3'(b_stage_valid[1]) + 3'(b_stage_valid[2]) + 3'(b_stage_valid[3]);
 
   // CROSSBAR
-  // Each read bus takes the read register of the array that its stage 3 names.
-  always_comb begin
-    a_out_data = 512'd0;
-    bus_out_data = 512'd0;
-    for (int x = 0; x < 4; x++) begin
-      a_out_data = a_out_data | (read_data[512*x +: 512] & {512{a_stage_array[3][x]}});
-      bus_out_data = bus_out_data | (read_data[512*x +: 512] & {512{bus_stage_array[3][x]}});
-    end
-  end
+  // Each bus merges the two arrays of a macro column first (arrays 0 and 2 on the west, 1 and 3 on the east). The
+  // kept column partials stop synthesis from merging all four arrays in one gate, which the placer then pulled to
+  // the middle of the block between the columns (run r13).
+  (* keep *) logic [511:0] a_west_data;
+  (* keep *) logic [511:0] a_east_data;
+  (* keep *) logic [511:0] bus_west_data;
+  (* keep *) logic [511:0] bus_east_data;
+
+  assign a_west_data = (read_data[0 +: 512] & {512{a_stage_array[3][0]}}) | (read_data[1024 +: 512] & {512{a_stage_array[3][2]}});
+  assign a_east_data = (read_data[512 +: 512] & {512{a_stage_array[3][1]}}) | (read_data[1536 +: 512] & {512{a_stage_array[3][3]}});
+  assign bus_west_data = (read_data[0 +: 512] & {512{bus_stage_array[3][0]}}) | (read_data[1024 +: 512] & {512{bus_stage_array[3][2]}});
+  assign bus_east_data = (read_data[512 +: 512] & {512{bus_stage_array[3][1]}}) | (read_data[1536 +: 512] & {512{bus_stage_array[3][3]}});
+  assign a_out_data = a_west_data | a_east_data;
+  assign bus_out_data = bus_west_data | bus_east_data;
 
   assign a_out_valid = a_stage_valid[3] & ~flush;
   assign a_out_info = a_info_3;

@@ -20,7 +20,7 @@ STAGES = [
     ("synth", ["rtl/*.sv", "rtl/files.f", "flow/synth*.tcl", "flow/*.v", "constraints/*.sdc"], "1_"),
     ("floorplan", ["flow/floorplan*.tcl", "flow/pins*.tcl", "flow/pdn*.tcl", "flow/macro*.tcl", "flow/tap*.tcl",
                    "flow/passthrough*.tcl", "flow/scan*.tcl"], "2_"),
-    ("place", ["flow/place*.tcl", "flow/scan*.tcl"], "3_"),
+    ("place", ["flow/place*.tcl", "flow/*global_place*.tcl", "flow/scan*.tcl"], "3_"),
     ("cts", ["flow/*cts*.tcl"], "4_"),
     ("grt", ["flow/grt*.tcl", "flow/route*.tcl"], "5_1_"),
     ("route", ["flow/route*.tcl", "flow/drt*.tcl"], "5_"),

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] place_ports.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
