@@ -86,9 +86,10 @@ export MAX_ROUTING_LAYER = M7
 # Repair after global routing is left out while hold is open (flow/post_cts.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 
-# The first full pass bounds the detailed router at 20 of its 64 iterations and records what violations remain.
-export DETAILED_ROUTE_END_ITERATION = 20
+# The first full pass bounds the detailed router at 10 of its 64 iterations and records what violations remain.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
