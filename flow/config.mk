@@ -81,11 +81,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Each extra congestion iteration of the global router takes about four minutes at this size. Ten are run, and
-# what overflow remains is left to the detailed router and recorded.
+# Each extra congestion iteration of the global router takes about four minutes at this size, and iterations 5 to
+# 10 took only 6% off the overflow (run r15). Three are run, and what overflow remains is left to the detailed
+# router and recorded.
 # Repair after global routing is left out while hold is open (flow/post_cts.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 
 # The first full pass bounds the detailed router at 10 of its 64 iterations and records what violations remain.
