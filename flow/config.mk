@@ -59,6 +59,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Standard cells fill about a third of the free core. At a local density of 0.45 the logic spreads into the east and
 # west margins and off the central channel, which took a quarter off the global-route overflow (run r13).
 export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # Port and repair buffers that global placement leaves over the macro rows and the blocked gap between the pairs
 # are legalized into the nearest channel, up to a macro's height away (DPL-0036 at the default limit).

@@ -1,0 +1,135 @@
+# BRANCH BALANCE
+# The tree builder balances the branches of the clock gates to within about 70 ps of each other, and a 512-bit port
+# register group that arrives 67 ps ahead of the mean breaks the 30 ps window at the ports and makes hold repair pay
+# for the difference with buffers (run r15). Each branch whose registers arrive more than a tolerance ahead of
+# clk_core's mean gets clock buffers at its root, about one for every 30 ps a round, until it is within the
+# tolerance. aclk's branches take the same target, since its registers exchange data with clk_core's on aligned
+# edges. Each macro's clock pin is brought to 50 ps ahead of the mean in the same way, so that the macros' input hold
+# needs no buffer chains and the read path keeps the time. Late branches and macros are left as they are.
+set balance_cell BUFx4_ASAP7_75t_L
+set balance_tolerance 10.0
+set macro_lead 50.0
+set buffer_step 30.0
+set balance_rounds 6
+
+# Branch root of a register: the clock gate or branch buffer that drives its clock tree, or "" at the clock's root
+proc branch_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master] || [string match *_ungated_buffer [$driver getName]]} {
+      return $driver
+    }
+    set input ""
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getSigType] eq "SIGNAL"} {
+        set input [$pin getNet]
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net $input
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
+  }
+}
+set aclk_registers {}
+foreach register [all_registers -clock [get_clocks aclk] -edge_triggered] {
+  dict set aclk_registers [get_full_name $register] 1
+}
+set branches {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set root [branch_root $inst]
+  if {$root eq ""} continue
+  dict lappend branches $root [$inst getName]
+}
+
+set balance_count 0
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set clock_sum {}
+  set clock_count {}
+  set branch_mean {}
+  set branch_clock {}
+  dict for {root registers} $branches {
+    set sum 0.0
+    foreach name $registers {
+      set pin [get_pins $name/CLK]
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set clock_name [expr {[dict exists $aclk_registers [lindex $registers 0]] ? "aclk" : "clk_core"}]
+    dict set branch_mean $root [expr {$sum / [llength $registers]}]
+    dict set branch_clock $root $clock_name
+    dict incr clock_count $clock_name [llength $registers]
+    dict set clock_sum $clock_name [expr {([dict exists $clock_sum $clock_name] ? [dict get $clock_sum $clock_name] : 0.0) + $sum}]
+  }
+
+  set inserted 0
+  set target [expr {[dict get $clock_sum clk_core] / [dict get $clock_count clk_core]}]
+  dict for {root mean} $branch_mean {
+    if {$mean >= $target - $balance_tolerance} continue
+    set output [expr {[string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y"}]
+    set net [[$root findITerm $output] getNet]
+    lassign [$root getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set count [expr {max(1, int(($target - $mean) / $buffer_step))}]
+    for {set step 0} {$step < $count} {incr step} {
+      incr balance_count
+      insert_buffer -buffer_cell $balance_cell -net [$net getName] -buffer_name clock_balance_$balance_count \
+        -net_name clock_balance_net_$balance_count -location $location
+    }
+    incr inserted
+  }
+  utl::info FLW 960 "Branch balance round $round: $inserted branches more than $balance_tolerance ps ahead of [format %.1f $target] ps got buffers."
+  if {$inserted == 0} break
+}
+
+# MACRO CLOCK PINS
+# Done once against the final mean, with each buffer at the macro's clock pin.
+estimate_parasitics -placement
+set sum 0.0
+set count 0
+dict for {root registers} $branches {
+  if {[dict exists $aclk_registers [lindex $registers 0]]} continue
+  foreach name $registers {
+    set sum [expr {$sum + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+    incr count
+  }
+}
+set target [expr {$sum / $count}]
+set moved 0
+foreach macro $macros {
+  set pin [get_pins [$macro getName]/clk]
+  set arrival [get_property $pin arrival_max_rise]
+  set lag [expr {$target - $macro_lead - $arrival}]
+  if {$lag <= $balance_tolerance} continue
+  set box [[$macro findITerm clk] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  for {set step 0} {$step < max(1, int($lag / $buffer_step))} {incr step} {
+    incr balance_count
+    insert_buffer -buffer_cell $balance_cell -load_pins $pin -buffer_name clock_balance_$balance_count \
+      -net_name clock_balance_net_$balance_count -location $location
+  }
+  incr moved
+}
+utl::info FLW 961 "[llength $macros] macros against [format %.1f $target] ps: $moved got buffers."
+global_connect
