@@ -5,13 +5,17 @@
 set_global_routing_layer_adjustment M5-M7 0.10
 
 # INCREMENTAL ROUTES
-# The stage routes again incrementally after its own repair and power recovery steps, without -allow_congestion, and
-# stops there on the overflow that the first route was allowed to leave (GRT-0116, run r15). Those calls get the flag.
+# After the first route the stage opens and closes an incremental route around its power recovery. With recovery
+# and repair off there is nothing to route again, but closing it without -allow_congestion stops the stage on the
+# overflow that the first route was allowed to leave (GRT-0116), and closing it with the flag drops the routes that
+# the parasitics are estimated from (EST-0005, run r15). Both calls are skipped while recovery and repair are off.
 if {[info commands ::orfs_global_route] eq ""} {
   rename ::global_route ::orfs_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
+    if {$incremental && $::env(RECOVER_POWER) == 0 && $::env(SKIP_INCREMENTAL_REPAIR)} {
+      utl::info FLW 970 "Skipped global_route $args: no repair or power recovery to route again."
+      return
     }
     return [uplevel 1 [list ::orfs_global_route {*}$args]]
   }
