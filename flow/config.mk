@@ -89,6 +89,10 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
+# The platform has no antenna diode (GRT-0246), and on a route left with overflow the stage's antenna repair dropped
+# the routes that its parasitics are then estimated from (EST-0005, run r15). The detailed router's own antenna
+# step stays on.
+export SKIP_ANTENNA_REPAIR = 1
 
 # The first full pass bounds the detailed router at 10 of its 64 iterations and records what violations remain.
 export DETAILED_ROUTE_END_ITERATION = 10
