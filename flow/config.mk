@@ -95,7 +95,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # The first full pass bounds the detailed router at 10 of its 64 iterations and records what violations remain.
+# Antenna repair after it would run the whole detailed route again for each round, with no diode to insert, so it is
+# left out and sign-off's antenna check reports what remains.
 export DETAILED_ROUTE_END_ITERATION = 10
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
