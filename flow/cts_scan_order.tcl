@@ -44,29 +44,12 @@ proc chain_successor {net} {
   return ""
 }
 
-# Whether a net leads to another through buffers only
-proc buffers_reach {net target depth} {
-  if {$net eq "NULL" || $depth < 0} {
-    return 0
-  }
-  if {$net eq $target} {
-    return 1
-  }
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
-        [buffers_reach [[$inst findITerm Y] getNet] $target [expr {$depth - 1}]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set old_report [open $::env(REPORTS_DIR)/scan_chains.txt]
 set chains [lsearch -all -inline -not [split [read $old_report] "\n"] {}]
 close $old_report
 set new_report [open $::env(REPORTS_DIR)/scan_chains_ordered.txt w]
 set moved 0
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach line $chains {
   lassign $line word index clock count
   set head [$block findNet "scan_in_buffered_$index"]
@@ -84,25 +67,15 @@ foreach line $chains {
   if {[llength $flops] != $count} {
     utl::error FLW 942 "Chain $index has [llength $flops] flops, the stitch made $count."
   }
-  set tail_net $net
 
-  # What carries the last flop's output to the scan output: the port itself, or the first of the buffers to it
+  # The scan output port gets a buffer of its own on the new last flop's output. A buffer on the old tail may also
+  # drive functional loads, since repair buffers a net for all its loads together, so no old buffer is moved: the
+  # first pass moved the buffer ahead of scan_out and took three l2_st_data outputs and four other bits with it
+  # (run r17, found by sign-off's equivalence check and the bench on the final netlist). Buffers left with no load
+  # are removed below.
   set port [$block findBTerm "scan_out\[$index\]"]
-  set port_net [$port getNet]
-  set tail_load ""
-  if {$tail_net eq $port_net} {
-    set tail_load $port
-  } else {
-    foreach pin [$tail_net getITerms] {
-      set inst [$pin getInst]
-      if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
-          [buffers_reach [[$inst findITerm Y] getNet] $port_net 8]} {
-        set tail_load $pin
-      }
-    }
-  }
-  if {$tail_load eq ""} {
-    utl::error FLW 943 "Chain $index does not reach scan_out\[$index\]."
+  if {$port eq "NULL"} {
+    utl::error FLW 943 "Chain $index has no port scan_out\[$index\]."
   }
 
   # New order
@@ -131,8 +104,18 @@ foreach line $chains {
     $scan_input connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  $tail_load disconnect
-  $tail_load connect $previous
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 1000, [$port_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 1000, [$port_box yMin]))}]
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_out_net_$index]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   incr moved [llength $order]
   puts $new_report "chain $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
 }
@@ -155,4 +138,5 @@ while {$idle > 0} {
   }
   incr removed $idle
 }
+global_connect
 utl::info FLW 944 "Stitched [llength $chains] chains again by clock arrival, $moved flops; removed $removed idle buffers."
