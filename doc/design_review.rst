@@ -44,12 +44,12 @@ First review
      - A 12 um pair channel cannot hold about 1,040 registers, 1,024 rotation multiplexers and hold buffers beside 1,050 macro pins.
      - serious
      - Pair channels of about 26 um, write-data registers free to move to the central channel, and macro clocks tapped about 50 ps early.
-     - runs r09 and r11: the pair channels hold their registers (placement picture of r09). The macros join the tree on a branch ahead of the pair-channel registers, so their inputs need no hold chains (trial d of r10); r11 has not yet counted the hold buffers at macro inputs separately
+     - runs r09 and r11: the pair channels hold their registers (placement picture of r09). Run r17: after the branch balance the macros' clock pins arrive at 524.0 to 581.6 ps at SS against a register mean of 517.0 ps (placement parasitics), so they are not yet 50 ps ahead, and hold repair still buffers macro inputs; open
    * - DR7
      - About 2,560 to 3,070 horizontal wires cross the die's middle against about 2,600 tracks where the cut passes through the macro rows.
      - serious
      - The second read bus serves operand B and the store port, so four buses cross. The pass-through is split over both macro rows, and the macro rows sit near the edges.
-     - runs r06 (overflow over the inner macros), r09 (gap between the pairs blocked) and r11 (global route of the full design, congestion map in runs/images)
+     - runs r06 (overflow over the inner macros), r09 (gap between the pairs blocked), r11 (93,928 overflow after the tree), r14 (crossbar merged by macro column, central channel clear) and r17 (port registers anchored on the rows' inner edges, 7,475 overflow after the tree, left over the macros on M6 at the grid's via columns)
    * - DR8
      - The IR split gave 0.6% from bumps to M7, but the lateral drop on M8 alone is about 0.8%.
      - minor
@@ -59,7 +59,7 @@ First review
      - The size target left out hold buffers.
      - minor
      - Placed instances are counted in the placed database, and hold buffers added later are reported beside that figure.
-     - runs r09 (64,075 placed instances) and r11 (81,788 after the tree and 14,894 hold buffers)
+     - runs r09 (64,075 placed instances), r11 (81,788 after the tree and 14,894 hold buffers) and r17 (86,828 after the tree and 14,439 hold buffers)
    * - DR10
      - A history record of (destination, old tile) cannot update the retirement map after a move.
      - minor

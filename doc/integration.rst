@@ -6,7 +6,7 @@ These notes are for the owner of the level that places kewanee_trf. The ports an
 Placement and supply
 --------------------
 
-- The outline is 300.24 by 150.12 um. Pins are on the north edge (clocks, resets, dispatch, retire and flush, both L2 ports, AXI4-Lite, test), the south edge (matrix engine) and the west and east edges (pass-through in and out), in bit order along each edge.
+- The outline is 312.12 by 156.06 um, with the core inset 1.08 um on every side. Pins are on the north edge (clocks, resets, dispatch, retire and flush, both L2 ports, AXI4-Lite, test), the south edge (matrix engine) and the west and east edges (pass-through in and out), in bit order along each edge.
 - Supply comes only from the VDD and VSS bumps on the 50 um grid, centred at (25 + 50 i, 25 + 50 j) um from the block's origin, VDD in even columns and VSS in odd ones. Each bump lands on a 20 by 20 um M9 area of its rail inside the block. M8 and M9 carry power only, and no signal of the block uses them.
 - The block's share of the static drop limit is the whole 2.4% at sign-off power, because it is placed straight under the bumps. A level above that adds its own drop must give the block a smaller share.
 
@@ -27,5 +27,5 @@ Neighbour rules
 Test
 ----
 
-- scan_en and test_mode are 1 in shift mode, with both clocks at 10 ns. There are 40 chains of at most 438 flops: 39 hold the clk_core flops and one the aclk flops. The chain list is written by the flow to its report folder (scan_chains.txt).
+- scan_en and test_mode are 1 in shift mode, with both clocks at 10 ns. There are 40 chains of at most 440 flops: 39 hold the clk_core flops and one the aclk flops. The chain list is written by the flow to its report folder (scan_chains.txt).
 - The four reset synchronizer flops are not on a chain.

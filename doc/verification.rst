@@ -155,9 +155,17 @@ flop behind a clock buffer does not take its neighbour's new value.
   0 or 1 in every cycle for 64 cycles after release with idle inputs. It runs on the netlist because Icarus 13 does
   not compile the RTL's slice copies (a replication of a bit selected by two loop indices).
 
+- ``make ir-map`` (``scripts/ir_map.py``) reads each rail's voltage file from the last whole sign-off run, draws
+  the drop over the die in 1 um bins with the macros and bumps outlined, and names the hottest clusters by region
+  (macro pin row, over a macro, pair channel, central channel, margins, clock leaf cluster). It finds its columns by
+  the file's header and fails on an unknown header, a short or truncated line, an empty file or a file with no point
+  on the M1 or M2 rails. The drop itself is judged by sign-off, not by this script.
+
 Each check was seen to fail on bad inputs: a chain cut at its 100th flop, two flops of a chain swapped, a flop moved
 to the other clock, one scan enable tied low, and a falling-edge flop in a chain for the scan simulation; the AXI4-Lite
-reset synchronizer held out of reset, and pt_out_valid left undriven, for the reset simulation.
+reset synchronizer held out of reset, and pt_out_valid left undriven, for the reset simulation; a wrong header, a
+truncated file, a line with a missing field, an empty file, a file with only M5 points and a ground file given as
+VDD for the IR map.
 
 Weaknesses: both clocks run the same waveform in the shift simulation, so a chain on the wrong clock is found only by
 the walk; and a flop that lost its reset but is filled with known values by idle inputs is not found by the reset

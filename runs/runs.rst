@@ -133,6 +133,42 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - region overflow 23,038 against 31,466 at 0.60
      - n/a
      - see record
+   * - r14
+     - 3e599b4 (RTL), 5ed06a3 flow at density 0.45
+     - placement; global route of the placement outside the flow; tree trial with -balance_levels
+     - -163.6 (scan_en free; -2.6 at a macro input otherwise)
+     - -38.0
+     - n/a
+     - 18,936 (placement only, 3 iterations)
+     - n/a
+     - 56,258 cells synthesized
+   * - r15
+     - 6b04328 to d3d09f4
+     - clock tree and global route; detailed route stopped in its first iteration
+     - -119.6 (global-route parasitics, flow's view)
+     - -29.6
+     - n/a
+     - 15,867 after the tree (3 iterations); 12,534 (10 iterations); 7,080 placement only
+     - n/a
+     - 15,880 hold buffers
+   * - r16
+     - cc9da09 with the r16 port hook
+     - clock tree with branch balance, not routed
+     - n/a
+     - n/a
+     - n/a
+     - 6,968 (placement only)
+     - n/a
+     - 11,731 hold buffers; clk_core spread 110 ps; 27 port registers outside 30 ps
+   * - r17
+     - 6f5605b
+     - every stage to GDS (detailed route bounded at 4 iterations), whole sign-off in both modes
+     - -101.6 (sign-off, extracted)
+     - -7.7
+     - -65.2 (FF)
+     - 7,475 after the tree; 3,812 placement only
+     - 15,753
+     - 81,523 placed instances, 14,439 hold buffers, 53.1% utilization with taps
 
 Records
 -------
@@ -146,3 +182,8 @@ Records
 - ``records/r10_clock_tree_trials.rst``: where the macros join the clock tree.
 - ``records/r11_first_full_pass.rst``: hold after the tree, scan order by clock arrival, and the global route of the full design.
 - ``records/r13_density_trial.rst``: a lower placement density against the central channel's congestion.
+- ``records/r14_column_crossbar.rst``: the crossbar merged by macro column, and the port cells beside their pins.
+- ``records/r15_full_pass.rst``: the first full pass to GDS and sign-off.
+- ``records/r16_branch_balance.rst``: clock branches balanced after the tree.
+- ``records/r17_anchored_ports.rst``: port registers anchored on the macro rows' inner edges before placement.
+- ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.

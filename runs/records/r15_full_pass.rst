@@ -1,9 +1,11 @@
 r15: first full pass to GDS
 ===========================
 
-Commit 6b04328 runs the r14 floorplan with the port cells moved over the macro rows, the ungated registers on a
-clock branch of their own and the upper routing layers' adjustment at 0.10, through every stage to GDS, and then the
-whole sign-off in both modes. This record follows the run stage by stage.
+The r15 run took the r14 floorplan, with the port cells moved over the macro rows, the ungated registers on a
+clock branch of their own and the upper routing layers' adjustment at 0.10 (commit 6b04328), into the clock tree and
+global routing. Three faults of the stock global-route stage on a route left with overflow were found and fixed
+on the way (commits 3055069, 46306f0, d3d09f4). Its detailed route was stopped in its first iteration, in favour of
+the r17 flow, which routes with half the overflow. This record follows the run stage by stage.
 
 Placement
 ---------
@@ -53,3 +55,25 @@ Clock arrival at the registers at SS (``scripts/check_clock_arrival.tcl``, place
 
 1,627 port registers lay more than 30 ps from their clock's mean, most of them 512-bit groups behind one clock gate
 about 67 ps ahead of the mean (``me_opb_data`` at 394.5 ps). aclk was not balanced to clk_core.
+
+Global route
+------------
+
+Three faults of the stock stage stopped it after the route itself had finished with overflow, each time after 15 to
+30 minutes:
+
+- ``[ERROR GRT-0116] Global routing finished with congestion`` from the incremental route that the stage runs around
+  its power recovery, which it runs without ``-allow_congestion``;
+- with that flag added, ``[ERROR EST-0005] Run global_route before estimating parasitics for global routing``: the
+  stage's antenna repair, with no diode in the platform, left no routes to estimate from;
+- the same error with the incremental route skipped, which located the fault in the antenna repair.
+
+The hook ``flow/grt_layers.tcl`` now skips the incremental route while repair and power recovery are off, and
+``SKIP_ANTENNA_REPAIR`` turns the stage's antenna repair off. With ten congestion iterations the route left 12,534
+overflow (13,807 after five); with three, 15,867 (M6 12,509, M2 1,743, M4 1,502). Setup with global-route
+parasitics was -119.6 ps (TNS -29.6 ns) in the flow's own view.
+
+Not run
+-------
+
+Detailed routing, fill, GDS and sign-off of this database: the r17 flow replaced it.

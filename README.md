@@ -2,45 +2,50 @@
 
 Kewanee-TRF is the renamed tile register file of a server core's matrix extension. It holds 16 physical tiles of 16 rows by 64 bytes behind the core's eight architectural tiles, renames tiles at dispatch, wakes tile operations on per-row ready bits and reads their operands at issue for the matrix engine. It also carries the vector unit's 512-bit store-data bus across the block in two pipeline stages. It is one flat block, `kewanee_trf`, in ASAP7 at 1.0 GHz, with eight fakeram7_64x256 macros in four single-port arrays.
 
-![Placement (run r09): macro rows north and south, the blocked gap between the pairs, crossbar in the central channel](runs/images/layout_small.png)
+![Layout (run r17): macro rows north and south, the blocked gap between the pairs, crossbar in the central channel](runs/images/layout_small.png)
 
-The function figures come from commit 1b8aaf3 and were repeated by the clean-clone CI run at commit 4d59950 (r12); the layout figures come from the runs named in `runs/runs.rst`. The design is not signed off: `signoff/pending` lists every open item.
+The RTL is frozen at commit 3e599b4, with the outline and bump landing points in `runs/rtl_freeze.rst`. The function figures come from that commit; the layout figures come from the runs named in `runs/runs.rst`, each with its commit. The design is not signed off: `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| function: bench runs | all pass | 12 of 12 pass | signoff --only bench, commit 1b8aaf3 |
+| function: bench | all runs pass | 16 of 16 items | signoff --only bench, commit 3e599b4 |
 | peak throughput | 4.0 row accesses per cycle | 4.00 | bench +test=power_virus |
 | pass-through latency | exactly 2 cycles | 2 | bench +test=power_virus |
 | operand read | at most 4 cycles | 4, held by an RTL assertion | bench, all runs |
-| coverage | 90% lines and branches | 100% lines, 99.58% branches | signoff --only coverage, commit 1b8aaf3 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff --only mutants, commit 1b8aaf3 |
-| clk_core, placed | within 5% of 1.0 ns at SS | WNS -18.5 ps with scan_en static as in functional mode (l2_ld_ready); -57.5 ps in the flow's view, where scan_en is free and its fan-out is timed at 1 ns | r09 |
-| size | about 48,000 placed instances | 56,404 cells synthesized; 64,075 placed (11,268 buffers); 81,788 after the clock tree and 14,894 hold buffers | r09, r11 |
-| outline | 2:1 at 48% starting utilization | 312.12 x 156.06 um die, core inset 1.08 um, 46.9% at floorplan | r07, r09 |
-| clock tree | port registers within 30 ps of the mean arrival | clk_core registers spread over 189 ps at SS; 96 port registers more than 30 ps from the mean, up to +134.8 ps | r11 |
-| routing | signals M2 to M7, no overflow | global route overflow 93,928 (M6 35,381, M2 30,628, M4 23,008), over the inner macros and the central channel below them | r11 |
-| static IR drop | 2.4% per rail at sign-off power | estimate 2.25% VDD, 2.88% VSS at 136 mW, flow's own analysis | r08 |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | r09 |
-| scan | chains of at most 500 flops | 40 chains, at most 440 flops, shifted through in simulation | r09 |
-| setup, hold at SS and FF, DRC, LVS, sign-off | SIGNOFF PASS | not reached | |
+| coverage | 90% lines and branches | 100% lines, 99.58% branches | signoff --only coverage, commit 3e599b4 |
+| mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | signoff --only mutants, commit 3e599b4 |
+| outline | 2:1 at 48% starting utilization | 312.12 x 156.06 um die, core inset 1.08 um, 46.9% at floorplan | r09, `runs/rtl_freeze.rst` |
+| size | about 48,000 placed instances | 56,258 cells synthesized; 81,523 placed instances in the final database, 14,439 of them hold buffers | r14, r17 |
+| routing | signals M2 to M7, no overflow | global route overflow 7,475 (M6 6,766), over the macros at the grid's via columns | r17 |
+| clk_core after the tree | port registers within 30 ps of the mean | registers 454.0 to 546.6 ps at SS (92.6 ps); 16 port registers outside 30 ps | r17 |
+| setup at SS | no negative slack | -101.6 ps (351 endpoints, a clock gate enable); output setup -87.6 ps; extracted parasitics | r17, sign-off |
+| hold at SS and FF | no negative slack | -34.9 ps at SS, -65.2 ps at FF (1,328 endpoints, scan inputs) | r17, sign-off |
+| detailed routing | no violation | 15,753 violations after 4 iterations (bounded); 331 shorts in the GDS | r17 |
+| static IR drop | 2.4% per rail at sign-off power | not measured: the power-virus run fails on the r17 final netlist; the flow's estimate on the r11 tree was 1.45% per rail | r17, r11 |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | r17 |
+| scan | chains of at most 500 flops | 40 chains, at most 440 flops, shifted through in simulation | r17 |
+| sign-off | SIGNOFF PASS | not signed off: see `signoff/pending` | r17, whole run |
 
 ## Status
 
 Closed:
 
 - the specification (`doc/spec.rst`), the interface note (`doc/interface.rst`) and the design review table (`doc/design_review.rst`);
-- the full-size RTL, the self-checking bench with its reference model, and the two Murphi models;
+- the full-size RTL, frozen, with the self-checking bench, its reference model and the two Murphi models;
 - constraints for the func and shift modes, the ORFS flow with the project's hooks, and CI with coverage, mutants and the scan shift simulation of the placed netlist;
-- placed timing at SS: every register path meets with at least +39 ps, and the one functional miss is a reset-gated output (r09).
+- the floorplan's data flow: the crossbar merges each bus by macro column (r14), and the port registers of the north and south buses sit on the macro rows' inner edges (r17), which took the global-route overflow from 93,928 (r11) to 7,475 (r17) with the tree and hold buffers in;
+- the clock tree's branches are balanced after the tree (r16, r17): clk_core's registers spread over 92.6 ps against 189 ps in r11, aclk is balanced to clk_core, and 16 port registers lie outside the 30 ps window against 1,627 before.
 
 Open:
 
-- hold: after the clock tree, 6,617 endpoints missed hold, mostly between registers behind different clock gates, and repair took 14,894 buffers (r11). The tree's skew between gated branches has to come down;
-- routability: after the tree and the hold buffers the global route overflows by 93,928, over the inner macros and the central channel below them, so detailed routing, GDS and the whole sign-off in both modes were not run (r11). A lower placement density took about a quarter off the overflow (r13), so the next floorplan also keeps the crossbar under the pair channels;
-- the IR drop of VSS in the flow's own estimate is over the limit, and the first sign-off IR map with the bumps as the only sources is not yet drawn;
-- the placed instance count is a third above the plan, because the 512-bit buffers and pipeline registers that the specification asks for hold about 17,200 flops against the plan's 12,000.
+- the final netlist of r17 is wrong in nine bits: the scan restitch after the tree moved a buffer that also drove functional loads. Sign-off's equivalence check and the bench on the final netlist found it. The fix (commit 254f750) keeps every functional pin on its driver when run on the r17 tree, but has not yet been run through the flow, so the power, IR and gate-level results of r17 are missing;
+- routability: 7,475 global-route overflow is left on M6 over the macros, in stripes at the grid's stacked-via columns, and the detailed router, bounded at four iterations, left 15,753 violations and 331 shorts (r17);
+- timing with extracted parasitics: setup -101.6 ps at SS, hold -65.2 ps at FF (r17);
+- the macros' clock pins arrive at about the registers' mean, not 50 ps ahead (DR6), and 16 port registers lie outside the 30 ps window;
+- the placed instance count is 70% above the plan, because the 512-bit buffers and pipeline registers that the specification asks for hold about 17,200 flops against the plan's 12,000, and hold repair adds 14,439 buffers;
+- the first sign-off IR map, which needs a correct final netlist for the power-virus run.
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
 
@@ -54,7 +59,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make bench`, `make coverage`, `make mutants` | the function checks of `signoff run`, one group each |
 | `make model` | the two Murphi models of the tile protocol and the pipeline (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | flow stages; each keeps its database under `build/flow` and is redone only when the content of its inputs changes |
-| `make scan-sim`, `reset-x`, `check-clock`, `check-cells`, `bump-sources` | the project's own checks: scan shift through every chain, no unknown control output after reset, clock arrival at the port registers, utilization and SLVT share, and the bump points for `[power]` |
+| `make scan-sim`, `reset-x`, `check-clock`, `check-cells`, `bump-sources`, `ir-map` | the project's own checks: scan shift through every chain, no unknown control output after reset, clock arrival at the port registers, utilization and SLVT share, the bump points for `[power]`, and each rail's IR map with its hot spots from the sign-off run's voltage files |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
 
 ## Layout of the repository
