@@ -162,7 +162,7 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - 11,731 hold buffers; clk_core spread 110 ps; 27 port registers outside 30 ps
    * - r17
      - 6f5605b
-     - every stage to GDS (detailed route bounded at 4 iterations), whole sign-off in both modes
+     - every stage to GDS (detailed route bounded at 4 iterations); whole sign-off in both modes, all but seven checks reported
      - -101.6 (sign-off, extracted)
      - -7.7
      - -65.2 (FF)

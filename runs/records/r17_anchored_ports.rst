@@ -85,8 +85,10 @@ the core with taps and 0% SLVT (``scripts/check_cells.tcl``). The layout picture
 Sign-off
 --------
 
-The whole run (``signoff run signoff/kewanee_trf.toml --record``) read the r17 database in both modes. What it
-found, with the pending list rewritten from it:
+The whole run (``signoff run signoff/kewanee_trf.toml --record``) was started on the r17 database in both modes.
+After about 30 minutes it had reported every check but routing, clocks, sdc, constrained, exceptions, goals and
+record, whose timing audits and routing tiles were still running when the session had to land; so no verdict and
+no ``runs/signoff.csv`` came from it. What it found, with the pending list rewritten from it:
 
 - equiv: 3 outputs (``l2_st_data[24]``, ``[29]``, ``[52]``), 4 registers (``stored_data[437]`` of the four load
   buffer entries) and 2 macro inputs (``wd_in[102]`` of array 0) differ from the synthesized netlist, and the bench
@@ -108,6 +110,8 @@ found, with the pending list rewritten from it:
   Hold: -34.9 ps at SS and -65.2 ps at FF (1,328 endpoints), on scan inputs such as
   ``u_counters.g_counter[6].count[7]`` to ``u_store_port.g_entry[3].stored_data[228]/SI``.
 - lvs: 331 shorts traced in the GDS, VDD to VSS among them, from the router's unrepaired violations.
+- drc: 18 of 21 deck items fail, mostly M6 spacing and width over the macro rows (M6.S.2 140, M6.AUX.3 104, M6.S.1
+  78, M6.W.2 72 markers as reported).
 - crossings: rst_core_n also reaches clock gate enables and ``u_load_port.row_event``, since the reset port gates
   the handshakes and is timed as data.
 - structure: 2 constant outputs and 41 unread inputs of the AXI4-Lite slave are not yet listed under ``[[allow]]``.

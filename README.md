@@ -22,11 +22,11 @@ The RTL is frozen at commit 3e599b4, with the outline and bump landing points in
 | clk_core after the tree | port registers within 30 ps of the mean | registers 454.0 to 546.6 ps at SS (92.6 ps); 16 port registers outside 30 ps | r17 |
 | setup at SS | no negative slack | -101.6 ps (351 endpoints, a clock gate enable); output setup -87.6 ps; extracted parasitics | r17, sign-off |
 | hold at SS and FF | no negative slack | -34.9 ps at SS, -65.2 ps at FF (1,328 endpoints, scan inputs) | r17, sign-off |
-| detailed routing | no violation | 15,753 violations after 4 iterations (bounded); 331 shorts in the GDS | r17 |
+| detailed routing | no violation | 15,753 router violations after 4 iterations (bounded); 331 shorts and 18 of 21 DRC deck items failing in the GDS | r17 |
 | static IR drop | 2.4% per rail at sign-off power | not measured: the power-virus run fails on the r17 final netlist; the flow's estimate on the r11 tree was 1.45% per rail | r17, r11 |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | r17 |
 | scan | chains of at most 500 flops | 40 chains, at most 440 flops, shifted through in simulation | r17 |
-| sign-off | SIGNOFF PASS | not signed off: see `signoff/pending` | r17, whole run |
+| sign-off | SIGNOFF PASS | not signed off: the r17 whole run reported all but seven checks before the session ended, and its misses are in `signoff/pending` | r17 |
 
 ## Status
 
