@@ -87,7 +87,7 @@ Sign-off
 
 The whole run (``signoff run signoff/kewanee_trf.toml --record``) was started on the r17 database in both modes.
 After about 30 minutes it had reported every check but routing, clocks, sdc, constrained, exceptions, goals and
-record, whose timing audits and routing tiles were still running when the session had to land; so no verdict and
+record, whose timing audits and routing tiles were still running when the run was stopped; so no verdict and
 no ``runs/signoff.csv`` came from it. What it found, with the pending list rewritten from it:
 
 - equiv: 3 outputs (``l2_st_data[24]``, ``[29]``, ``[52]``), 4 registers (``stored_data[437]`` of the four load

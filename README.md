@@ -26,7 +26,7 @@ The RTL is frozen at commit 3e599b4, with the outline and bump landing points in
 | static IR drop | 2.4% per rail at sign-off power | not measured: the power-virus run fails on the r17 final netlist; the flow's estimate on the r11 tree was 1.45% per rail | r17, r11 |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | r17 |
 | scan | chains of at most 500 flops | 40 chains, at most 440 flops, shifted through in simulation | r17 |
-| sign-off | SIGNOFF PASS | not signed off: the r17 whole run reported all but seven checks before the session ended, and its misses are in `signoff/pending` | r17 |
+| sign-off | SIGNOFF PASS | not signed off: the r17 whole run reported all but seven checks before it was stopped, and its misses are in `signoff/pending` | r17 |
 
 ## Status
 
