@@ -45,8 +45,16 @@ def hashes():
         yield name, previous
 
 
+# Results that a stage writes under other names. ORFS writes clock_period.txt again whenever the SDC's date is
+# newer, and a fresh copy of the tree then started synthesis over although no input had changed.
+EXTRA = {"1_": ["clock_period.txt", "reset_sync_instances.txt"]}
+
+
 def outputs(prefix):
-    return sorted(glob.glob(os.path.join(RESULTS, prefix + "*")))
+    files = glob.glob(os.path.join(RESULTS, prefix + "*"))
+    files += [os.path.join(RESULTS, name) for name in EXTRA.get(prefix, [])
+              if os.path.exists(os.path.join(RESULTS, name))]
+    return sorted(files)
 
 
 def save(stage):
