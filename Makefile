@@ -135,7 +135,7 @@ ci: bench coverage mutants early check-placed check-floorplan check-cells scan-p
 # Every check runs, and the target fails at the end if any of them failed.
 signoff: finish
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory ir-map || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \

@@ -94,11 +94,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 # step stays on.
 export SKIP_ANTENNA_REPAIR = 1
 
-# The first full pass bounds the detailed router at 3 of its 64 iterations and records what violations remain. At
-# about 30 minutes an iteration on 8 threads, ten did not fit the pass (run r17).
+# The detailed router is bounded at 8 of its 64 iterations, so that a pass reaches GDS in a session. At 7,475
+# global-route overflow, four iterations took 88 minutes on 14 threads and left 15,753 violations (run r17).
 # Antenna repair after it would run the whole detailed route again for each round, with no diode to insert, so it is
 # left out and sign-off's antenna check reports what remains.
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINAL REPORT

@@ -4,7 +4,10 @@
 # for the difference with buffers (run r15). Each branch whose registers arrive more than a tolerance ahead of
 # clk_core's mean gets clock buffers at its root, about one for every 30 ps a round, until it is within the
 # tolerance. aclk's branches take the same target, since its registers exchange data with clk_core's on aligned
-# edges. Each macro's clock pin is brought to 50 ps ahead of the mean in the same way, so that the macros' input hold
+# edges. The buffers go ahead of the branch's root cell, on the clock gate's CLK or the branch buffer's input, so
+# that the gate's enable is captured later by the same amount and the root cell still drives its own tree. With
+# the buffers after the gate, enables launched from late registers missed setup by up to 101.6 ps at sign-off,
+# against a gate clocked 245 ps ahead of its launch register (run r17). Each macro's clock pin is brought to 50 ps ahead of the mean in the same way, so that the macros' input hold
 # needs no buffer chains and the read path keeps the time. Late branches and macros are left as they are.
 set balance_cell BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0
@@ -87,14 +90,14 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   set target [expr {[dict get $clock_sum clk_core] / [dict get $clock_count clk_core]}]
   dict for {root mean} $branch_mean {
     if {$mean >= $target - $balance_tolerance} continue
-    set output [expr {[string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y"}]
-    set net [[$root findITerm $output] getNet]
+    set input [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]
+    set pin [get_pins [$root getName]/$input]
     lassign [$root getLocation] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set count [expr {max(1, int(($target - $mean) / $buffer_step))}]
     for {set step 0} {$step < $count} {incr step} {
       incr balance_count
-      insert_buffer -buffer_cell $balance_cell -net [$net getName] -buffer_name clock_balance_$balance_count \
+      insert_buffer -buffer_cell $balance_cell -load_pins $pin -buffer_name clock_balance_$balance_count \
         -net_name clock_balance_net_$balance_count -location $location
     }
     incr inserted

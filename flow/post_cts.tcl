@@ -14,6 +14,10 @@ source [file join [file dirname [info script]] cts_balance.tcl]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] cts_scan_order.tcl]
 estimate_parasitics -placement
+# The chains are stitched again after the tree, and some new hops are long: a scan input of a store entry saw a
+# 1.017 ns slew against the 0.32 ns limit at sign-off (run r17). Slew and capacitance are repaired with a fifth of
+# the limit kept back for the routes' detours.
+repair_design -slew_margin 20 -cap_margin 20
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.txt
 # Hold repair needs about 14,500 buffers, over the default limit of 20% of the instances (RSZ-0060, run r11).
 repair_timing_helper -max_buffer_percent 40

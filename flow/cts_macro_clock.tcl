@@ -1,0 +1,239 @@
+# MACRO CLOCK TAPS
+# The tree builder hangs each macro's clock pin at the end of a chain of delay buffers, which brings it in with or
+# after the registers (524 to 582 ps at SS against a register mean of 554 ps, run r17). A macro clocked ahead of the
+# pair-channel registers needs no hold buffer chains on its inputs, and its read path gains the time. Each macro
+# whose clock pin arrives later than the lead allows is taken off its chain and fed by a new clock buffer beside the
+# pin, from a clock buffer's output net of clk_core's ungated tree that arrives early enough and lies close to the
+# pin. BUFx4 steps at the pin then bring it to within the window of the target. Chain buffers left without a load
+# are removed.
+set macro_lead 50.0
+set lead_tolerance 10.0
+set target_window 15.0
+set tap_cell BUFx4_ASAP7_75t_L
+set tap_rounds 6
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc macro_clock_arrival {pin_name} {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    utl::error FLW 962 "No clock arrival at $pin_name."
+  }
+  return $arrival
+}
+
+# Removes the clock buffers that drove only a pin moved off the net, up to the first net with another load
+proc macro_clock_prune {net} {
+  set removed 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input eq "NULL"} break
+    set net $input
+  }
+  return $removed
+}
+
+# REGISTER MEAN
+estimate_parasitics -placement
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set sum [expr {$sum + [macro_clock_arrival [get_full_name $pin]]}]
+  incr count
+}
+if {$count == 0} {
+  utl::error FLW 963 "No clk_core registers to take the mean clock arrival from."
+}
+set register_mean [expr {$sum / $count}]
+set target [expr {$register_mean - $macro_lead}]
+
+# UNGATED TREE
+# Only nets behind buffers are taken, so that every tap has the clock's polarity and no enable in its path.
+set tree_nets {}
+set pending [list [[$block findBTerm clk_core] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend tree_nets [list $output [$inst getName]]
+    lappend pending $output
+  }
+}
+
+# MACROS BEHIND THE TARGET
+set late_macros {}
+set arrival_before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set name [$inst getName]
+  set arrival [macro_clock_arrival $name/clk]
+  dict set arrival_before $name $arrival
+  if {$arrival > $target + $lead_tolerance} {
+    lappend late_macros $inst
+  }
+}
+
+# TAPS AND STEPS
+# A tap is chosen for the pin's estimated arrival (tap net plus buffer delay) and the wire to reach it. A pin that
+# arrives late after its tap moves to an earlier net with the buffer delay that was measured. Steps are only added
+# to pins that are early, since one BUFx4 adds about 20 ps at SS and cannot overshoot the window.
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set step_delay 20.0
+set tap_of {}
+set buffer_delay {}
+set new_cells {}
+set removed 0
+set serial 0
+for {set round 1} {$round <= $tap_rounds} {incr round} {
+  estimate_parasitics -placement
+  set early {}
+  set late {}
+  foreach inst $late_macros {
+    set arrival [macro_clock_arrival [$inst getName]/clk]
+    if {$arrival < $target - $target_window} {
+      lappend early $inst
+    } elseif {$arrival > $target + $target_window} {
+      lappend late [list $inst $arrival]
+    }
+  }
+  if {[llength $early] + [llength $late] == 0} break
+
+  # Steps go in ahead of the taps, since insert_buffer stops on parasitics that odb edits have left stale.
+  foreach inst $early {
+    set name [$inst getName]
+    set box [[$inst findITerm clk] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    incr serial
+    insert_buffer -buffer_cell $tap_cell -load_pins [get_pins $name/clk] -location $location \
+      -buffer_name macro_clock_step_$serial -net_name macro_clock_step_net_$serial
+    foreach pin [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend new_cells [$pin getInst]
+      }
+    }
+  }
+
+  foreach entry $late {
+    lassign $entry inst arrival
+    set name [$inst getName]
+    set clock_pin [$inst findITerm clk]
+    set box [$clock_pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    if {[dict exists $tap_of $name]} {
+      set tap [dict get $tap_of $name]
+      set source_net [[$tap findITerm A] getNet]
+      foreach pin [$source_net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set source_arrival [macro_clock_arrival [[$pin getInst] getName]/Y]
+        }
+      }
+      dict set buffer_delay $name [expr {$arrival - $source_arrival}]
+    } else {
+      set source_net ""
+      dict set buffer_delay $name $step_delay
+    }
+    set delay [dict get $buffer_delay $name]
+
+    set best ""
+    set best_cost 1e30
+    foreach candidate $tree_nets {
+      lassign $candidate net driver
+      if {$net eq $source_net || [$block findInst $driver] eq "NULL"} continue
+      set estimate [expr {[macro_clock_arrival $driver/Y] + $delay}]
+      if {$estimate > $target + 5.0 || $estimate < $target - 3 * $target_window} continue
+      set distance 1e30
+      foreach pin [$net getITerms] {
+        if {[[[$pin getInst] getMaster] getType] eq "BLOCK"} continue
+        set cell_box [[$pin getInst] getBBox]
+        set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+        set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+        set distance [expr {min($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
+      }
+      # One step costs a BUFx4 and about 20 ps, against about 0.4 ps a micron for the wire to the tap
+      set cost [expr {abs($estimate - $target) + 0.25 * $distance}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 964 "$name: no net of the ungated tree arrives early enough near its clock pin."
+      continue
+    }
+
+    if {[dict exists $tap_of $name]} {
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $best
+      incr removed [macro_clock_prune $source_net]
+    } else {
+      incr serial
+      set tap [odb::dbInst_create $block $tap_master macro_clock_tap_$serial]
+      set tap_net [odb::dbNet_create $block macro_clock_net_$serial]
+      $tap_net setSigType CLOCK
+      set leaf_net [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $tap_net
+      [$tap findITerm Y] connect $tap_net
+      [$tap findITerm A] connect $best
+      $tap setLocation $pin_x $pin_y
+      $tap setPlacementStatus PLACED
+      dict set tap_of $name $tap
+      lappend new_cells $tap
+      incr removed [macro_clock_prune $leaf_net]
+    }
+  }
+  utl::info FLW 968 "Macro clock round $round: [llength $late] pins tapped earlier, [llength $early] given a step."
+
+  # Only the new cells move. The rest are locked for the legalizer and released after it.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+
+# RESULT
+estimate_parasitics -placement
+set missed {}
+foreach inst $late_macros {
+  set name [$inst getName]
+  set arrival [macro_clock_arrival $name/clk]
+  utl::info FLW 965 [format "%s: clock pin %.1f ps before, %.1f ps after, register mean %.1f ps." \
+    $name [dict get $arrival_before $name] $arrival $register_mean]
+  if {abs($arrival - $target) > $target_window} {
+    lappend missed $name
+  }
+}
+utl::info FLW 966 "[llength $late_macros] macros moved to clk_core's ungated tree with [llength $new_cells] buffers, $removed chain buffers removed."
+if {[llength $missed] > 0} {
+  utl::error FLW 967 "Macro clock pins outside [format %.1f $target] +- $target_window ps at SS: [join $missed {, }]."
+}
