@@ -137,6 +137,24 @@ Sign-off draws its mutants from the RTL as Yosys reads it, without assertions, a
      - The request fields of the second read bus take the store head in every cycle without a B read.
      - No port shows it. The fields are used only in the cycle after a B read or a store read was selected, and both versions load the same values then.
 
+Allowed findings and crossings
+------------------------------
+
+Sign-off's structure check lists constant outputs and unread inputs. Those of the AXI4-Lite slave are allowed in
+``signoff/kewanee_trf.toml``, each by name with its reason: bit 0 of BRESP and RRESP (the slave answers OKAY or
+SLVERR only), the protection bits, the byte offset of the addresses, write data above bit 3 and the strobes of bytes
+1 to 3 (every register holds at most four bits in byte 0). The write data bits are listed one by one, so a read bit
+can never fall under an allowed name. An allowed name that matches no finding fails the check, and a dropped entry
+makes its bits fail again (both seen on the r17 database).
+
+rst_core_n reaches six registers and clock gate enables other than its synchronizer, since the port gates the
+handshake outputs from the cycle in which the reset asserts (Kewanee-TRF interface, Resets). These crossings are one
+``other`` entry with the six targets by name, and the reset entry names the two synchronizer stages in ``to``.
+Without that list, sign-off took ``u_store_port.row_event`` as the first stage of a synchronizer and passed it under
+the reset entry. An ``other`` entry is taken on its reason alone: it holds because rst_core_n is launched on clk_core
+with an input delay, so these are timed clk_core paths, and the slack check covers them. Shift mode is not searched
+for crossings.
+
 Own checks on netlists and layouts
 ----------------------------------
 

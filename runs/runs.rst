@@ -169,6 +169,15 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - 7,475 after the tree; 3,812 placement only
      - 15,753
      - 81,523 placed instances, 14,439 hold buffers, 53.1% utilization with taps
+   * - r18
+     - cafacb6 from r17's placement
+     - clock tree and global route; grid test on r17's tree (global route only)
+     - -69.4 (global route)
+     - -3.3
+     - -79.3 (FF, global route)
+     - 7,724 (old grid); grid test 7,405 old, 1,218 new
+     - n/a
+     - 15,089 hold buffers; setup WNS -15.2 ps after repair at the tree (r17 -60.0)
 
 Records
 -------
@@ -186,4 +195,5 @@ Records
 - ``records/r15_full_pass.rst``: the first full pass to GDS and sign-off.
 - ``records/r16_branch_balance.rst``: clock branches balanced after the tree.
 - ``records/r17_anchored_ports.rst``: port registers anchored on the macro rows' inner edges before placement.
+- ``records/r18_macro_grid_vias.rst``: the macro grid's via stacks on M6, and the clock balance ahead of each branch.
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.
