@@ -1,15 +1,14 @@
 # MACRO CLOCK TAPS
-# The tree builder hangs each macro's clock pin at the end of a chain of delay buffers, which brings it in with or
-# after the registers (524 to 582 ps at SS against a register mean of 554 ps, run r17). A macro clocked ahead of the
-# pair-channel registers needs no hold buffer chains on its inputs, and its read path gains the time. Each macro
-# whose clock pin arrives later than the lead allows is taken off its chain and fed by a new clock buffer beside the
-# pin, from a clock buffer's output net of clk_core's ungated tree that arrives early enough and lies close to the
-# pin. BUFx4 steps at the pin then bring it to within the window of the target. Chain buffers left without a load
-# are removed.
+# The tree builder hangs each macro's clock pin at the end of a chain of delay buffers, which brought the macros in
+# at 524 to 582 ps at SS against a register mean of 554 ps (run r17). A macro clocked 50 ps ahead of the registers
+# needs no hold buffer chains on its inputs, and its read path gains the time. Each macro later than that is taken
+# off its chain and fed by a new buffer beside its clock pin, from an earlier net of clk_core's ungated tree. The
+# chain buffers that are left without a load are removed.
 set macro_lead 50.0
 set lead_tolerance 10.0
 set target_window 15.0
-set tap_cell BUFx4_ASAP7_75t_L
+set tap_cell BUFx12_ASAP7_75t_L
+set step_cell BUFx4_ASAP7_75t_L
 set tap_rounds 6
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,20 +21,21 @@ proc macro_clock_arrival {pin_name} {
   return $arrival
 }
 
+proc macro_clock_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
 # Removes the clock buffers that drove only a pin moved off the net, up to the first net with another load
 proc macro_clock_prune {net} {
   set removed 0
-  while {[llength [$net getBTerms]] == 0} {
-    set driver ""
-    set loads 0
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+  while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [macro_clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
     set input [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
@@ -86,6 +86,9 @@ set arrival_before {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set name [$inst getName]
+  if {[lsearch -exact [lmap clock [get_property [get_pins $name/clk] clocks] {get_name $clock}] clk_core] < 0} {
+    utl::error FLW 969 "$name/clk is not clocked by clk_core."
+  }
   set arrival [macro_clock_arrival $name/clk]
   dict set arrival_before $name $arrival
   if {$arrival > $target + $lead_tolerance} {
@@ -94,11 +97,13 @@ foreach inst [$block getInsts] {
 }
 
 # TAPS AND STEPS
-# A tap is chosen for the pin's estimated arrival (tap net plus buffer delay) and the wire to reach it. A pin that
-# arrives late after its tap moves to an earlier net with the buffer delay that was measured. Steps are only added
-# to pins that are early, since one BUFx4 adds about 20 ps at SS and cannot overshoot the window.
+# The tap net is chosen by the pin's estimated arrival (the net's arrival plus the tap buffer's delay) and by its
+# distance from the pin. A pin that is still late moves to an earlier net, with the buffer delay that was measured.
+# A pin that is early gets BUFx4 steps of about 25 ps ahead of its tap buffer. The tap buffer is a BUFx12 because
+# the macro's clock pin takes 25 fF, and a BUFx4 driving it directly took 60 ps.
 set tap_master [[ord::get_db] findMaster $tap_cell]
-set step_delay 20.0
+set tap_delay 40.0
+set step_delay 25.0
 set tap_of {}
 set buffer_delay {}
 set new_cells {}
@@ -111,25 +116,32 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
   foreach inst $late_macros {
     set arrival [macro_clock_arrival [$inst getName]/clk]
     if {$arrival < $target - $target_window} {
-      lappend early $inst
+      lappend early [list $inst $arrival]
     } elseif {$arrival > $target + $target_window} {
       lappend late [list $inst $arrival]
     }
   }
   if {[llength $early] + [llength $late] == 0} break
 
+  set tree_arrival {}
+  foreach candidate $tree_nets {
+    set driver [lindex $candidate 1]
+    if {[$block findInst $driver] ne "NULL"} {
+      dict set tree_arrival $driver [macro_clock_arrival $driver/Y]
+    }
+  }
+
   # Steps go in ahead of the taps, since insert_buffer stops on parasitics that odb edits have left stale.
-  foreach inst $early {
-    set name [$inst getName]
-    set box [[$inst findITerm clk] getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    incr serial
-    insert_buffer -buffer_cell $tap_cell -load_pins [get_pins $name/clk] -location $location \
-      -buffer_name macro_clock_step_$serial -net_name macro_clock_step_net_$serial
-    foreach pin [[[$inst findITerm clk] getNet] getITerms] {
-      if {[$pin isOutputSignal]} {
-        lappend new_cells [$pin getInst]
-      }
+  foreach entry $early {
+    lassign $entry inst arrival
+    set tap [dict get $tap_of [$inst getName]]
+    lassign [$tap getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {set step 0} {$step < max(1, round(($target - $arrival) / $step_delay))} {incr step} {
+      incr serial
+      insert_buffer -buffer_cell $step_cell -load_pins [get_pins [$tap getName]/A] -location $location \
+        -buffer_name macro_clock_step_$serial -net_name macro_clock_step_net_$serial
+      lappend new_cells [macro_clock_driver [[$tap findITerm A] getNet]]
     }
   }
 
@@ -142,17 +154,16 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
     if {[dict exists $tap_of $name]} {
-      set tap [dict get $tap_of $name]
-      set source_net [[$tap findITerm A] getNet]
-      foreach pin [$source_net getITerms] {
-        if {[$pin isOutputSignal]} {
-          set source_arrival [macro_clock_arrival [[$pin getInst] getName]/Y]
-        }
+      set head [dict get $tap_of $name]
+      while {[lsearch -exact $new_cells [macro_clock_driver [[$head findITerm A] getNet]]] >= 0} {
+        set head [macro_clock_driver [[$head findITerm A] getNet]]
       }
+      set source_net [[$head findITerm A] getNet]
+      set source_arrival [macro_clock_arrival [[macro_clock_driver $source_net] getName]/Y]
       dict set buffer_delay $name [expr {$arrival - $source_arrival}]
     } else {
       set source_net ""
-      dict set buffer_delay $name $step_delay
+      dict set buffer_delay $name $tap_delay
     }
     set delay [dict get $buffer_delay $name]
 
@@ -160,8 +171,8 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
     set best_cost 1e30
     foreach candidate $tree_nets {
       lassign $candidate net driver
-      if {$net eq $source_net || [$block findInst $driver] eq "NULL"} continue
-      set estimate [expr {[macro_clock_arrival $driver/Y] + $delay}]
+      if {$net eq $source_net || ![dict exists $tree_arrival $driver] || [$block findInst $driver] eq "NULL"} continue
+      set estimate [expr {[dict get $tree_arrival $driver] + $delay}]
       if {$estimate > $target + 5.0 || $estimate < $target - 3 * $target_window} continue
       set distance 1e30
       foreach pin [$net getITerms] {
@@ -171,7 +182,7 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
         set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
         set distance [expr {min($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
       }
-      # One step costs a BUFx4 and about 20 ps, against about 0.4 ps a micron for the wire to the tap
+      # A micron of wire weighs a quarter of a ps, so a tap 40 um nearer is worth the 10 ps that a step corrects
       set cost [expr {abs($estimate - $target) + 0.25 * $distance}]
       if {$cost < $best_cost} {
         set best $net
@@ -184,8 +195,8 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
     }
 
     if {[dict exists $tap_of $name]} {
-      [$tap findITerm A] disconnect
-      [$tap findITerm A] connect $best
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $best
       incr removed [macro_clock_prune $source_net]
     } else {
       incr serial

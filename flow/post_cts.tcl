@@ -11,6 +11,7 @@ read_sdc $::env(FLOW_SDC)
 set_false_path -setup -from [get_ports scan_en]
 
 source [file join [file dirname [info script]] cts_balance.tcl]
+source [file join [file dirname [info script]] cts_macro_clock.tcl]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] cts_scan_order.tcl]
 estimate_parasitics -placement
