@@ -44,7 +44,7 @@ First review
      - A 12 um pair channel cannot hold about 1,040 registers, 1,024 rotation multiplexers and hold buffers beside 1,050 macro pins.
      - serious
      - Pair channels of about 26 um, write-data registers free to move to the central channel, and macro clocks tapped about 50 ps early.
-     - runs r09 and r11: the pair channels hold their registers (placement picture of r09). Run r17: after the branch balance the macros' clock pins arrive at 524.0 to 581.6 ps at SS against a register mean of 517.0 ps (placement parasitics), so they are not yet 50 ps ahead, and hold repair still buffers macro inputs; open
+     - runs r09 and r11: the pair channels hold their registers (placement picture of r09). Run r17: after the branch balance the macros' clock pins arrive at 524.0 to 581.6 ps at SS against a register mean of 517.0 ps (placement parasitics), so they are not yet 50 ps ahead, and hold repair still buffers macro inputs. Run r20 (tree stage on r19's placement, ``flow/cts_macro_clock.tcl``): the six late macros are fed from earlier nets of the ungated tree and arrive at 564.0 to 578.9 ps against a target of 570.6 ps (mean 620.6 ps, SS, placement parasitics), and hold repair needs 7,397 buffers instead of 9,638. Not yet routed or signed off; open
    * - DR7
      - About 2,560 to 3,070 horizontal wires cross the die's middle against about 2,600 tracks where the cut passes through the macro rows.
      - serious

@@ -58,5 +58,6 @@ buffer now ahead of this gate moved its CLK 28 ps later, which is small against 
 worst hold path at global route (FF) runs from a queue entry to a store entry whose branches arrive 140 ps apart at
 FF, after balancing at SS only.
 
-Not done in r18: the detailed route and sign-off of this rerun were started at low priority behind r19 and are
-recorded only if they finish. The grid change is judged at global route only, on the old placement.
+Not done in r18: the detailed route of this rerun was started at low priority behind r19 and stopped after its first
+iteration (92,011 violations with the old grid) to keep the memory for r19, so it has no sign-off. The grid change is
+judged at global route only, on the old placement.
