@@ -110,8 +110,15 @@ foreach line $chains {
   set y [expr {max([$core yMin], min([$core yMax] - 1000, [$port_box yMin]))}]
   set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$index]
   set port_net [odb::dbNet_create $block scan_out_net_$index]
+  set old_net [$port getNet]
   $port disconnect
   $port connect $port_net
+
+  # The old net keeps its functional loads, and under the port's name a netlist written from the database joins it
+  # to the port (five scan_out ports with two drivers in run r19)
+  if {$old_net ne "NULL" && [$old_net getName] eq [$port getName]} {
+    $old_net rename scan_out_tail_net_$index
+  }
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
   $buffer setLocation $x $y
