@@ -178,6 +178,33 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - 7,724 (old grid); grid test 7,405 old, 1,218 new
      - n/a
      - 15,089 hold buffers; setup WNS -15.2 ps after repair at the tree (r17 -60.0)
+   * - r19
+     - cafacb6, clean clone, 12 threads
+     - every stage to GDS (detailed route 9 iterations), net-name ECO on the routed database, whole sign-off in both modes and the own checks
+     - -118.8 (sign-off, extracted); -51.2 at global route
+     - -23.0
+     - -45.7 (FF, sign-off)
+     - 1,143 after the tree
+     - 315 router violations; 69 shorts; 5 of 8 deck items
+     - 85,505 placed instances, 9,638 hold buffers, 53.8% utilization with taps; 80.7 mW; IR VDD 4.17%, VSS 1.90%
+   * - r20
+     - 00cba63 on r19's placement, 4 threads
+     - clock tree with the macro clock taps, global route
+     - -100.1 (global route)
+     - -5.0
+     - -75.7 (FF, global route)
+     - 1,075
+     - n/a
+     - macros at 564 to 579 ps against 570.6 ps; 7,397 hold buffers
+   * - r21
+     - r20 with SETUP_SLACK_MARGIN=60, 3 threads
+     - clock tree and global route
+     - -79.7 (global route)
+     - -0.73
+     - -47.8 (global route)
+     - 1,061
+     - n/a
+     - 5,794 hold buffers
 
 Records
 -------
@@ -196,4 +223,6 @@ Records
 - ``records/r16_branch_balance.rst``: clock branches balanced after the tree.
 - ``records/r17_anchored_ports.rst``: port registers anchored on the macro rows' inner edges before placement.
 - ``records/r18_macro_grid_vias.rst``: the macro grid's via stacks on M6, and the clock balance ahead of each branch.
+- ``records/r19_clean_pass.rst``: the first clean make signoff, the net-name ECO and the whole sign-off.
+- ``records/r20_macro_clock_taps.rst``: macro clock taps (DR6), and the setup margin at the tree (r21).
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.

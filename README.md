@@ -2,7 +2,7 @@
 
 Kewanee-TRF is the renamed tile register file of a server core's matrix extension. It holds 16 physical tiles of 16 rows by 64 bytes behind the core's eight architectural tiles, renames tiles at dispatch, wakes tile operations on per-row ready bits and reads their operands at issue for the matrix engine. It also carries the vector unit's 512-bit store-data bus across the block in two pipeline stages. It is one flat block, `kewanee_trf`, in ASAP7 at 1.0 GHz, with eight fakeram7_64x256 macros in four single-port arrays.
 
-![Layout (run r17): macro rows north and south, the blocked gap between the pairs, crossbar in the central channel](runs/images/layout_small.png)
+![Layout (run r19): macro rows north and south, the blocked gap between the pairs, crossbar in the central channel](runs/images/layout_small.png)
 
 The RTL is frozen at commit 3e599b4, with the outline and bump landing points in `runs/rtl_freeze.rst`. The function figures come from that commit; the layout figures come from the runs named in `runs/runs.rst`, each with its commit. The design is not signed off: `signoff/pending` lists every open item with its figure.
 
@@ -10,23 +10,27 @@ The RTL is frozen at commit 3e599b4, with the outline and bump landing points in
 
 | target | required | measured | run |
 |---|---|---|---|
-| function: bench | all runs pass | 16 of 16 items | signoff --only bench, commit 3e599b4 |
+| function: bench | all runs pass | 16 of 16 items, on the RTL and on the final netlist | sign-off, r19 (commit cafacb6) |
 | peak throughput | 4.0 row accesses per cycle | 4.00 | bench +test=power_virus |
 | pass-through latency | exactly 2 cycles | 2 | bench +test=power_virus |
 | operand read | at most 4 cycles | 4, held by an RTL assertion | bench, all runs |
-| coverage | 90% lines and branches | 100% lines, 99.58% branches | signoff --only coverage, commit 3e599b4 |
-| mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | signoff --only mutants, commit 3e599b4 |
+| coverage | 90% lines and branches | 100% lines, 99.58% branches | sign-off, r19 |
+| mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | sign-off, commit 3e599b4 |
 | outline | 2:1 at 48% starting utilization | 312.12 x 156.06 um die, core inset 1.08 um, 46.9% at floorplan | r09, `runs/rtl_freeze.rst` |
-| size | about 48,000 placed instances | 56,258 cells synthesized; 81,523 placed instances in the final database, 14,439 of them hold buffers | r14, r17 |
-| routing | signals M2 to M7, no overflow | global route overflow 7,475 (M6 6,766), over the macros at the grid's via columns | r17 |
-| clk_core after the tree | port registers within 30 ps of the mean | registers 454.0 to 546.6 ps at SS (92.6 ps); 16 port registers outside 30 ps | r17 |
-| setup at SS | no negative slack | -101.6 ps (351 endpoints, a clock gate enable); output setup -87.6 ps; extracted parasitics | r17, sign-off |
-| hold at SS and FF | no negative slack | -34.9 ps at SS, -65.2 ps at FF (1,328 endpoints, scan inputs) | r17, sign-off |
-| detailed routing | no violation | 15,753 router violations after 4 iterations (bounded); 331 shorts and 18 of 21 DRC deck items failing in the GDS | r17 |
-| static IR drop | 2.4% per rail at sign-off power | not measured: the power-virus run fails on the r17 final netlist; the flow's estimate on the r11 tree was 1.45% per rail | r17, r11 |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | r17 |
-| scan | chains of at most 500 flops | 40 chains, at most 440 flops, shifted through in simulation | r17 |
-| sign-off | SIGNOFF PASS | not signed off: the r17 whole run reported all but seven checks before it was stopped, and its misses are in `signoff/pending` | r17 |
+| size | about 48,000 placed instances | 56,258 cells synthesized; 85,505 placed instances in the final database, 9,638 of them hold buffers | r19 |
+| final netlist | equal to the RTL | equivalence with the synthesized netlist and the RTL proved, after a net-name ECO at the scan outputs | sign-off, r19 |
+| routing | signals M2 to M7, no overflow | global route overflow 1,143 (M6 723), at the pin edges of the inner macros | r19 |
+| detailed routing | no violation | 315 router violations after 9 iterations; 69 shorts and 5 of 8 judged DRC deck items failing in the GDS, all at x = 112 to 114 um | r19 |
+| clk_core after the tree | port registers within 30 ps of the mean | registers 535.9 to 667.2 ps at SS (131.3 ps); 33 port registers outside 30 ps at SS, 9 at FF | r19 |
+| macro clock pins | about 50 ps ahead of the registers | 564 to 579 ps against a target of 570.6 ps at SS (tree stage only) | r20 |
+| setup at SS | no negative slack | -118.8 ps (740 endpoints, -23.0 ns), a clock gate's enable; output setup -63.0 ps | r19, sign-off |
+| hold at SS and FF | no negative slack | -35.2 ps at SS (9 endpoints), -45.7 ps at FF (727 endpoints) | r19, sign-off |
+| power | under the power virus | 80.7 mW, 23.2 mW of it in the macros (estimate: typical-only macro views) | r19, sign-off |
+| static IR drop | 2.4% per rail at sign-off power | VDD 4.17% (29.2 mV at (69.1, 106.1) um, below the north row's first macro); VSS 1.90% | r19, sign-off, `runs/images/r19_VDD_ir.png` |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | r19 |
+| utilization | 48% at the start | 46.9% at floorplan, 53.8% in the final database with taps | r09, r19 |
+| scan | chains of at most 500 flops | 40 chains of at most 440 flops, shifted through in simulation on the final netlist | r19 |
+| sign-off | SIGNOFF PASS | not signed off: the r19 whole run's misses are in `signoff/pending` | r19 |
 
 ## Status
 
@@ -35,17 +39,19 @@ Closed:
 - the specification (`doc/spec.rst`), the interface note (`doc/interface.rst`) and the design review table (`doc/design_review.rst`);
 - the full-size RTL, frozen, with the self-checking bench, its reference model and the two Murphi models;
 - constraints for the func and shift modes, the ORFS flow with the project's hooks, and CI with coverage, mutants and the scan shift simulation of the placed netlist;
-- the floorplan's data flow: the crossbar merges each bus by macro column (r14), and the port registers of the north and south buses sit on the macro rows' inner edges (r17), which took the global-route overflow from 93,928 (r11) to 7,475 (r17) with the tree and hold buffers in;
-- the clock tree's branches are balanced after the tree (r16, r17): clk_core's registers spread over 92.6 ps against 189 ps in r11, aclk is balanced to clk_core, and 16 port registers lie outside the 30 ps window against 1,627 before.
+- the floorplan's data flow: the crossbar merges each bus by macro column (r14), and the port registers of the north and south buses sit on the macro rows' inner edges (r17);
+- the macro grid's via stacks keep two rows of cuts, which freed M6 over the macros: global-route overflow 1,143 (r19) against 7,475 (r17), and 315 detailed-route violations after nine iterations against 15,753 after four;
+- a first clean `make signoff` (r19, commit cafacb6) to GDS, the whole sign-off in both modes and the project's own checks, with one scripted net-name ECO on the routed database (`scripts/eco_port_net_names.tcl`). The final netlist equals the RTL, the bench passes on it, the power-virus power is 80.7 mW and the first IR maps are drawn (`runs/images/r19_VDD_ir.png`, `r19_VSS_ir.png`);
+- allowed structure findings of the AXI4-Lite slave and the reset port's crossings are listed with their reasons, and both checks pass.
 
 Open:
 
-- the final netlist of r17 is wrong in nine bits: the scan restitch after the tree moved a buffer that also drove functional loads. Sign-off's equivalence check and the bench on the final netlist found it. The fix (commit 254f750) keeps every functional pin on its driver when run on the r17 tree, but has not yet been run through the flow, so the power, IR and gate-level results of r17 are missing;
-- routability: 7,475 global-route overflow is left on M6 over the macros, in stripes at the grid's stacked-via columns, and the detailed router, bounded at four iterations, left 15,753 violations and 331 shorts (r17);
-- timing with extracted parasitics: setup -101.6 ps at SS, hold -65.2 ps at FF (r17);
-- the macros' clock pins arrive at about the registers' mean, not 50 ps ahead (DR6), and 16 port registers lie outside the 30 ps window;
-- the placed instance count is 70% above the plan, because the 512-bit buffers and pipeline registers that the specification asks for hold about 17,200 flops against the plan's 12,000, and hold repair adds 14,439 buffers;
-- the first sign-off IR map, which needs a correct final netlist for the power-virus run.
+- timing with extracted parasitics: setup -118.8 ps at SS at clock gate enables and in clk_core's ungated branch, whose own subtree spreads over about 110 ps; hold -45.7 ps at FF (r19). Repair at the tree with a 60 ps setup margin took the global-route TNS from -4.99 to -0.73 ns on the same placement (r21), and is not yet in the flow;
+- routing: 315 detailed-route violations and 69 shorts remain at the pin edge of the second macro of each row (r19);
+- static IR drop on VDD: 4.17% against 2.4%, in strips along the inner edges of the first macro of each row, between the VDD bump columns at x = 25 and 125 um; the cause is not yet found. VSS is at 1.90%;
+- clocks: 33 port registers lie outside the 30 ps window at SS (r19). The macro clock taps of DR6 are in the flow from commit 00cba63 and have run only to global route (r20);
+- 438 pins over the slew limit at SS (r19);
+- the placed instance count, 85,505, is 78% above the plan's 48,000, because the 512-bit buffers and pipeline registers that the specification asks for hold about 17,200 flops against the plan's 12,000, and hold repair adds 9,638 buffers.
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
 
