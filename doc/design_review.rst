@@ -49,17 +49,17 @@ First review
      - About 2,560 to 3,070 horizontal wires cross the die's middle against about 2,600 tracks where the cut passes through the macro rows.
      - serious
      - The second read bus serves operand B and the store port, so four buses cross. The pass-through is split over both macro rows, and the macro rows sit near the edges.
-     - runs r06 (overflow over the inner macros), r09 (gap between the pairs blocked), r11 (93,928 overflow after the tree), r14 (crossbar merged by macro column, central channel clear) and r17 (port registers anchored on the rows' inner edges, 7,475 overflow after the tree, left over the macros on M6 at the grid's via columns)
+     - runs r06 (overflow over the inner macros), r09 (gap between the pairs blocked), r11 (93,928 overflow after the tree), r14 (crossbar merged by macro column, central channel clear) and r17 (port registers anchored on the rows' inner edges, 7,475 overflow after the tree, left over the macros on M6 at the grid's via columns) and r19 (macro grid stacks of two cut rows: 1,143 overflow after the tree, 315 detailed-route violations at the pin edge of the second macro of each row; open)
    * - DR8
      - The IR split gave 0.6% from bumps to M7, but the lateral drop on M8 alone is about 0.8%.
      - minor
      - Split of 1.0% bumps to M8, 0.6% M7 to M2, 0.5% rails, 0.3% margin, checked on the first grid.
-     - first grid analysis at floorplan (runs/), first power-virus IR map
+     - first grid analysis at floorplan (runs/), and the first power-virus IR map of r19: VDD 4.17% and VSS 1.90% against 2.4%, the VDD drop in the cell rows along the first macro of each row (``runs/images/r19_VDD_ir.png``); open
    * - DR9
      - The size target left out hold buffers.
      - minor
      - Placed instances are counted in the placed database, and hold buffers added later are reported beside that figure.
-     - runs r09 (64,075 placed instances), r11 (81,788 after the tree and 14,894 hold buffers) and r17 (86,828 after the tree and 14,439 hold buffers)
+     - runs r09 (64,075 placed instances), r11 (81,788 after the tree and 14,894 hold buffers) r17 (86,828 after the tree and 14,439 hold buffers) and r19 (85,505 in the final database, 9,638 of them hold buffers)
    * - DR10
      - A history record of (destination, old tile) cannot update the retirement map after a move.
      - minor
