@@ -132,7 +132,14 @@ Sign-off's static analysis with the bump points of ``[power]`` as ideal sources,
 
 The VDD map shows the drop in thin strips along the inner edges of the macro rows, worst along the first macro of
 each row (x = 55 to 95 um), and low elsewhere. The first hot spot sits in the row of cells just south of
-``u_array0.u_sram0``, between the VDD bump columns at x = 25 and 125 um. Its cause is not yet found.
+``u_array0.u_sram0``, between the VDD bump columns at x = 25 and 125 um.
+
+The grid gives M9 to one rail in each 50 um band, so each macro lies under one rail's M9 only:
+``u_array0.u_sram0`` (x = 53 to 86 um) under VSS, ``u_array0.u_sram1`` (x = 112 to 145 um) under VDD. The worst VDD
+drop lies beside the first, and the worst VSS drop over the second, so the rail without M9 over a macro reaches it
+and its neighbours through M8 alone. A probe of the final grid around both spots found the same M5 to M8 straps and
+vias as in a cool region of the same band, which points at the lateral path rather than a missing connection.
+Interleaving both rails' M9 straps outside the bump landing areas is the next grid to try; it has not been run.
 
 The project's own checks on the final database and netlist (``scripts/``):
 

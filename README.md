@@ -48,7 +48,7 @@ Open:
 
 - timing with extracted parasitics: setup -118.8 ps at SS at clock gate enables and in clk_core's ungated branch, whose own subtree spreads over about 110 ps; hold -45.7 ps at FF (r19). Repair at the tree with a 60 ps setup margin took the global-route TNS from -4.99 to -0.73 ns on the same placement (r21), and is not yet in the flow;
 - routing: 315 detailed-route violations and 69 shorts remain at the pin edge of the second macro of each row (r19);
-- static IR drop on VDD: 4.17% against 2.4%, in strips along the inner edges of the first macro of each row, between the VDD bump columns at x = 25 and 125 um; the cause is not yet found. VSS is at 1.90%;
+- static IR drop on VDD: 4.17% against 2.4%, in strips along the inner edges of the first macro of each row, between the VDD bump columns at x = 25 and 125 um. Each macro lies under one rail's M9 band only, and the other rail reaches it through M8, which is the likely cause; VSS is at 1.90%, worst over the second macro;
 - clocks: 33 port registers lie outside the 30 ps window at SS (r19). The macro clock taps of DR6 are in the flow from commit 00cba63 and have run only to global route (r20);
 - 438 pins over the slew limit at SS (r19);
 - the placed instance count, 85,505, is 78% above the plan's 48,000, because the 512-bit buffers and pipeline registers that the specification asks for hold about 17,200 flops against the plan's 12,000, and hold repair adds 9,638 buffers.
