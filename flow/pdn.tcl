@@ -49,11 +49,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRID
 # The macro rails are M4. The M5 straps pass over them and take vias at every crossing. M6 and M7 over the macros
 # stay free for the pass-through and the port buses, so M5 joins M8 by stacked vias that land on M6 and M7.
+# The grid takes no halo around the macros. With the placement halo of 2 um here, the core grid left out its M2 to M5
+# stacks in the cell row along each macro's edge, and that row's rails were fed only from its ends: VDD 4.17% at
+# sign-off in run r19, and 5.19% against 2.43% without the halo in the project's own analysis of the regridded r19
+# database.
+define_pdn_grid -name macros -macro -cells fakeram7_64x256 -orient {R0 MY} -grid_over_boundary \
+  -halo {0 0} -voltage_domains CORE
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid macros -layers {M4 M5}
+
 # Over a macro M6 is the only horizontal signal layer. A full stack under the 1.6 um M8 strap took 20 M6 tracks at
 # every M5 strap, and the global route overflowed M6 in columns there (6,672 on M6, run r17). Two rows of cuts
 # leave those tracks free: 764 on M6 on the same tree database (run r18 grid test).
-define_pdn_grid -name macros -macro -cells fakeram7_64x256 -orient {R0 MY} -grid_over_boundary \
-  -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)] -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
