@@ -54,7 +54,7 @@ First review
      - The IR split gave 0.6% from bumps to M7, but the lateral drop on M8 alone is about 0.8%.
      - minor
      - Split of 1.0% bumps to M8, 0.6% M7 to M2, 0.5% rails, 0.3% margin, checked on the first grid.
-     - first grid analysis at floorplan (runs/), and the first power-virus IR map of r19: VDD 4.17% and VSS 1.90% against 2.4%, the VDD drop in the cell rows along the first macro of each row (``runs/images/r19_VDD_ir.png``); open
+     - first grid analysis at floorplan (runs/), and the first power-virus IR map of r19: VDD 4.17% and VSS 1.90% against 2.4%, the VDD drop in the cell row along each macro, where the core grid had no M2-M5 stacks inside the macro grid's halo (``runs/images/r19_VDD_ir.png``). The grid without the halo gave 2.43% against 5.19% in the project's own analysis of the regridded database; not yet routed; open
    * - DR9
      - The size target left out hold buffers.
      - minor

@@ -134,12 +134,27 @@ The VDD map shows the drop in thin strips along the inner edges of the macro row
 each row (x = 55 to 95 um), and low elsewhere. The first hot spot sits in the row of cells just south of
 ``u_array0.u_sram0``, between the VDD bump columns at x = 25 and 125 um.
 
-The grid gives M9 to one rail in each 50 um band, so each macro lies under one rail's M9 only:
-``u_array0.u_sram0`` (x = 53 to 86 um) under VSS, ``u_array0.u_sram1`` (x = 112 to 145 um) under VDD. The worst VDD
-drop lies beside the first, and the worst VSS drop over the second, so the rail without M9 over a macro reaches it
-and its neighbours through M8 alone. A probe of the final grid around both spots found the same M5 to M8 straps and
-vias as in a cool region of the same band, which points at the lateral path rather than a missing connection.
-Interleaving both rails' M9 straps outside the bump landing areas is the next grid to try; it has not been run.
+The worst row lies in the macro grid's halo. The core grid leaves out the macro grid's region, macro and 2 um halo,
+and so made no M2 to M5 stacks in the cell row along each macro's edge. A probe of the final database counted 3 VDD
+vias between x = 60 and 80 um in the row at y = 106.1 um, against 13 to 15 in the rows below, so that row's rails
+were fed from their ends only.
+
+The grid of r19's final database was built again with ``pdngen -ripup`` and three scripts, and the project's own
+analysis (``flow/grid_drop.tcl``: typical corner, activity 0.25, 170 mW, 20 um bumps as sources) was run on each. It
+is more pessimistic than sign-off's, and serves to compare grids:
+
+===========================================  ==========  ==========  ========================
+grid                                         VDD         VSS         VDD vias, row y = 106.1
+===========================================  ==========  ==========  ========================
+r19 as routed                                5.19%       2.30%       3
+the same script again (control)              5.19%       2.30%
+both rails' M9 straps interleaved            5.35%       2.45%
+macro grid without a halo                    2.43%       2.28%       15
+===========================================  ==========  ==========  ========================
+
+A first guess, that each macro lies under one rail's 50 um M9 band and the other rail reaches it through M8 only, was
+not borne out: interleaving the M9 straps made no difference. The macro grid now takes no halo (commit fb49fdc). The
+change has not been routed; the stacks now stand next to the macros' pin edges.
 
 The project's own checks on the final database and netlist (``scripts/``):
 

@@ -26,7 +26,7 @@ The RTL is frozen at commit 3e599b4, with the outline and bump landing points in
 | setup at SS | no negative slack | -118.8 ps (740 endpoints, -23.0 ns), a clock gate's enable; output setup -63.0 ps | r19, sign-off |
 | hold at SS and FF | no negative slack | -35.2 ps at SS (9 endpoints), -45.7 ps at FF (727 endpoints) | r19, sign-off |
 | power | under the power virus | 80.7 mW, 23.2 mW of it in the macros (estimate: typical-only macro views) | r19, sign-off |
-| static IR drop | 2.4% per rail at sign-off power | VDD 4.17% (29.2 mV at (69.1, 106.1) um, below the north row's first macro); VSS 1.90% | r19, sign-off, `runs/images/r19_VDD_ir.png` |
+| static IR drop | 2.4% per rail at sign-off power | VDD 4.17% (29.2 mV at (69.1, 106.1) um, in the cell row along the north row's first macro); VSS 1.90%. The grid fix of commit fb49fdc is not yet routed | r19, sign-off, `runs/images/r19_VDD_ir.png` |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | r19 |
 | utilization | 48% at the start | 46.9% at floorplan, 53.8% in the final database with taps | r09, r19 |
 | scan | chains of at most 500 flops | 40 chains of at most 440 flops, shifted through in simulation on the final netlist | r19 |
@@ -48,7 +48,7 @@ Open:
 
 - timing with extracted parasitics: setup -118.8 ps at SS at clock gate enables and in clk_core's ungated branch, whose own subtree spreads over about 110 ps; hold -45.7 ps at FF (r19). Repair at the tree with a 60 ps setup margin took the global-route TNS from -4.99 to -0.73 ns on the same placement (r21), and is not yet in the flow;
 - routing: 315 detailed-route violations and 69 shorts remain at the pin edge of the second macro of each row (r19);
-- static IR drop on VDD: 4.17% against 2.4%, in strips along the inner edges of the first macro of each row, between the VDD bump columns at x = 25 and 125 um. Each macro lies under one rail's M9 band only, and the other rail reaches it through M8, which is the likely cause; VSS is at 1.90%, worst over the second macro;
+- static IR drop on VDD: 4.17% against 2.4%, in strips along the inner edges of the first macro of each row, where the core grid had left out its M2-M5 stacks in the macro grid's halo. The grid without the halo (commit fb49fdc) halved the drop in the project's own analysis of the regridded database, and has not been routed yet; VSS is at 1.90%;
 - clocks: 33 port registers lie outside the 30 ps window at SS (r19). The macro clock taps of DR6 are in the flow from commit 00cba63 and have run only to global route (r20);
 - 438 pins over the slew limit at SS (r19);
 - the placed instance count, 85,505, is 78% above the plan's 48,000, because the 512-bit buffers and pipeline registers that the specification asks for hold about 17,200 flops against the plan's 12,000, and hold repair adds 9,638 buffers.
