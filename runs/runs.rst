@@ -205,6 +205,15 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - 1,061
      - n/a
      - 5,794 hold buffers
+   * - r22
+     - 042f13b on r19's placement, SETUP_SLACK_MARGIN=60, 3 threads
+     - clock tree only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the restitch renames the five old scan_out nets; no port name left on an internal net
 
 Records
 -------

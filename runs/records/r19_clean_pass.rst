@@ -74,7 +74,9 @@ scripted ECO that renames such nets and touches no shape (``scripts/eco_port_net
     eco_port_net_names: 5 nets renamed
 
 The final netlist was written again from the renamed database, and the GDS is unchanged. The restitch itself now
-renames the old net (``flow/cts_scan_order.tcl``, commit 042f13b), so later runs need no ECO.
+renames the old net (``flow/cts_scan_order.tcl``, commit 042f13b), so later runs need no ECO. In r22, the tree stage of
+r21 again with that commit, the five old nets came out as ``scan_out_tail_net_16`` and so on, and the ECO script
+found no net to rename on its tree database.
 
 Sign-off
 --------
