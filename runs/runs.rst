@@ -186,7 +186,7 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - -45.7 (FF, sign-off)
      - 1,143 after the tree
      - 315 router violations; 69 shorts; 5 of 8 deck items
-     - 85,505 placed instances, 9,638 hold buffers, 53.8% utilization with taps; 80.7 mW; IR VDD 4.17%, VSS 1.90%
+     - 85,505 placed instances, 9,638 hold buffers, 53.8% utilization with taps; 136.7 mW; IR VDD 4.17%, VSS 1.90%
    * - r20
      - 00cba63 on r19's placement, 4 threads
      - clock tree with the macro clock taps, global route

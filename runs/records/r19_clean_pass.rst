@@ -96,10 +96,26 @@ electrical      438 pins over the slew limit at SS, worst 0.510 ns against 0.32 
 lvs             69 shorts, at the router's last violations
 drc             5 of 8 judged deck items, 38 markers, all between x = 112 and 114 um (M6 and V5, V6)
 ir              VDD 4.17% (29.2 mV at (69.1, 106.1) um) against 2.4%; VSS 1.90% passes
+clocks          port skew 131.9 ps at SS against 50 ps (17 of 3,815 port registers of clk_core); aclk's
+                reset synchronizer 340.7 ps from aclk's mean against 100 ps; clock slew 116.2 ps at TT
+                against 60 ps at two register pins
 ==============  ==========================================================================================
 
-Power under the power virus is 80.7 mW, 23.2 mW of it in the eight macros (sum of sign-off's instance table, an
-estimate, since the macros' views are typical only).
+The run took 73 minutes on 14 cores. Most of it is the timing audit, which walks the 3,897 ports one by one on one
+thread for each mode; the DRC deck took 28 minutes. It ended::
+
+    SIGNOFF FAIL kewanee_trf (not signed off): 12 passed; failed: gatesim, equiv, rtl, power, sdc, constrained,
+    exceptions, goals, record; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+
+Every check under "failed" failed only on its own pending row, written before the run for r17's faults or for checks
+that had not reported then: each of them passes on r19. The pending list was rewritten from this run, so the same
+database now leaves the seven open checks. ``lock`` is not applicable in the clone, which has no locked limits beside
+it; the project's own copy compares them (``make bench``). The run wrote ``runs/signoff.csv``.
+
+Power under the power virus is 136.7 mW (sign-off's ``power_mw``): 80.7 mW from the instance table, 23.2 mW of it
+in the eight macros' Liberty views, and 7.0 mW for each macro on top, as the specification counts them. It is an
+estimate, since the macros' views are typical only.
 
 Worst paths, func mode (sign-off's ``timing/func/CORNER/setup.rpt`` and ``hold.rpt``; times in ps, clocks at the
 launching and capturing pins; for a port the launch column is the reference register's clock)::

@@ -17,7 +17,7 @@ The RTL is frozen at commit 3e599b4, with the outline and bump landing points in
 | coverage | 90% lines and branches | 100% lines, 99.58% branches | sign-off, r19 |
 | mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | sign-off, commit 3e599b4 |
 | outline | 2:1 at 48% starting utilization | 312.12 x 156.06 um die, core inset 1.08 um, 46.9% at floorplan | r09, `runs/rtl_freeze.rst` |
-| size | about 48,000 placed instances | 56,258 cells synthesized; 85,505 placed instances in the final database, 9,638 of them hold buffers | r19 |
+| size | about 48,000 placed instances | 56,250 cells synthesized; 85,505 placed instances in the final database, 9,638 of them hold buffers | r19 |
 | final netlist | equal to the RTL | equivalence with the synthesized netlist and the RTL proved, after a net-name ECO at the scan outputs | sign-off, r19 |
 | routing | signals M2 to M7, no overflow | global route overflow 1,143 (M6 723), at the pin edges of the inner macros | r19 |
 | detailed routing | no violation | 315 router violations after 9 iterations; 69 shorts and 5 of 8 judged DRC deck items failing in the GDS, all at x = 112 to 114 um | r19 |
@@ -25,12 +25,12 @@ The RTL is frozen at commit 3e599b4, with the outline and bump landing points in
 | macro clock pins | about 50 ps ahead of the registers | 564 to 579 ps against a target of 570.6 ps at SS (tree stage only) | r20 |
 | setup at SS | no negative slack | -118.8 ps (740 endpoints, -23.0 ns), a clock gate's enable; output setup -63.0 ps | r19, sign-off |
 | hold at SS and FF | no negative slack | -35.2 ps at SS (9 endpoints), -45.7 ps at FF (727 endpoints) | r19, sign-off |
-| power | under the power virus | 80.7 mW, 23.2 mW of it in the macros (estimate: typical-only macro views) | r19, sign-off |
+| power | under the power virus | 136.7 mW, 79.2 mW of it in the macros with the specification's 7.0 mW for each (estimate: typical-only macro views) | r19, sign-off |
 | static IR drop | 2.4% per rail at sign-off power | VDD 4.17% (29.2 mV at (69.1, 106.1) um, in the cell row along the north row's first macro); VSS 1.90%. The grid fix of commit fb49fdc is not yet routed | r19, sign-off, `runs/images/r19_VDD_ir.png` |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | r19 |
 | utilization | 48% at the start | 46.9% at floorplan, 53.8% in the final database with taps | r09, r19 |
 | scan | chains of at most 500 flops | 40 chains of at most 440 flops, shifted through in simulation on the final netlist | r19 |
-| sign-off | SIGNOFF PASS | not signed off: the r19 whole run's misses are in `signoff/pending` | r19 |
+| sign-off | SIGNOFF PASS | not signed off: the r19 whole run (73 minutes) ended SIGNOFF FAIL, on seven open checks and on pending rows that its fixes had made stale; the list now holds the seven (routing, drc, lvs, ir, electrical, slack, clocks) | r19 |
 
 ## Status
 
@@ -41,7 +41,7 @@ Closed:
 - constraints for the func and shift modes, the ORFS flow with the project's hooks, and CI with coverage, mutants and the scan shift simulation of the placed netlist;
 - the floorplan's data flow: the crossbar merges each bus by macro column (r14), and the port registers of the north and south buses sit on the macro rows' inner edges (r17);
 - the macro grid's via stacks keep two rows of cuts, which freed M6 over the macros: global-route overflow 1,143 (r19) against 7,475 (r17), and 315 detailed-route violations after nine iterations against 15,753 after four;
-- a first clean `make signoff` (r19, commit cafacb6) to GDS, the whole sign-off in both modes and the project's own checks, with one scripted net-name ECO on the routed database (`scripts/eco_port_net_names.tcl`). The final netlist equals the RTL, the bench passes on it, the power-virus power is 80.7 mW and the first IR maps are drawn (`runs/images/r19_VDD_ir.png`, `r19_VSS_ir.png`);
+- a first clean `make signoff` (r19, commit cafacb6) to GDS, the whole sign-off in both modes and the project's own checks, with one scripted net-name ECO on the routed database (`scripts/eco_port_net_names.tcl`). The final netlist equals the RTL, the bench passes on it, the power-virus power is 136.7 mW and the first IR maps are drawn (`runs/images/r19_VDD_ir.png`, `r19_VSS_ir.png`);
 - allowed structure findings of the AXI4-Lite slave and the reset port's crossings are listed with their reasons, and both checks pass.
 
 Open:
