@@ -66,7 +66,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make model` | the two Murphi models of the tile protocol and the pipeline (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | flow stages; each keeps its database under `build/flow` and is redone only when the content of its inputs changes |
 | `make scan-sim`, `reset-x`, `check-clock`, `check-cells`, `bump-sources`, `ir-map` | the project's own checks: scan shift through every chain, no unknown control output after reset, clock arrival at the port registers, utilization and SLVT share, the bump points for `[power]`, and each rail's IR map with its hot spots from the sign-off run's voltage files |
-| `make signoff` | every stage from a clean checkout, then the whole sign-off with `--record` and the project's own checks; r19 took about 3.5 hours to GDS on 12 threads and 73 minutes of sign-off |
+| `make signoff` | every stage from a clean checkout, then the whole sign-off with `--record` and the project's own checks; r19 took about 3 hours 10 minutes to GDS on 12 threads and 73 minutes of sign-off |
 
 ## Layout of the repository
 
