@@ -111,7 +111,9 @@ thread for each mode; the DRC deck took 28 minutes. It ended::
 Every check under "failed" failed only on its own pending row, written before the run for r17's faults or for checks
 that had not reported then: each of them passes on r19. The pending list was rewritten from this run, so the same
 database now leaves the seven open checks. ``lock`` is not applicable in the clone, which has no locked limits beside
-it; the project's own copy compares them (``make bench``). The run wrote ``runs/signoff.csv``.
+it; the project's own copy compares them (``make bench``). The run wrote ``runs/signoff.csv``. With the rewritten list, ``--only equiv,gatesim,power,structure,crossings`` on
+the same database passed all five checks; goals, run in the same subset, had no bench figures to judge and stopped
+with an error, as a subset without the bench must. The rtl and timing-audit checks were not repeated.
 
 Power under the power virus is 136.7 mW (sign-off's ``power_mw``): 80.7 mW from the instance table, 23.2 mW of it
 in the eight macros' Liberty views, and 7.0 mW for each macro on top, as the specification counts them. It is an
