@@ -14,14 +14,14 @@ The RTL is frozen at commit 3e599b4, with the outline and bump landing points in
 | peak throughput | 4.0 row accesses per cycle | 4.00 | bench +test=power_virus |
 | pass-through latency | exactly 2 cycles | 2 | bench +test=power_virus |
 | operand read | at most 4 cycles | 4, held by an RTL assertion | bench, all runs |
-| coverage | 90% lines and branches | 100% lines, 99.58% branches | sign-off, r19 |
+| coverage | 90% lines and branches | 100% lines, 99.58% branches | sign-off, commit 3e599b4; passes again in r19 |
 | mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | sign-off, commit 3e599b4 |
 | outline | 2:1 at 48% starting utilization | 312.12 x 156.06 um die, core inset 1.08 um, 46.9% at floorplan | r09, `runs/rtl_freeze.rst` |
 | size | about 48,000 placed instances | 56,250 cells synthesized; 85,505 placed instances in the final database, 9,638 of them hold buffers | r19 |
 | final netlist | equal to the RTL | equivalence with the synthesized netlist and the RTL proved, after a net-name ECO at the scan outputs | sign-off, r19 |
 | routing | signals M2 to M7, no overflow | global route overflow 1,143 (M6 723), at the pin edges of the inner macros | r19 |
 | detailed routing | no violation | 315 router violations after 9 iterations; 69 shorts and 5 of 8 judged DRC deck items failing in the GDS, all at x = 112 to 114 um | r19 |
-| clk_core after the tree | port registers within 30 ps of the mean | registers 535.9 to 667.2 ps at SS (131.3 ps); 33 port registers outside 30 ps at SS, 9 at FF | r19 |
+| clk_core after the tree | port registers within 30 ps of the mean | registers 535.9 to 667.2 ps at SS (131.3 ps); 33 port registers outside 30 ps at SS, 9 at FF (own check); sign-off port skew 131.9 ps against 50 ps | r19 |
 | macro clock pins | about 50 ps ahead of the registers | 564 to 579 ps against a target of 570.6 ps at SS (tree stage only) | r20 |
 | setup at SS | no negative slack | -118.8 ps (740 endpoints, -23.0 ns), a clock gate's enable; output setup -63.0 ps | r19, sign-off |
 | hold at SS and FF | no negative slack | -35.2 ps at SS (9 endpoints), -45.7 ps at FF (727 endpoints) | r19, sign-off |
