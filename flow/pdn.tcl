@@ -16,7 +16,12 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 pairs stand between the macros' pin edges. At an offset of 0.3 um a pair ran 0.15 um outside the pin edge of
+# the west pairs' inner macros and 0.23 um from the east pairs' inner ones, and its via stacks took the M4 tracks in
+# front of the pins. 85 of the 87 violations that r29's detailed route had left after 20 iterations lay within
+# 0.5 um of those edges. At 3.03 um every
+# pair is at least 2.7 um from a pin edge on the cell side and 1.2 um from it over the macro.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.03
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0

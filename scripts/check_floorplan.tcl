@@ -177,6 +177,31 @@ foreach array {2 3} {
   }
 }
 
+# STRAPS AT THE PIN EDGES
+# The core grid's M5 straps keep 1 um clear of each macro's pin edge on the cell side, where their via stacks would
+# take the M4 tracks in front of the pins. The macro grid's own straps over the macro are not judged.
+set strap_clearance [expr {round(1.0 * $dbu)}]
+dict for {array halves} $macros {
+  dict for {half inst} $halves {
+    set box [$inst getBBox]
+    set west_pins [expr {[$inst getOrient] eq "R0"}]
+    set edge [expr {$west_pins ? [$box xMin] : [$box xMax]}]
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+          if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} continue
+          if {[$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} continue
+          set gap [expr {$west_pins ? $edge - [$shape xMax] : [$shape xMin] - $edge}]
+          if {$gap >= 0 && $gap < $strap_clearance} {
+            violation [format "%s strap on M5 at x = %.3f um is %.3f um from the pin edge of %s" $net_name \
+              [um [$shape xMin]] [um $gap] [$inst getName]]
+          }
+        }
+      }
+    }
+  }
+}
+
 # KEEP-OUTS
 # Every macro lies under a hard blockage that reaches its halo, no cell sits in the halo, and every pair channel has
 # a soft blockage at its mouth.
