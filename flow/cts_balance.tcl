@@ -70,7 +70,20 @@ foreach inst [$block getInsts] {
   dict lappend branches $root [$inst getName]
 }
 
+# MACRO PIN ISOLATION
+# Each macro's clock pin (25 fF) gets its own buffer before the rounds. Added after them, the buffers took the pins'
+# load off the shared nets, and the registers on those nets came in earlier than the rounds had judged them: the
+# mean fell from the rounds' 518.5 ps to 494.5 ps, and u_array3.issue_data[327] from 509.1 ps to 424.1 ps with no
+# buffer on its own path (run r34).
 set balance_count 0
+foreach macro $macros {
+  set box [[$macro findITerm clk] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  incr balance_count
+  insert_buffer -buffer_cell $balance_cell -load_pins [get_pins [$macro getName]/clk] \
+    -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count -location $location
+}
+
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   estimate_parasitics -placement
   set clock_sum {}

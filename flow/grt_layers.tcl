@@ -10,6 +10,13 @@ set_global_routing_layer_adjustment M5-M7 0.10
 # M4.
 set_global_routing_layer_adjustment M6 0.0
 
+# CLOCK LAYERS
+# The platform's clock layers (M4 up) are set at the floorplan only, and the global route did not keep them: in run
+# r29 the tree's leaves ran on M2 and M3 (46 and 36 ohm/um), while the tree and its hold repair had been judged with
+# M5's 19 ohm/um. A result port register was clocked 210 ps later at FF on the global route's parasitics than on the
+# placement estimate, and hold failed on 5,472 endpoints at FF (2 on the estimate). Clock nets are routed on M4 to M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 # INCREMENTAL ROUTES
 # After the first route the stage opens and closes an incremental route around its power recovery. With recovery
 # and repair off there is nothing to route again, but closing it without -allow_congestion stops the stage on the
