@@ -10,6 +10,12 @@ set_global_routing_layer_adjustment M5-M7 0.10
 # M4.
 set_global_routing_layer_adjustment M6 0.0
 
+# With the grid's M5 pairs moved off the pin edges (run r35), one pair's M2 to M5 stacks fell in a single gcell column
+# of the central channel at x = 122.6 to 123.1 um, and the route ended with 4 overflows there, each one track on M2 or
+# M4. Those layers keep 0.20 of their tracks in place of the platform's 0.25.
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M4 0.20
+
 # CLOCK LAYERS
 # The platform's clock layers (M4 up) are set at the floorplan only, and the global route did not keep them: in run
 # r29 the tree's leaves ran on M2 and M3 (46 and 36 ohm/um), while the tree and its hold repair had been judged with
