@@ -1,0 +1,77 @@
+Run r35: straps off the pin edges, macro pins buffered first, clock nets on M4 to M7
+=====================================================================================
+
+r35 is the flow in a fresh clone with an empty build folder at commit 6563290, 12 threads, stage by stage
+(``make place``, ``make grt``, then the later stages). It carries three changes, each found by reading r29's
+databases and reports.
+
+Where r29's last router violations lay
+--------------------------------------
+
+The detailed router writes its violations every fifth iteration (``5_route_drc.rpt-N.rpt``). After r29's 20th
+iteration, 85 of its 87 violations lay within 0.5 um of two pin edges: x = 120.58 um, the pin edge of the west
+pairs' inner macros (``u_array0.u_sram1`` and ``u_array2.u_sram1``), and x = 201.08 um, that of the east pairs'
+inner macros::
+
+    layer  violations  near
+    M4     66          x = 120.4 to 120.6 (EOL and spacing to the macro's pins, shorts between pin nets)
+    M5     9           x = 120.5 to 120.6
+    M6     5           x = 120.2 to 121.0 (spacing to the grid's VDD and VSS stacks)
+    M3, V5 2           x = 120.2
+    M4     3           x = 201.2 (shorts between pin nets)
+    M3     2           x = 114.8
+
+The core grid's M5 pairs ran at an offset of 0.3 um on a 5.4 um pitch. At the west inner macros the VSS strap ended
+0.15 um from the pin edge, and at the east inner macros one began 0.23 um past it, so their M2 to M5 via stacks
+stood on the M4 tracks that lead into the pins. The outer macros' edges had 1.2 um or more and no violation. Commit
+4b7784c moves the pairs to an offset of 3.03 um, which keeps every pair at least 2.7 um from a pin edge on the cell
+side and 1.2 um over the macro. ``scripts/check_floorplan.tcl`` now fails on a core M5 strap within 1 um of a pin
+edge on the cell side. It fails on r29's floorplan (six straps, 0.15 to 0.34 um) and on r35's with
+``tests/cases/floorplan_strap_at_pins.tcl``, which draws one strap 0.15 um from a pin edge, and passes on r35's.
+
+The port registers that turned early (r34)
+------------------------------------------
+
+r34 had found registers that read up to 85 ps earlier after the branch balance with no buffer on their path. The
+balance ends with a buffer at each macro's clock pin (25 fF) that is early against the mean. Those buffers take the
+pins' load off nets that registers share, so the registers there speed up after the rounds had judged them. Commit
+6563290 buffers each macro's clock pin before the rounds, so the rounds see the final loads. At the tree (placement
+parasitics, ``scripts/check_clock_arrival.tcl``)::
+
+    run   clock     corner registers      min     mean      max     skew   port registers outside +-30 ps
+    r29   clk_core  SS         17159    388.2    460.5    523.6    135.4   1,111
+    r35   clk_core  SS         17159    391.0    414.7    450.1     59.0   0
+    r35   clk_core  FF         17159    243.8    266.1    310.7     66.9   0
+
+Hold repair at the tree took 8,438 buffers against r29's 10,672 (``scripts/hold_buffer_classes.tcl``)::
+
+    class                         r29 buffers   r35 buffers
+    port input                    5,251         5,383
+    scan hop                      1,757         1,887
+    register pair, two branches   2,881         1,152
+    macro input                   781           16
+
+The port inputs are now the bulk. Each of the 512-bit input buses is captured within 9 ps of the mean, and still
+needs about 15 to 30 ps of delay on each bit for hold at its minimum input delay of 0 with 8 ps of uncertainty
+(pt_in_data -27.0 ps at SS without its buffers, l2_ld_data -18.4 ps, me_res_data -14.8 ps). That is the
+interface's budget, not the tree's skew.
+
+Clock nets on the global route
+------------------------------
+
+r29's hold at global-route parasitics failed on 6,339 endpoints (WNS -188.6 ps), against none at the tree. The
+worst path, into ``u_result_port.g_entry[0].stored_data[381]``, shows the cause on its capture clock at FF::
+
+    pin                                              placement   global route
+    clkbuf_3_7_0_clk_core/Y                            27.5 ps       91.2 ps
+    u_result_port.g_entry[0].u_gate_entry.u_icg/GCLK   84.6         119.5
+    clkbuf_leaf_18_u_result_port.g_entry[0]...         41.0          99.5
+    capture register CLK arrival                      349.0         559.2
+    launch register CLK arrival                       279.9         287.4
+
+The tree and its hold repair are judged with clock wires at M5's resistance (19 ohm/um). r29's guides put the leaf
+nets mostly on M2 and M3 (46 and 36 ohm/um), and some upper tree nets on long detours. Commit 6563290 sets
+``set_routing_layers -clock M4-M7`` before the global route. The global router applies that range only to clock nets
+that drive no register, so it moves the tree's upper nets, while the leaf nets keep the signal range M2 to M7: in
+r35's first global route 31,000 of the clock nets' guide boxes lay on M2 and M3 and 4,600 on M4 to M7 (most of the
+short ones at the register pins).
