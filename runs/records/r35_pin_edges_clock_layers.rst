@@ -75,3 +75,40 @@ nets mostly on M2 and M3 (46 and 36 ohm/um), and some upper tree nets on long de
 that drive no register, so it moves the tree's upper nets, while the leaf nets keep the signal range M2 to M7: in
 r35's first global route 31,000 of the clock nets' guide boxes lay on M2 and M3 and 4,600 on M4 to M7 (most of the
 short ones at the register pins).
+
+Global route
+------------
+
+The first global route (commit 6563290) ended after its 30 congestion iterations with 4 overflows, one track each
+(M2 3, M4 1), all in one gcell column of the central channel at x = 122.55 to 123.12 um and y = 75 to 100 um. That
+column holds one of the moved M5 pairs with its M2 to M5 via stacks at every rail, so the stage stopped (GRT-0116)
+after 54 minutes. Commit c4d5415 lets M2 and M4 keep 0.20 of their tracks in place of 0.25, and the route from the
+same tree database ended without overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              959646        392941           40.95%             0 /  0 /  0
+    M3             1247148        644808           51.70%             0 /  0 /  0
+    M4              973150        425797           43.75%             0 /  0 /  0
+    M5             1201070        424085           35.31%             0 /  0 /  0
+    M6             1214081        560803           46.19%             0 /  0 /  0
+    M7             1070627        127477           11.91%             0 /  0 /  0
+    Total          6665722       2575911           38.64%             0 /  0 /  0
+
+A second route from the same database with the old adjustments and 60 congestion iterations (r35b, 3 threads) was
+stopped at its 20th iteration once this one had passed.
+
+With the tree's upper nets on M4 to M7 the repair at global route had little to do: 123 slew buffers, and 7 setup
+endpoints, repaired to +10.7 ps against the 10 ps margin. The whole stage took 21 minutes, against 58 for r29's.
+Timing on the stage's database with global-route parasitics (``estimate_parasitics -global_routing``, both corners
+in one session, as the flow times it)::
+
+    run   setup SS                     hold SS                hold FF
+    r29   -61.5 ps, 202 endpoints      2,137 endpoints        -188.6 ps, 5,472 endpoints
+    r35   met                          met                    -40.6 ps, 563 endpoints
+
+The worst hold path at FF runs from scan_in[27] to ``u_store_port.g_entry[4].stored_row[0]``, whose capture clock
+has a leaf net of 78.5 ps (placement estimate about 30 ps): the leaf nets still run on M2 and M3. Hold is left to the
+routed ECO. After the global route the design holds 76,465 placed instances (r29: 79,296), against the
+specification's plan of about 75,000.
+
+The placed cells after global route, coloured by unit, are in ``images/r35_grt_cells.png``.
