@@ -107,7 +107,7 @@ in one session, as the flow times it)::
     r35   met                          met                    -40.6 ps, 563 endpoints
 
 The worst hold path at FF runs from scan_in[27] to ``u_store_port.g_entry[4].stored_row[0]``, whose capture clock
-has a leaf net of 78.5 ps (placement estimate about 30 ps): the leaf nets still run on M2 and M3. Hold is left to the
+has a leaf buffer stage of 78.5 ps: the leaf nets still run on M2 and M3. Hold is left to the
 routed ECO. After the global route the design holds 76,465 placed instances (r29: 79,296), against the
 specification's plan of about 75,000.
 
