@@ -17,10 +17,11 @@ set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M4 0.20
 
 # CLOCK LAYERS
-# The platform's clock layers (M4 up) are set at the floorplan only, and the global route did not keep them: in run
-# r29 the tree's leaves ran on M2 and M3 (46 and 36 ohm/um), while the tree and its hold repair had been judged with
-# M5's 19 ohm/um. A result port register was clocked 210 ps later at FF on the global route's parasitics than on the
-# placement estimate, and hold failed on 5,472 endpoints at FF (2 on the estimate). Clock nets are routed on M4 to M7.
+# The tree and its hold repair are judged with clock wires at M5's 19 ohm/um, but in run r29 the global route put
+# clock nets on M2 and M3 (46 and 36 ohm/um) and on detours. A result port register was clocked 210 ps later at FF
+# on the global route's parasitics than on the placement estimate, and hold failed on 5,472 endpoints at FF (2 on the
+# estimate). The global router keeps the tree's upper nets on M4 to M7 with this setting. Leaf nets, which drive
+# registers, keep the signal range.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # INCREMENTAL ROUTES
