@@ -112,3 +112,17 @@ routed ECO. After the global route the design holds 76,465 placed instances (r29
 specification's plan of about 75,000.
 
 The placed cells after global route, coloured by unit, are in ``images/r35_grt_cells.png``.
+
+Detailed route
+--------------
+
+The detailed router ran unbounded on 14 threads and ended without a violation after 14 iterations, in 32 minutes at
+21.0 GB (r29 had stalled at 86 after 24 iterations and about two hours)::
+
+    45,133, 8,517, 6,967, 525, 111, 87, 25, 24, 24, 2, 2, 1, 1, 0
+
+After its fifth iteration the 87 left lay in three places: 8 on M6 beside the macro grid's M5 to M8 stacks at
+x = 120.9 um (0.3 um inside the west inner macros' pin edge), 32 in the central channel at x = 122.6 to 123.3 um,
+around the grid pair whose gcell column had overflowed in the first global route, and 45 at x = 202.9 to 203.9 um,
+y = 24 to 26 um, east of the south row's east inner macro (``u_array3.u_sram0``), where its write data and
+me_res_data meet. The router cleared all three. Antenna check after the route: 0 net and 0 pin violations.
