@@ -146,7 +146,28 @@ for {set attempt 1} {1} {incr attempt} {
   utl::teeFileBegin $route_log
   set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$arguments} message]
   utl::teeFileEnd
-  if {!$failed} break
+  if {!$failed} {
+    # A violation that the router keeps through its last iterations is routed once more from its guides: the wires
+    # of the signal nets named in the report are removed. In run r35 one violation stood from the ECO route's 8th
+    # iteration to its end.
+    if {![file readable $drc_report] || $attempt == 3} break
+    set handle [open $drc_report]
+    set report [read $handle]
+    close $handle
+    set removed 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      utl::info FLW 992 "ECO: wire of [$net getName] removed, since the route left a violation on it."
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+    if {$removed == 0} break
+    continue
+  }
   set handle [open $route_log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
   close $handle

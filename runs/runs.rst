@@ -322,6 +322,24 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - 89 (r29)
      - n/a
      - 14,301 hold buffers, 1,229 resized cells, 128 pin swaps; 28,475 nets to route again
+   * - r35
+     - 6563290 clean clone, c4d5415 from the second global route on, 12 threads (14 for routing)
+     - global route (4 overflows at M2 and M4 0.25, stopped; 0 at 0.20), detailed route, routed ECO
+     - +10.7 at global route after repair (10 ps margin); -48.6 extracted before the ECO
+     - -0.26 extracted before the ECO
+     - -40.6 at FF (global route, 563 endpoints); -25.1 at FF extracted before the ECO
+     - 0 (second route)
+     - 0 router violations after 14 iterations (32 minutes)
+     - 76,465 placed instances after global route, 8,438 hold buffers at the tree; port registers all within 30 ps at SS and FF
+   * - r35b
+     - 6563290, r35's tree database, global route with the old adjustments and 60 congestion iterations, 3 threads
+     - stopped at the 20th iteration once r35's second route had passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -347,6 +365,8 @@ Records
 - ``records/r26_r28_floorplan_tree_trials.rst``: pair channels against the blocked gap, and the tree's delay buffers.
 - ``records/r29_r32_closure.rst``: the tree without the latency balancer, a global route without overflow, and the
   run to sign-off.
+- ``records/r35_pin_edges_clock_layers.rst``: the grid's M5 pairs off the macro pin edges, the macro clock pins
+  buffered before the branch rounds, and the tree's upper nets on M4 to M7.
 - ``records/eco_stage.rst``: the routed ECO as a stage, the cause of r25's failed reroute, and the ECO's dry run on
   r29's global route (r29e).
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.
