@@ -144,12 +144,14 @@ set route_log $reports/5_4_eco_route.log
 for {set attempt 1} {1} {incr attempt} {
   file delete -force $drc_report
   utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$arguments} message]
+  # The first two attempts stop after 20 iterations. r35's ECO route was down to one violation from its 8th
+  # iteration and still held it at its 44th, when it was stopped. The last attempt runs to the router's own end.
+  set bound [expr {$attempt < 3 && "-droute_end_iter" ni $arguments ? {-droute_end_iter 20} : {}}]
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$arguments {*}$bound} message]
   utl::teeFileEnd
   if {!$failed} {
-    # A violation that the router keeps through its last iterations is routed once more from its guides: the wires
-    # of the signal nets named in the report are removed. In run r35 one violation stood from the ECO route's 8th
-    # iteration to its end.
+    # A violation that the router keeps is routed once more from its guides, with the wires of the signal nets
+    # named in the report removed.
     if {![file readable $drc_report] || $attempt == 3} break
     set handle [open $drc_report]
     set report [read $handle]
