@@ -265,7 +265,7 @@ ci-scan-placed: ci-check-cells
 # Every check runs, and the target fails at the end if any of them failed.
 signoff: finish
 	status=0; \
-	signoff run $(CONFIG) --record || status=1; \
+	signoff run $(CONFIG) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory ir-map || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
