@@ -144,10 +144,17 @@ set route_log $reports/5_4_eco_route.log
 for {set attempt 1} {1} {incr attempt} {
   file delete -force $drc_report
   utl::teeFileBegin $route_log
-  # The first two attempts stop after 20 iterations. r35's ECO route was down to one violation from its 8th
-  # iteration and still held it at its 44th, when it was stopped. The last attempt runs to the router's own end.
-  set bound [expr {$attempt < 3 && "-droute_end_iter" ni $arguments ? {-droute_end_iter 20} : {}}]
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$arguments {*}$bound} message]
+  # The first two attempts stop after 20 iterations, in place of the flow's end iteration. r35's ECO route was down to
+  # one violation from its 8th iteration and held it to the router's end. The last attempt runs to the flow's end.
+  set attempt_arguments $arguments
+  if {$attempt < 3} {
+    set end [lsearch -exact $attempt_arguments -droute_end_iter]
+    if {$end >= 0} {
+      set attempt_arguments [lreplace $attempt_arguments $end [expr {$end + 1}]]
+    }
+    lappend attempt_arguments -droute_end_iter 20
+  }
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$attempt_arguments} message]
   utl::teeFileEnd
   if {!$failed} {
     # A violation that the router keeps is routed once more from its guides, with the wires of the signal nets
