@@ -126,3 +126,27 @@ x = 120.9 um (0.3 um inside the west inner macros' pin edge), 32 in the central 
 around the grid pair whose gcell column had overflowed in the first global route, and 45 at x = 202.9 to 203.9 um,
 y = 24 to 26 um, east of the south row's east inner macro (``u_array3.u_sram0``), where its write data and
 me_res_data meet. The router cleared all three. Antenna check after the route: 0 net and 0 pin violations.
+
+Routed ECO
+----------
+
+This is the first run of the stage eco on a routed database of the design. The extraction before it (its own
+session, the platform's rules) gave::
+
+    [INFO FLW-0990] ECO before SS: setup -48.6 ps (TNS -257.2 ps), hold -7.6 ps (TNS -7.6 ps)
+    [INFO FLW-0990] ECO before FF: setup 160.5 ps (TNS 0.0 ps), hold -25.1 ps (TNS -4090.5 ps)
+    [INFO FLW-0991] ECO before: 255 slew and 0 capacitance violations
+
+Repair on those parasitics inserted 97 slew buffers in 127 nets, 397 hold buffers for 1,591 endpoints (10 ps of
+margin) and resized 7 cells for the 14 setup endpoints (+11.6 ps against the 10 ps margin, estimates on the changed
+nets). Legalization with the unchanged cells locked moved nothing else (delta HPWL 0%), and 4,321 nets were routed
+again, 2,142 of them with their wires removed::
+
+    [INFO FLW-0984] ECO: 2190 cells new, moved or resized; 4321 nets to route again (0 unwired by the resizer, 2142 wires removed here).
+
+The ECO's detailed route went 22,373, 2,106, 1,515, 120, 13, 13, 2, 2 and then held one violation from its 8th
+iteration on. The stage stops on any violation that its route leaves, so a retry was added (commit b4ac32e): the
+wires of the signal nets that the report names are removed, and the route runs again. The first attempt in r35 was
+stopped at its 44th iteration to run the stage again with the retry. Its bound of 20 iterations for the first two
+attempts did not take effect in r35, because the flow passes its own end iteration (64) to the router; commit
+1f27d90 replaces it.
