@@ -2,7 +2,7 @@
 
 Kewanee-TRF is the renamed tile register file of a server core's matrix extension. It holds 16 physical tiles of 16 rows by 64 bytes behind the core's eight architectural tiles, renames tiles at dispatch, wakes tile operations on per-row ready bits and reads their operands at issue for the matrix engine. It also carries the vector unit's 512-bit store-data bus across the block in two pipeline stages. It is one flat block, `kewanee_trf`, in ASAP7 at 1.0 GHz, with eight fakeram7_64x256 macros in four single-port arrays.
 
-![Layout (run r29, after global route): macro rows north and south with their 34 um pair channels, the blocked gap between the pairs, the crossbar and port buffers in the central channel, cells coloured by unit](runs/images/layout_small.png)
+![Layout (run r35, after global route): macro rows north and south with their 34 um pair channels, the blocked gap between the pairs, the crossbar and port buffers in the central channel, cells coloured by unit](runs/images/layout_small.png)
 
 The RTL is frozen at commit 3e599b4, with the outline and bump landing points in `runs/rtl_freeze.rst`. The function figures come from that commit; the layout figures come from the runs named in `runs/runs.rst`, each with its commit. The design is not signed off: `signoff/pending` lists every open item with its figure.
 
@@ -17,14 +17,14 @@ The RTL is frozen at commit 3e599b4, with the outline and bump landing points in
 | coverage | 90% lines and branches | 100% lines, 99.58% branches | sign-off, commit 3e599b4; passes again in r19 and r23 |
 | mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | sign-off, commit 3e599b4 |
 | outline | 2:1 at 48% starting utilization | 312.12 x 156.06 um die, core inset 1.08 um, 46.9% at floorplan | r09, `runs/rtl_freeze.rst` |
-| size | about 48,000 placed instances (first estimate); about 75,000 as corrected in the specification from the measured synthesis and the buses' buffering | 56,250 cells synthesized; 79,296 placed instances after global route, 10,672 of them hold buffers from the tree stage (the routed ECO's hold buffers not yet counted); r23 had 80,197 in its final database | r29 |
+| size | about 48,000 placed instances (first estimate); about 75,000 as corrected in the specification from the measured synthesis and the buses' buffering | 56,250 cells synthesized; 76,465 placed instances after global route, 8,438 of them hold buffers from the tree stage, and 494 more buffers from the routed ECO (397 hold, 97 slew); r29 had 79,296 after global route, r23 80,197 in its final database | r35 |
 | final netlist | equal to the RTL | equivalence with the synthesized netlist and the RTL proved on the netlist as the flow writes it | sign-off, r23 |
-| routing | signals M2 to M7, no overflow | global route after the tree without overflow (pair channels of 34 um, a blocked gap of 14 um, M6 at all its tracks); r23 had 1,086 | r29 |
-| detailed routing | no violation | 367 router violations after 9 iterations; 82 shorts and 7 of 10 judged DRC deck items failing in the GDS (32 markers), all at x = 112 to 114 um | r23 |
-| clk_core after the tree | port registers within 30 ps of the mean | registers 554.6 to 627.7 ps at SS (73.0 ps); 5 port registers outside 30 ps at SS, none at FF (own check); sign-off port skew 87.6 ps against 50 ps; aclk within its window | r23 |
+| routing | signals M2 to M7, no overflow | global route after the tree without overflow (pair channels of 34 um, a blocked gap of 14 um, M6 at all its tracks, M2 and M4 at 0.20); r23 had 1,086 | r35 (first in r29) |
+| detailed routing | no violation | 0 router violations after 14 unbounded iterations, with the grid's M5 pairs moved off the macro pin edges (r29 stalled at 86 there); in sign-off, r23's 367 router violations, 82 shorts and 7 failing DRC deck items stand until r35 is signed off | r35; sign-off r23 |
+| clk_core after the tree | port registers within 30 ps of the mean | registers 391.0 to 450.1 ps at SS (59.0 ps), mean 414.7 ps; all 3,847 port registers within 30 ps at SS and FF (own check, tree database); sign-off port skew 87.6 ps against 50 ps in r23, not yet judged for r35 | r35; sign-off r23 |
 | macro clock pins | about 50 ps ahead of the registers | 577.7 to 591.4 ps against a target of 582.2 ps at SS (tree stage, placement parasitics) | r23 |
-| setup at SS | no negative slack | -78.1 ps (126 endpoints, -2.16 ns), between two regional ungated branches 74 ps apart; output setup -48.1 ps | r23, sign-off |
-| hold at SS and FF | no negative slack | -45.3 ps at SS (17 endpoints), -63.8 ps at FF (1,003 endpoints) | r23, sign-off |
+| setup at SS | no negative slack | -48.6 ps extracted before the routed ECO (TNS -0.26 ns), +10.7 ps at global route; sign-off: -78.1 ps (126 endpoints, -2.16 ns) and output setup -48.1 ps in r23 | r35; sign-off r23 |
+| hold at SS and FF | no negative slack | extracted before the routed ECO: -7.6 ps at SS, -25.1 ps at FF (TNS -4.09 ns), repaired there with 397 buffers; sign-off: -45.3 ps at SS (17 endpoints), -63.8 ps at FF (1,003 endpoints) in r23 | r35; sign-off r23 |
 | power | under the power virus | 134.9 mW, 79.3 mW of it in the macros with the specification's 7.0 mW for each (estimate: typical-only macro views) | r23, sign-off |
 | static IR drop | 2.4% per rail at sign-off power | VDD 2.07% (14.5 mV at (88.8, 129.9) um, in the pin row of the north row's first macro), VSS 1.88%: both pass (estimate: typical-only macro views); r19 had VDD 4.17% before the grid fix | r23, sign-off, `runs/images/r23_VDD_ir.png` |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | r23 |
@@ -47,15 +47,17 @@ Closed:
 - CI in two lanes side by side, the function checks beside synthesis and placement: 15 minutes 54 seconds for `.ci/run` on a fresh clone of commit 306ab9e with an empty HOME, `NUM_CORES=4` and `FUNCTION_CORES=2`, against 22 minutes 51 seconds for the serial order (`runs/records/ci_parallel.rst`);
 - the specification's planned size, corrected from the measured synthesis and the buses' buffering to about 75,000 placed instances;
 - a global route after the tree without overflow, for the first time at full size (r29: pair channels of 34 um, a blocked gap of 14 um, M6 at all its tracks; `runs/records/r29_r32_closure.rst`);
+- a detailed route without violations at full size (r35, 14 iterations): the core grid's M5 pairs stand off the macros' pin edges, where 85 of r29's last 87 violations lay, and the floorplan check judges that clearance (`runs/records/r35_pin_edges_clock_layers.rst`);
+- a clock tree whose port registers all lie within 30 ps of clk_core's mean at SS and FF (r35, own check on the tree database): each macro clock pin is buffered before the branch rounds, and the tree stage's hold buffers fell to 8,438 (r29 10,672, r23 11,787), 5,383 of them on the port inputs' minimum delay of 0;
 - `make views` and its read-back, the integration note (`doc/integration.rst`) and the open risks note (`doc/risks.rst`).
 
 Open:
 
-- the latest run, r29 (`runs/records/r29_r32_closure.rst`), reached detailed routing: a global route without overflow, then a detailed route that went from 45,311 to 86 violations in 24 iterations, mostly on M4, the macro pin layer, and had stalled there when the session ended. It has no sign-off yet, so the figures below are still r23's unless they name r29;
-- timing: at global route in r29, setup -61.5 ps at SS after repair (202 endpoints, -1.47 ns), on the queue's wakeup and select paths and `scan_out[4]`; hold at global-route parasitics -188.6 ps on 6,339 endpoints, left to the routed ECO. With r23's extracted parasitics, setup was -78.1 ps at SS and hold -63.8 ps at FF on 1,003 endpoints, with 307 pins over the slew limit. The routed ECO (`make eco`, `runs/records/eco_stage.rst`) extracts in sessions of its own and routes only the nets it touched, which converged on ORFS's gcd, but it has not yet run on the design's routed database;
-- clocks: without the tree builder's latency balancer (r29) 1,111 port registers lie more than 30 ps from clk_core's mean at SS, because the branch balance judges its rounds on timing that a fresh estimate does not repeat (r34); with the balancer (r30) the tree took 14,340 hold buffers and could not be legalized. r23's sign-off port skew was 87.6 ps against 50 ps;
-- routing, DRC and LVS in sign-off: r23's 367 detailed-route violations, 82 shorts and 7 failing deck items stand until r29 is signed off;
-- hand-off views: `make views` writes them, and its read-back of the LEF agrees with the database, but the timing models' arcs to the outputs hold the late arrival only, so their output hold is up to 79 ps better than the block's at SS, and the read-back fails at every corner (r29's tree database, placement parasitics, estimate);
+- sign-off of r35: its routed database went through the routed ECO (`make eco`) for the first time at size, and `make finish` and the whole sign-off have not yet run on it, so `runs/signoff.csv` and the sign-off rows above are still r23's;
+- timing: extracted before the ECO, r35 had setup -48.6 ps at SS and hold -25.1 ps at FF (TNS -4.09 ns); the ECO repaired them on those parasitics, and the result is judged only by sign-off;
+- the clock tree's leaf nets still run on M2 and M3, since the global router applies the clock layers (M4 to M7) only to nets that drive no register, while the tree stage judges every clock wire at M5's resistance; r35's worst hold at global route (-40.6 ps at FF) is on such a leaf;
+- routing, DRC and LVS in sign-off: r23's 367 detailed-route violations, 82 shorts and 7 failing deck items stand until r35 is signed off;
+- hand-off views: `make views` writes them, and its read-back of the LEF agrees with the database, but the timing models' arcs to the outputs hold the late arrival only, so their output hold is up to 79 ps better than the block's (r29's tree database, `signoff/pending`);
 - release 1.0 is not tagged, since no release run from a clean checkout of one commit has reached sign-off.
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
