@@ -146,7 +146,42 @@ again, 2,142 of them with their wires removed::
 
 The ECO's detailed route went 22,373, 2,106, 1,515, 120, 13, 13, 2, 2 and then held one violation from its 8th
 iteration on. The stage stops on any violation that its route leaves, so a retry was added (commit b4ac32e): the
-wires of the signal nets that the report names are removed, and the route runs again. The first attempt in r35 was
-stopped at its 44th iteration to run the stage again with the retry. Its bound of 20 iterations for the first two
-attempts did not take effect in r35, because the flow passes its own end iteration (64) to the router; commit
-1f27d90 replaces it.
+wires of the signal nets that the report names are removed, and the route runs again. That first stage run was
+stopped at its route's 44th iteration, and the stage was run again with the retry. Its bound of 20 iterations for
+the first two attempts did not take effect, because the flow passes its own end iteration (64) to the router, so
+the first attempt ran all 64 iterations (44 minutes) and ended with one M6 spacing violation on net22699. Commit
+1f27d90 makes the bound replace the flow's end iteration.
+
+net22699 runs from a placement buffer at (157.2, 78.6) um over the north row's macros to (106.3, 142.7) um, where
+M6 is the one horizontal layer and the macro grid's M5 to M8 stacks land on it. Its own violation was with a grid
+net, which the retry leaves in place. The second attempt, with that net's wire removed, went 22, 2, and held two
+violations on M6 (one spacing, one short) for at least 35 iterations. The session ended before the third,
+unbounded attempt, so r35 has no ECO database, no final database and no sign-off.
+
+What is open
+------------
+
+- The routed ECO's detailed route on r35: two M6 violations over the north row's macros, beside the macro grid's
+  stacks, that neither the router nor the retry cleared. The flow's own route of the same area ended without a
+  violation, so the next step is to read the ECO's violation report with its neighbours and to keep the ECO's new
+  cells and reroutes out of the M6 tracks there (or to give the retry the neighbours' nets too).
+- Sign-off of r35: none of its checks ran, so ``runs/signoff.csv`` is still r23's.
+- The clock leaf nets on M2 and M3 (see Global route). The tree stage's estimate and the route disagree by up to
+  about 50 ps on a leaf at FF.
+- The IR drop with the moved M5 pairs has not been judged.
+
+Before and after
+----------------
+
+========================================  ===============================  ===============================
+figure                                    r29                              r35
+========================================  ===============================  ===============================
+clk_core arrivals at SS (tree)            388.2 to 523.6 ps, mean 460.5    391.0 to 450.1 ps, mean 414.7
+port registers outside 30 ps, SS / FF     1,111 / 98                       0 / 0
+hold buffers at the tree                  10,672                           8,438
+global route overflow                     89, then 0 with M6 at 0.0        4, then 0 with M2, M4 at 0.20
+setup at global route after repair        -61.5 ps, 202 endpoints          +10.7 ps (10 ps margin)
+hold at global route, FF                  -188.6 ps, 5,472 endpoints       -40.6 ps, 563 endpoints
+detailed route                            stalled at 86 (24 iterations)    0 (14 iterations, 32 minutes)
+placed instances after global route       79,296                           76,465
+========================================  ===============================  ===============================
