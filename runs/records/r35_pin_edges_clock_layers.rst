@@ -166,8 +166,8 @@ What is open
   violation, so the next step is to read the ECO's violation report with its neighbours and to keep the ECO's new
   cells and reroutes out of the M6 tracks there (or to give the retry the neighbours' nets too).
 - Sign-off of r35: none of its checks ran, so ``runs/signoff.csv`` is still r23's.
-- The clock leaf nets on M2 and M3 (see Global route). The tree stage's estimate and the route disagree by up to
-  about 50 ps on a leaf at FF.
+- The clock leaf nets on M2 and M3 (see Global route), which the tree stage estimates at M5's resistance. How far
+  the estimate and the route disagree leaf by leaf was not measured.
 - The IR drop with the moved M5 pairs has not been judged.
 
 Before and after
