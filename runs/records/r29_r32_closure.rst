@@ -157,4 +157,5 @@ After the 15th iteration the 113 left were nearly all on M4, the layer of the ma
 
 The first four iterations took about 50 minutes, the later ones 3 to 4 minutes each, at 17.7 GB (peak 20.5 GB).
 The last iteration that ended before the stop, the 23rd, left 86, the same count as the two before it, so the route had stalled there. The route had not converged when the session stopped, so r29 has no final database, no sign-off, no ECO
-and no own checks. Where the last violations lie was not read, since the router writes its report only at its end.
+and no own checks. The router also writes its violations every fifth iteration, and those reports are read in
+``r35_pin_edges_clock_layers.rst``: 85 of the 87 left after the 20th iteration lay at two macro pin edges.
