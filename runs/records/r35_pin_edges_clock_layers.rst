@@ -1,9 +1,10 @@
-Run r35: straps off the pin edges, macro pins buffered first, clock nets on M4 to M7
-=====================================================================================
+Run r35: straps off the pin edges, macro pins buffered first, upper clock nets on M4 to M7
+===========================================================================================
 
-r35 is the flow in a fresh clone with an empty build folder at commit 6563290, 12 threads, stage by stage
-(``make place``, ``make grt``, then the later stages). It carries three changes, each found by reading r29's
-databases and reports.
+r35 is the flow in a fresh clone with an empty build folder, 12 threads (14 for routing), stage by stage. Synthesis,
+floorplan and placement ran at commit 4b7784c, the tree and the first global route at 6563290 (whose change touches
+only those stages), the second global route and the detailed route at c4d5415, and the routed ECO with the eco.tcl
+of commit 8d045e1. It carries three changes, each found by reading r29's databases and reports.
 
 Where r29's last router violations lay
 --------------------------------------
@@ -59,7 +60,8 @@ interface's budget, not the tree's skew.
 Clock nets on the global route
 ------------------------------
 
-r29's hold at global-route parasitics failed on 6,339 endpoints (WNS -188.6 ps), against none at the tree. The
+r29's hold at global-route parasitics failed on 6,339 endpoints (WNS -188.6 ps). On the same database with
+placement parasitics it failed on 2 endpoints at FF and none at SS. The
 worst path, into ``u_result_port.g_entry[0].stored_data[381]``, shows the cause on its capture clock at FF::
 
     pin                                              placement   global route
@@ -73,8 +75,8 @@ The tree and its hold repair are judged with clock wires at M5's resistance (19 
 nets mostly on M2 and M3 (46 and 36 ohm/um), and some upper tree nets on long detours. Commit 6563290 sets
 ``set_routing_layers -clock M4-M7`` before the global route. The global router applies that range only to clock nets
 that drive no register, so it moves the tree's upper nets, while the leaf nets keep the signal range M2 to M7: in
-r35's first global route 31,000 of the clock nets' guide boxes lay on M2 and M3 and 4,600 on M4 to M7 (most of the
-short ones at the register pins).
+r35's first global route the leaf nets' guides held 46,400 boxes on M2 and M3 (23,400 of them shorter than 1 um, at
+the register pins) and 3,700 on M4 to M7.
 
 Global route
 ------------
