@@ -323,8 +323,8 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - n/a
      - 14,301 hold buffers, 1,229 resized cells, 128 pin swaps; 28,475 nets to route again
    * - r35
-     - 6563290 clean clone, c4d5415 from the second global route on, 12 threads (14 for routing)
-     - global route (4 overflows at M2 and M4 0.25, stopped; 0 at 0.20), detailed route, routed ECO
+     - 4b7784c clean clone; 6563290 from the tree, c4d5415 from the second global route, eco.tcl of 8d045e1; 12 threads (14 for routing)
+     - global route (4 overflows at M2 and M4 0.25, stopped; 0 at 0.20), detailed route, routed ECO (its route held 2 violations on M6 when the session ended)
      - +10.7 at global route after repair (10 ps margin); -48.6 extracted before the ECO
      - -0.26 extracted before the ECO
      - -40.6 at FF (global route, 563 endpoints); -25.1 at FF extracted before the ECO
