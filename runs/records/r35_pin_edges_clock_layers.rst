@@ -171,6 +171,10 @@ What is open
 - The clock leaf nets on M2 and M3 (see Global route), which the tree stage estimates at M5's resistance. How far
   the estimate and the route disagree leaf by leaf was not measured.
 - The IR drop with the moved M5 pairs has not been judged.
+- The output and scan classes of r23's sign-off (me_res_credit setup, scan-input hold at SS) were not judged on r35.
+  On r29's global-route parasitics the credit output met setup by 60.6 ps at SS, and the worst scan-input hold at SS
+  (-115.9 ps, scan_in[12]) had the same cause as the hold failures above: its capture clock ran through a 175.9 ps
+  balance buffer stage on the route's parasitics.
 
 Before and after
 ----------------
