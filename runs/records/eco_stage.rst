@@ -162,6 +162,6 @@ At size (r35)
 The stage ran on the design's routed database for the first time in r35 (``r35_pin_edges_clock_layers.rst``). Its
 extraction, repair on extracted parasitics, legalization with locked cells and incremental global route behaved as
 on gcd (397 hold buffers, 97 slew buffers, 4,321 nets routed again). Its detailed route did not end clean: one, then
-two M6 violations over the north row's macros stood through every iteration, and the retry added there had not
+two M6 violations on nets across the north row's west pair channel stood through every iteration, and the retry added there had not
 cleared them when the session ended.
 
