@@ -152,8 +152,7 @@ wires of the signal nets that the report names are removed, and the route runs a
 stopped at its route's 44th iteration, and the stage was run again with the retry. Its bound of 20 iterations for
 the first two attempts did not take effect, because the flow passes its own end iteration (64) to the router, so
 the second stage run's first attempt ran 49 iterations (44 minutes) and ended with one M6 spacing violation on
-net22699. Commit
-1f27d90 makes the bound replace the flow's end iteration.
+net22699. Commit 1f27d90 makes the bound replace the flow's end iteration.
 
 net22699 runs from a placement buffer at (157.2, 78.6) um over the north row's macros to (106.3, 142.7) um, where
 M6 is the one horizontal layer and the macro grid's M5 to M8 stacks land on it. Its own violation was with a grid
