@@ -159,14 +159,15 @@ M6 is the one horizontal layer and the macro grid's M5 to M8 stacks land on it. 
 net, which the retry leaves in place. The second attempt, with that net's wire removed, went 22, 2, and held two
 violations on M6 (one spacing, one short) for its 44 iterations, on net22699 again and on net19577, which runs from
 (107.8, 144.5) um in the north row's west pair channel to (131.3, 95.3) um. Both nets pass the pair channel at
-x = 106 to 108 um, y = 142 to 145 um. The third attempt, unbounded, with both wires removed, was still running when
-the session ended, so r35 has no ECO database, no final database and no sign-off.
+x = 106 to 108 um, y = 142 to 145 um. The third attempt, unbounded, with both wires removed, went 39, 7 and then
+held three violations, and was still running when the session ended. So r35 has no ECO database, no final database
+and no sign-off. Removing only the named nets does not converge here.
 
 What is open
 ------------
 
 - The routed ECO's detailed route on r35: two M6 violations on nets that cross the north row's west pair channel
-  and macros, that neither the router nor the first retry cleared. The flow's own route of the same area ended without a
+  and macros, that neither the router nor two retries cleared. The flow's own route of the same area ended without a
   violation, so the next step is to read the ECO's violation report with its neighbours and to keep the ECO's new
   cells and reroutes out of the M6 tracks there (or to give the retry the neighbours' nets too).
 - Sign-off of r35: none of its checks ran, so ``runs/signoff.csv`` is still r23's.

@@ -53,7 +53,7 @@ Closed:
 
 Open:
 
-- sign-off of r35: its routed database went through the routed ECO (`make eco`) for the first time at size, but the ECO's detailed route held one and then two M6 violations on nets that cross the north row's west pair channel, and its last, unbounded attempt had not ended when the session did, so `make finish` and the whole sign-off have not run on r35, and `runs/signoff.csv` and the sign-off rows above are still r23's;
+- sign-off of r35: its routed database went through the routed ECO (`make eco`) for the first time at size, but the ECO's detailed route held one, then two, then three violations on M6 on nets that cross the north row's west pair channel, through two retries that rerouted the named nets, and its last attempt had not ended when the session did, so `make finish` and the whole sign-off have not run on r35, and `runs/signoff.csv` and the sign-off rows above are still r23's;
 - timing: extracted before the ECO, r35 had setup -48.6 ps at SS and hold -25.1 ps at FF (TNS -4.09 ns); the ECO repaired them on those parasitics, and the result is judged only by sign-off;
 - the clock tree's leaf nets still run on M2 and M3, since the global router applies the clock layers (M4 to M7) only to nets that drive no register, while the tree stage judges every clock wire at M5's resistance; r35's worst hold at global route (-40.6 ps at FF) is on such a leaf;
 - routing, DRC and LVS in sign-off: r23's 367 detailed-route violations, 82 shorts and 7 failing deck items stand until r35 is signed off;
