@@ -123,9 +123,31 @@ utl::info FLW 984 "ECO: $changed_cells cells new, moved or resized; [dict size $
 # The flow's global route may end with some overflow, so the incremental route is allowed to as well.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_congestion.rpt
 
+# FULL REROUTE FROM THE GUIDES
+# Every signal wire is removed and the detailed router routes the whole block again from the guides, which the
+# incremental global route kept for unchanged nets and made anew for the changed ones. In run r35, routing only the
+# changed nets among the kept wires left one to three M6 violations over the north macros through three attempts,
+# while the flow's route from the same guides had ended with none. A net of two pins or more without a guide could
+# not be routed, so it stops the stage here.
+set rerouted 0
+set guideless {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend guideless [$net getName]
+  }
+}
+if {[llength $guideless] > 0} {
+  utl::error FLW 993 "ECO: [llength $guideless] nets have no guide, such as [lrange $guideless 0 4]."
+}
+utl::info FLW 994 "ECO: $rerouted signal wires removed; the whole block is routed again from its guides."
+
 # DETAILED ROUTE
-# Nets with wires are kept by the router's first iterations, so only the nets without wires are routed from their
-# guides. A pin that the router finds without an access point (DRT-1231) stops it, on nets that the ECO did not
+# A pin that the router finds without an access point (DRT-1231) stops it, on nets that the ECO did not
 # touch too. Those nets lose their wires as well and the route is run again.
 set arguments {}
 foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
