@@ -82,7 +82,7 @@ QUEUE_DEPTH  Cells   Flops     Cell area, macros included
 
 Each queue entry costs about 670 cells, so QUEUE_DEPTH 8 comes nearest the planned 48,000 placed instances, and we use it. The design is larger than planned because the plan counted about 12,000 flops. The 512-bit registers of the store buffer (3,700 flops), the load port (2,800), the result port (2,100), the four arrays' write and read registers (4,100) and the pass-through (1,000) make up most of the 17,200. None of them can go without cutting a function that the specification asks for, so the size stays above the plan and the placed count is recorded beside the target.
 
-The planned 48,000 placed instances was an estimate made before the first synthesis. We correct it from the measured synthesis and the buffering that the wide buses need, counted by origin in run r23's final database (taps and fillers left out):
+The planned 48,000 placed instances was an estimate made before the first synthesis. It is corrected here from the measured synthesis and the buffering that the wide buses need, counted by origin in run r23's final database (taps and fillers left out):
 
 ========================================  ========  =================================================
 part                                      count     basis
@@ -100,7 +100,7 @@ The hold figure is the count that the tree stage's hold classes (``scripts/hold_
 Protocol models
 ---------------
 
-We model-checked the rename, retire, flush and load-tag protocol in Murphi before writing its RTL. ``make model`` runs both models with Rumur on two threads, each under a five-minute limit, together with one seeded fault per model that must be reported. Both models run at the smallest size at which requests collide. Row data is abstracted to the identity of the tile that produced it. The core keeps its own ghost copy of the architectural map, so a read that finds another producer's data or an unwritten row is reported.
+The rename, retire, flush and load-tag protocol was model-checked in Murphi before its RTL was written. ``make model`` runs both models with Rumur on two threads, each under a five-minute limit, together with one seeded fault per model that must be reported. Both models run at the smallest size at which requests collide. Row data is abstracted to the identity of the tile that produced it. The core keeps its own ghost copy of the architectural map, so a read that finds another producer's data or an unwritten row is reported.
 
 The message model treats the core, the block, the L2 and the matrix engine as agents exchanging dispatch, retire and flush, L2 load rows by tag in any order, store rows, result rows and result credits. Every interleaving is explored, and a message that its receiver does not expect stops the run. It has 2 architectural and 4 physical tiles, 2 rows, 2 tags, 2 history records, 2 queue entries, 2 result credits, a load buffer of 1 row and a store buffer of 1 row.
 

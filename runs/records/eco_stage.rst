@@ -11,7 +11,7 @@ Cause of r25's reroute blow-up
 ------------------------------
 
 r25 extracted the routes with ``extract_parasitics`` in the same OpenROAD session that later ran
-``detailed_route``. That alone breaks the detailed route. We reproduced it on ORFS's asap7 gcd (441 nets, routed
+``detailed_route``. That alone breaks the detailed route. It was reproduced on ORFS's asap7 gcd (441 nets, routed
 clean by the stock flow) with no edit at all:
 
 =========================================================  ==============================================================
@@ -129,7 +129,7 @@ congestion iterations::
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 r29 went on from global route with M6 given all its tracks (commit b9ebbdf), but no routed database of the design
-was there within this work. We ran the ECO session on a copy of r29's ``5_1_grt-failed.odb`` instead,
+was there within this work. The ECO session ran on a copy of r29's ``5_1_grt-failed.odb`` instead,
 with placement parasitics written as SPEF in place of extraction, and stopped it ahead of the detailed route (run
 r29e). That database never had the global-route repair, so the amount of repair says nothing about a routed one. The
 run shows the steps working at 84,651 instances on 4 threads::
@@ -150,7 +150,7 @@ Unchecked
 - The detailed reroute and the figures after it, at the design's size. Its time, its iterations and whether DRT-1231
   comes up are not known. r25 saw 28 minutes of pin access alone on 3 threads and 15 GB of memory.
 - The DRT-1231 retry. It follows the kit's note but has not run.
-- The guides that ``-end_incremental`` gives the changed nets. We did not check whether they count the routed wires'
+- The guides that ``-end_incremental`` gives the changed nets. It was not checked whether they count the routed wires'
   usage. On gcd the router converged from them in four iterations.
 - The stage inside ``make signoff`` (stage cache, the variant's finish, sign-off on ``eco/6_final.odb``). Only
   ``make -n`` expanded the recipes, and the variant's finish ran by hand on gcd.

@@ -72,7 +72,7 @@ and the worst leaf clusters are the pass-through's first stage at the west edge.
 Split by layer
 --------------
 
-Sign-off's voltage file holds one point per cell, on its M1 pin, so it cannot be split by layer. We took the split
+Sign-off's voltage file holds one point per cell, on its M1 pin, so it cannot be split by layer. The split was taken
 from the project's own analysis instead (``flow/grid_drop.tcl``: TT, activity 0.25 on placement parasitics, about
 169 mW, 20 um bumps as sources), run three times on each final database: as routed, with M9, V8, M8 and V7 ideal,
 and with M9 down to V2 ideal::
@@ -109,8 +109,8 @@ The split confirms the r19 diagnosis: 3.37% of the drop sat in the rails along t
 all classes are within 2.1% in total, but parts of it are over their shares:
 
 - macro pin rows, in the rails (0.66% on VDD, 0.78% on VSS, against 0.5%), at cells just outside the east pin edge
-  of ``u_array0.u_sram0`` (x = 88.8 to 89.5 um), and on VDD also from the bumps to M8 (1.09%). We have not probed
-  the grid there. A count of the M2 to M5 stacks in those rows, as the r19 record did for the halo row, comes next;
+  of ``u_array0.u_sram0`` (x = 88.8 to 89.5 um), and on VDD also from the bumps to M8 (1.09%). The grid there was not
+  probed. A count of the M2 to M5 stacks in those rows, as the r19 record did for the halo row, comes next;
 - clock leaf clusters, from the bumps to M8 (1.32% on VDD, 1.35% on VSS, against 1.0%), at the pass-through
   registers on the east edge for VDD and on the west edge for VSS. Those edges lie 87 and 75 um from the nearest
   bump column of their rail;
@@ -155,8 +155,8 @@ Not done
 - No class was cleared. Clearing the pin-row rails and the edge reach from the bumps needs a grid change, a new
   route and sign-off's ir check on it, with setup and hold closed again at both corners.
 - The split rests on the project's analysis, whose power (169 mW against 135 mW) and layer resistances (the
-  platform's RC tables) differ from sign-off's. Only its proportions are used, and we did not check how far they
-  carry over to sign-off's network.
-- The class widths of 6 um and 5 um are our choice. Wider bands take in more cells and can only raise a class's
+  platform's RC tables) differ from sign-off's. Only its proportions are used, and how far they
+  carry over to sign-off's network was not checked.
+- The class widths of 6 um and 5 um are a choice of this record. Wider bands take in more cells and can only raise a class's
   worst figure.
 - The failing inputs above were made by hand and are not kept as test cases.

@@ -2,8 +2,8 @@ Runs r26 to r28: pair channels against the gap, and the tree's delay buffers
 ============================================================================
 
 Run r23 overflowed the global route 1,086 times at the pin edges of the inner macros, beside the 30 um gap that a
-hard blockage kept free of cells between the pairs of each row (record ``r23_regional_branches.rst``). We tried two
-ways of giving the pair channels more width, and looked for where the tree's insertion delay comes from.
+hard blockage kept free of cells between the pairs of each row (record ``r23_regional_branches.rst``). These runs
+tried two ways of giving the pair channels more width, and looked for where the tree's insertion delay comes from.
 
 Floorplans judged at global placement
 -------------------------------------
