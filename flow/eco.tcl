@@ -178,6 +178,10 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$attempt_arguments} message]
   utl::teeFileEnd
+  # Each attempt's report is kept, since the next attempt writes the report again.
+  if {[file readable $drc_report]} {
+    file copy -force $drc_report $reports/5_4_eco_drc_attempt$attempt.rpt
+  }
   if {!$failed} {
     # A violation that the router keeps is routed once more from its guides, with the wires of the signal nets
     # named in the report removed.

@@ -60,7 +60,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # database.
 define_pdn_grid -name macros -macro -cells fakeram7_64x256 -orient {R0 MY} -grid_over_boundary \
   -halo {0 0} -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# At an offset of 0.3 um the first pair stood 0.24 to 0.55 um inside the inner macros' pin edges (and the last one
+# 0.3 um inside the outer macros'), and its M5 to M8 stacks left small M6 pads in a column along the edge, where every
+# wire that crosses the macro on M6 passes. Run r36's routed ECO held five M6 spacing violations to those pads at
+# x = 120.86 to 121.10 um, the pin edge of the north row's west inner macro, through 20 iterations. At 3.03 um the six
+# pairs stand 2.97 um inside both edges.
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.03
 add_pdn_connect -grid macros -layers {M4 M5}
 
 # Over a macro M6 is the only horizontal signal layer. A full stack under the 1.6 um M8 strap took 20 M6 tracks at

@@ -179,7 +179,8 @@ foreach array {2 3} {
 
 # STRAPS AT THE PIN EDGES
 # The core grid's M5 straps keep 1 um clear of each macro's pin edge on the cell side, where their via stacks would
-# take the M4 tracks in front of the pins. The macro grid's own straps over the macro are not judged.
+# take the M4 tracks in front of the pins. The macro grid's straps keep 1 um clear of it over the macro, where their
+# stacks' M6 pads would stand in the column that every M6 wire across the macro passes (run r36).
 set strap_clearance [expr {round(1.0 * $dbu)}]
 dict for {array halves} $macros {
   dict for {half inst} $halves {
@@ -195,6 +196,11 @@ dict for {array halves} $macros {
           if {$gap >= 0 && $gap < $strap_clearance} {
             violation [format "%s strap on M5 at x = %.3f um is %.3f um from the pin edge of %s" $net_name \
               [um [$shape xMin]] [um $gap] [$inst getName]]
+          }
+          set inside [expr {$west_pins ? [$shape xMin] - $edge : $edge - [$shape xMax]}]
+          if {$inside >= 0 && $inside < $strap_clearance} {
+            violation [format "%s strap on M5 at x = %.3f um is %.3f um inside the pin edge of %s" $net_name \
+              [um [$shape xMin]] [um $inside] [$inst getName]]
           }
         }
       }
