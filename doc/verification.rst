@@ -181,11 +181,11 @@ flop behind a clock buffer does not take its neighbour's new value.
 
 - ``make check-floorplan`` (``scripts/check_floorplan.tcl``) reads the placed database and checks the routing
   layers, the utilization at the floorplan, the macros' rows, orientations and pair channels, the keep-outs and the
-  blocked gap, the pin sides, the scan chains, and that no core M5 strap stands within 1 um of a macro's pin edge on
-  the cell side. CI runs it on the global placement.
+  blocked gap, the pin sides, the scan chains, and that no M5 strap stands within 1 um of a macro's pin edge, on the
+  cell side (core grid) or over the macro (macro grid). CI runs it on the global placement.
 
-Each check was seen to fail on bad inputs: a macro turned by 90 degrees and a VSS strap 0.15 um from a pin edge
-(``tests/cases``) for the floorplan check; a chain cut at its 100th flop, two flops of a chain swapped, a flop moved
+Each check was seen to fail on bad inputs: a macro turned by 90 degrees, a VSS strap 0.15 um from a pin edge on the cell side and one
+0.24 um inside a pin edge over the macro (``tests/cases``) for the floorplan check; a chain cut at its 100th flop, two flops of a chain swapped, a flop moved
 to the other clock, one scan enable tied low, and a falling-edge flop in a chain for the scan simulation; the AXI4-Lite
 reset synchronizer held out of reset, and pt_out_valid left undriven, for the reset simulation; a wrong header, a
 truncated file, a line with a missing field, an empty file, a file with only M5 points and a ground file given as

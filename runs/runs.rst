@@ -340,6 +340,33 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - n/a
      - n/a
      - n/a
+   * - r35c
+     - r35's clone with the eco.tcl of 3986567 (whole-block ECO route), 6 threads
+     - routed ECO; stopped during its second route attempt when memory ran short
+     - -48.6 extracted before the ECO
+     - n/a
+     - -25.1 at FF extracted before the ECO
+     - n/a
+     - ECO route: 5 violations after 20 iterations, as r36
+     - n/a
+   * - r36
+     - 3986567; build restored through the tree from r35, global route on at 9 threads
+     - global route, detailed route (both as r35), routed ECO with the whole block routed again; stopped in the ECO's second route attempt
+     - -48.6 extracted before the ECO
+     - -0.26 extracted before the ECO
+     - -25.1 at FF extracted before the ECO
+     - 0
+     - 0 after 14 iterations (45 minutes); ECO route 5 M6 spacing violations after 20 iterations (45 minutes), 16 after 4 more
+     - the five violations against the macro grid's M6 pads 0.24 to 0.55 um inside the pin edge of u_array0.u_sram1
+   * - r37
+     - f0b246c clean clone, empty build, make signoff NUM_CORES=6 (candidate release run)
+     - stopped at the start of the detailed route once commit bc1cbe7 changed the floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -367,6 +394,8 @@ Records
   run to sign-off.
 - ``records/r35_pin_edges_clock_layers.rst``: the grid's M5 pairs off the macro pin edges, the macro clock pins
   buffered before the branch rounds, and the tree's upper nets on M4 to M7.
+- ``records/r36_r38_eco_reroute_macro_grid.rst``: the ECO's whole-block route, its last violations at the macro
+  grid's pads by the pin edge, and the macro grid moved off the pin edges (r38).
 - ``records/eco_stage.rst``: the routed ECO as a stage, the cause of r25's failed reroute, and the ECO's dry run on
   r29's global route (r29e).
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.

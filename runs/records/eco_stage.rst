@@ -58,7 +58,9 @@ The stage
   are legalized with every other cell locked. Every other cell is freed only if that fails. The nets to route
   again are those whose pins changed, the nets of changed cells and the nets that the resizer left without wires.
   Their remaining wires are destroyed, and ``global_route -end_incremental`` gives them guides while every other
-  net keeps its guides and wires. The detailed route follows, with a stop on any violation (FLW-0988), on unrouted
+  net keeps its guides. Since commit 3986567 every signal wire is then removed and the detailed route runs on the
+  whole block from those guides (see At size (r36)); before it, the other nets kept their wires. The detailed route
+  follows, with a stop on any violation (FLW-0988), on unrouted
   nets (FLW-0989) or on a missing report (FLW-0987). Fill goes in last, and the result is written as
   ``eco/5_route.odb``.
 - ``flow/eco_extract.tcl`` again on the result, in the flow variant ``eco``.
@@ -165,3 +167,11 @@ on gcd (397 hold buffers, 97 slew buffers, 4,321 nets routed again). Its detaile
 two M6 violations on nets across the north row's west pair channel stood through every iteration, and the retry added there had not
 cleared them when the session ended.
 
+At size (r36)
+-------------
+
+In r36 the stage removed all 76,933 signal wires after the incremental global route and routed the whole block from
+its guides, as ``signoff help closing`` gives for an ECO on asap7 at size. Its first attempt ended after 20
+iterations with five M6 spacing violations, all against the small M6 pads of the macro grid's first strap pair just
+inside the pin edge of the north row's west inner macro; a second attempt with those nets' wires removed held 16.
+The cause and the floorplan change that follows from it (commit bc1cbe7) are in ``r36_r38_eco_reroute_macro_grid.rst``.

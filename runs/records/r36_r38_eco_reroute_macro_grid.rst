@@ -1,0 +1,85 @@
+Runs r36 and r38: the ECO routed whole from its guides, and the macro grid off the pin edges
+============================================================================================
+
+r35's routed ECO ended its session with one to three M6 violations over the north row, after three attempts that
+routed only the changed nets among the kept wires (record ``r35_pin_edges_clock_layers.rst``). These runs try the
+ECO's detailed route from the guides for the whole block, find where its last violations lie, and move their cause
+out of the floorplan.
+
+r36: the flow from the global route on, with the whole-block ECO route
+----------------------------------------------------------------------
+
+r36 is main at commit 3986567 with build/ restored by ``scripts/stage_cache.py`` through the tree stage (r35's
+databases, whose inputs had not changed) and 9 threads from the global route on. Commit 3986567 makes the ECO
+remove every signal wire after ``global_route -end_incremental`` and route the block again from its guides. Those
+are the flow's global-route guides for unchanged nets and the incremental route's for the changed ones. A net of two
+pins or more without a guide stops the stage (FLW-0993); none had one missing.
+
+The global and detailed routes repeated r35's exactly, at 9 threads against r35's 14: 0 overflow, and the router's
+violations after each iteration 45,133, 8,517, 6,967, 525, 111, 87, 25, 24, 24, 2, 2, 1, 1, 0. The global route
+took 19 minutes and the detailed route 45 (peak 21.6 GB), with the machine shared.
+
+The ECO's extraction, repair and legalization gave r35's figures again (setup -48.6 ps at SS, hold -25.1 ps at FF,
+255 slew pins; 397 hold buffers, 7 cells resized, 2,190 cells new, moved or resized and 4,321 nets to route
+again). Then::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    [INFO FLW-0994] ECO: 76933 signal wires removed; the whole block is routed again from its guides.
+
+The first attempt (bounded at 20 iterations) ran 45 minutes: 51,400, 8,635, 6,816, 549, 111, 95, 30, 28, 28, 8, 8,
+7, 7, 6, 6, 6, 5, 5, 5, 5, 5. The report it left::
+
+    violation type: Metal Spacing   srcs: net:VSS net:net21139   (120.8550, 139.8080) - (120.9090, 139.8140) on M6
+    violation type: Metal Spacing   srcs: net:_38114_ net:VDD    (121.0470, 147.5520) - (121.1010, 147.6140) on M6
+    violation type: Metal Spacing   srcs: net:VDD net:net24039   (121.0470, 137.3460) - (121.1010, 137.4080) on M6
+    violation type: Metal Spacing   srcs: net:VDD net:net19594   (121.0470, 142.5460) - (121.1010, 142.5920) on M6
+    violation type: Metal Spacing   srcs: net:VDD net:net22719   (121.0470, 142.3680) - (121.1010, 142.4140) on M6
+
+The second attempt, with those five nets' wires removed, held 28, 16, 16 and 16 after its first four iterations;
+the run was stopped there (55 minutes into the attempt), since it was not converging. r35c, the same stage on r35's
+clone at 6 threads, had given the same 21 counts and was stopped during its second attempt when memory ran short.
+
+Where the five violations lie
+-----------------------------
+
+All five are M6 spacing between a signal wire and a small M6 pad of the grid (0.054 by 0.132 um) at x = 120.86 to
+121.10 um, over ``u_array0.u_sram1.u_macro`` just inside its pin edge (x = 120.58 um). The pads belong to the M5 to
+M8 via stacks of the macro grid's first strap pair, which stood 0.24 um (VSS) and 0.43 um (VDD) inside the pin edge,
+one pad under every M8 strap (a pad every 2.6 um in y). Over a macro M6 is the one horizontal signal layer, so every
+wire that crosses the west inner macro eastward passes this column of pads. The five nets are long nets of the flow
+from the north row's west pair channel (x = 96 to 113 um) to the central channel and beyond; none of them was
+changed by the ECO.
+
+The ECO did add to the channel's load. 113 of its 494 new cells landed in x = 85 to 125 um, y > 125 um, almost all
+BUFx2 hold buffers on the load port's register paths, and 259 of the nets routed again have a pin there. The cell
+density of that region rose by at most 4 points in any 4 um bin (largest 71%), so the cells themselves are not
+crowded. The flow's route converged through the same pads in 14 iterations; with the ECO's rerouted nets the router
+could not clear the last wires past them in 20.
+
+The pads are at the other macros' pin edges too. ``scripts/check_floorplan.tcl`` now judges the macro grid's M5
+straps over each macro. On r35's floorplan it reports 16 straps within 1 um inside a pin edge, two for each macro
+(0.24 to 0.49 um)::
+
+    VIOLATION: VSS strap on M5 at x = 120.822 um is 0.240 um inside the pin edge of u_array0.u_sram1.u_macro
+    VIOLATION: VDD strap on M5 at x = 121.014 um is 0.432 um inside the pin edge of u_array0.u_sram1.u_macro
+    VIOLATION: VSS strap on M5 at x = 85.938 um is 0.490 um inside the pin edge of u_array0.u_sram0.u_macro
+    ...
+    FLOORPLAN CHECK FAILED: 16 violations
+
+Commit bc1cbe7 sets the macro grid's offset from 0.3 to 3.03 um: six pairs in place of seven, 2.97 um inside both
+edges of every macro. On r38's floorplan the check passes, and it fails on that floorplan with
+``tests/cases/floorplan_macro_strap_at_pins.tcl``, which draws one VSS strap 0.24 um inside a pin edge.
+
+r38: the flow from an empty build with the macro grid moved
+-----------------------------------------------------------
+
+r38 is ``make signoff NUM_CORES=8`` on a fresh clone of commit bc1cbe7 with an empty build folder.
+
+Figures follow as the run reaches them.
+
+What is open
+------------
+
+- The drop with six macro straps in place of seven is not yet judged by sign-off's ir check.
+- The ECO's hold buffers still come from the clock leaf nets, which the global router keeps on M2 and M3 while the
+  tree stage estimates them on M5 (record ``r35_pin_edges_clock_layers.rst``).
