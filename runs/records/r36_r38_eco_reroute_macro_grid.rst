@@ -75,11 +75,34 @@ r38: the flow from an empty build with the macro grid moved
 
 r38 is ``make signoff NUM_CORES=8`` on a fresh clone of commit bc1cbe7 with an empty build folder.
 
-Figures follow as the run reaches them.
+The floorplan check passes on its global placement. The run went on at 14 threads from the tree stage (the build
+restored by the stage cache through placement), since the thread count does not change the results: r36's routes at
+9 threads repeated r35's at 14.
+
+Drop with six macro straps in place of seven
+--------------------------------------------
+
+Six pairs over each macro in place of seven feed the macros' M4 rails from fewer stacks. Sign-off's ir check needs
+the final database; ahead of it, the project's own analysis (``flow/grid_drop.tcl``: TT, activity 0.25, placement
+parasitics, 20 um bumps as sources) ran on r35's and r38's placed databases::
+
+                                   r35 (offset 0.3)          r38 (offset 3.03)
+    worst drop, VDD                3.79% (store port ICGs)    2.68% (store port ICGs)
+    worst drop, VSS                2.34% (store port ICGs)    2.62% (pass-through ICG, west edge)
+    worst macro, VDD               2.14% (u_array1.u_sram0)   2.32% (u_array1.u_sram0)
+    worst macro, VSS               2.02% (u_array0.u_sram1)   2.19% (u_array0.u_sram1)
+
+The macros drop 0.17 to 0.18 points more. The die's worst points are clock gates in both runs and move with the
+placement, which differs between the two. The analysis counts about 169 mW against sign-off's 135 mW and the
+platform's layer resistances, so only the difference carries over (record ``ir_classes_r19_r23.rst``). These
+figures rest on the typical-only macro view and are estimates.
+
+Figures of the later stages follow as the run reaches them.
 
 What is open
 ------------
 
-- The drop with six macro straps in place of seven is not yet judged by sign-off's ir check.
+- The drop with six macro straps in place of seven is not yet judged by sign-off's ir check (the project's own
+  analysis above puts the macros 0.17 to 0.18 points higher).
 - The ECO's hold buffers still come from the clock leaf nets, which the global router keeps on M2 and M3 while the
   tree stage estimates them on M5 (record ``r35_pin_edges_clock_layers.rst``).
