@@ -97,6 +97,29 @@ placement, which differs between the two. The analysis counts about 169 mW again
 platform's layer resistances, so only the difference carries over (record ``ir_classes_r19_r23.rst``). These
 figures rest on the typical-only macro view and are estimates.
 
+The tree and the global route
+-----------------------------
+
+The tree stage inserted 7,559 hold buffers (r35 8,438). The global route ended without overflow::
+
+    Total          6669600       2589907           38.83%             0 /  0 /  0
+
+The port registers are not all within 30 ps of the mean on r38's tree database (``scripts/check_clock_arrival.tcl``,
+placement parasitics)::
+
+    check_clock_arrival: SS, 223 failure(s), window +-30 ps
+    check_clock_arrival: FF, 212 failure(s), window +-30 ps
+
+At SS, 220 of them are l2_st_data registers, up to +34.8 ps late (clk_core's offsets run from -24.9 to +34.8 ps). They
+hang on the store port's output clock gate, ``u_store_port.u_gate_output.u_icg``, and a balance buffer ahead of it
+(``clock_balance_64026251``) reads 113.9 ps to its output at SS. The branch balance delays only branches that are
+early against clk_core's mean, by whole BUFx4 steps of about 30 ps, and its six rounds had not settled: the target
+rose 419.8, 428.6, 438.2, 445.5, 449.4 and 451.4 ps, and round 6 still gave 29 branches buffers. A branch that took a
+step while it was 10 ps early ends up to 20 ps late against that round's mean, and nothing takes a step back. r35's
+placement had left no branch there; r38's differs, since the floorplan's grid changed. The fix belongs in
+``flow/cts_balance.tcl`` (steps no larger than the tolerance, or a step back for a branch that overshoots) and needs
+the tree stage again; it was not made in this run.
+
 Figures of the later stages follow as the run reaches them.
 
 What is open
@@ -104,5 +127,7 @@ What is open
 
 - The drop with six macro straps in place of seven is not yet judged by sign-off's ir check (the project's own
   analysis above puts the macros 0.17 to 0.18 points higher).
+- r38's tree leaves 220 l2_st_data registers up to 34.8 ps late at SS (above); sign-off's clocks check judges the
+  same window on routed parasitics.
 - The ECO's hold buffers still come from the clock leaf nets, which the global router keeps on M2 and M3 while the
   tree stage estimates them on M5 (record ``r35_pin_edges_clock_layers.rst``).
