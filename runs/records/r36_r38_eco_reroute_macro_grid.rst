@@ -111,14 +111,25 @@ placement parasitics)::
     check_clock_arrival: FF, 212 failure(s), window +-30 ps
 
 At SS, 220 of them are l2_st_data registers, up to +34.8 ps late (clk_core's offsets run from -24.9 to +34.8 ps). They
-hang on the store port's output clock gate, ``u_store_port.u_gate_output.u_icg``, and a balance buffer ahead of it
-(``clock_balance_64026251``) reads 113.9 ps to its output at SS. The branch balance delays only branches that are
-early against clk_core's mean, by whole BUFx4 steps of about 30 ps, and its six rounds had not settled: the target
-rose 419.8, 428.6, 438.2, 445.5, 449.4 and 451.4 ps, and round 6 still gave 29 branches buffers. A branch that took a
-step while it was 10 ps early ends up to 20 ps late against that round's mean, and nothing takes a step back. r35's
-placement had left no branch there; r38's differs, since the floorplan's grid changed. The fix belongs in
-``flow/cts_balance.tcl`` (steps no larger than the tolerance, or a step back for a branch that overshoots) and needs
-the tree stage again; it was not made in this run.
+hang on the store port's output clock gate, ``u_store_port.u_gate_output.u_icg``. Its clock path at SS, as
+``report_checks -format full_clock_expanded`` gives it on the tree database::
+
+    fanout  cap(fF)  slew   delay   time
+     8      46.4     18.1    31.7   215.4 ^ clkbuf_4_11_0_clk_core/Y (BUFx24_ASAP7_75t_L)
+     1       2.1     22.8   113.9   329.3 ^ clock_balance_64026251/Y (BUFx4_ASAP7_75t_L)
+     1       2.5     34.5    28.9   358.2 ^ u_store_port.u_gate_output.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+     2      10.4     16.5    34.2   392.4 ^ clkbuf_0_u_store_port.output_clock/Y (BUFx24_ASAP7_75t_L)
+    13      48.1     42.3    38.4   430.8 ^ clkbuf_1_1__f_u_store_port.output_clock/Y (BUFx24_ASAP7_75t_L)
+    27      16.5     22.1    59.4   490.1 ^ clkbuf_leaf_4_u_store_port.output_clock/Y (BUFx24_ASAP7_75t_L)
+                     22.6     1.7   491.9 ^ u_store_port.l2_st_data[430]$_DFF_P_/CLK
+
+The balance buffer that the branch balance put ahead of the gate reads 113.9 ps, most of it the wire from the tap
+to the gate's location. The balance delays only branches that are early against clk_core's mean, in whole BUFx4
+steps of about 30 ps, and its six rounds had not settled: the target rose 419.8, 428.6, 438.2, 445.5, 449.4 and
+451.4 ps, and round 6 still gave 29 branches buffers. Which round gave this branch its buffer, and how much of its
+lateness comes from the step and how much from the wire, was not traced. r35's placement had left no register
+outside the window; r38's differs, since the floorplan's grid changed. The fix belongs in ``flow/cts_balance.tcl``
+and needs the tree stage again; it was not made in this run.
 
 Figures of the later stages follow as the run reaches them.
 
