@@ -2,13 +2,17 @@
 # The tree builder balances the branches of the clock gates to within about 70 ps of each other, and a 512-bit port
 # register group that arrives 67 ps ahead of the mean breaks the 30 ps window at the ports and makes hold repair pay
 # for the difference with buffers (run r15). Each branch whose registers arrive more than a tolerance ahead of
-# clk_core's mean gets clock buffers at its root, about one for every 30 ps a round, until it is within the
-# tolerance. aclk's branches take the same target, since its registers exchange data with clk_core's on aligned
-# edges. The buffers go ahead of the branch's root cell, on the clock gate's CLK or the branch buffer's input, so
-# that the gate's enable is captured later by the same amount and the root cell still drives its own tree. With
-# the buffers after the gate, enables launched from late registers missed setup by up to 101.6 ps at sign-off,
-# against a gate clocked 245 ps ahead of its launch register (run r17). Each macro's clock pin is brought to 50 ps ahead of the mean in the same way, so that the macros' input hold
-# needs no buffer chains and the read path keeps the time. Late branches and macros are left as they are.
+# clk_core's mean gets clock buffers at its root, one for every 30 ps a round, rounded to the nearest step, until it
+# is within the tolerance. A branch less than half a step early gets none: with at least one buffer for any branch
+# more than the tolerance ahead, the store port's output gate took one when it was 10.0 ps ahead in the last round,
+# the rounds did not settle, and its 220 l2_st_data registers ended up to 34.8 ps late at SS (run r38; the same tree stage with rounded steps put every port register
+# within 30 ps, run r38t). aclk's branches take the same target, since its registers exchange data with clk_core's on
+# aligned edges. The buffers go ahead of the branch's root cell, on the clock gate's CLK or the branch buffer's input,
+# so that the gate's enable is captured later by the same amount and the root cell still drives its own tree. With the
+# buffers after the gate, enables launched from late registers missed setup by up to 101.6 ps at sign-off, against a
+# gate clocked 245 ps ahead of its launch register (run r17). Each macro's clock pin is brought to 50 ps ahead of the
+# mean in the same way, so that the macros' input hold needs no buffer chains and the read path keeps the time. Late
+# branches and macros are left as they are.
 set balance_cell BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0
 set macro_lead 50.0
@@ -107,11 +111,12 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   set target [expr {[dict get $clock_sum clk_core] / [dict get $clock_count clk_core]}]
   dict for {root mean} $branch_mean {
     if {$mean >= $target - $balance_tolerance} continue
+    set count [expr {int(($target - $mean) / $buffer_step + 0.5)}]
+    if {$count < 1} continue
     set input [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]
     set pin [get_pins [$root getName]/$input]
     lassign [$root getLocation] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set count [expr {max(1, int(($target - $mean) / $buffer_step))}]
     for {set step 0} {$step < $count} {incr step} {
       incr balance_count
       insert_buffer -buffer_cell $balance_cell -load_pins $pin -buffer_name clock_balance_$balance_count \
