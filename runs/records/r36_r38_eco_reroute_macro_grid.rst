@@ -131,6 +131,52 @@ lateness comes from the step and how much from the wire, was not traced. r35's p
 outside the window; r38's differs, since the floorplan's grid changed. The fix belongs in ``flow/cts_balance.tcl``
 and needs the tree stage again; it was not made in this run.
 
+The same tree stage with rounded balance steps (r38t)
+----------------------------------------------------
+
+r38t ran the tree stage alone on r38's placed database (a copy of its build through placement, 2 threads), first
+with per-branch prints in the balance and then with steps rounded to the nearest 30 ps, so that a branch less than 15
+ps ahead gets no buffer. The prints of the first run show the store port's output gate at 453.0, 443.7, 443.7, 443.7,
+441.4 and 441.4 ps in rounds 1 to 6, against targets of 419.8 to 451.4 ps: it was 10.0 ps ahead in the last round
+only, took one buffer there, and ended late. With rounded steps the rounds settled (2 branches buffered in round 6,
+against 29), clk_core's branch means ended between 431.0 and 460.8 ps against a target of 446.5 ps (r38: 439.7 to
+482.4 ps against 451.4 ps), and::
+
+    clock     corner registers      min     mean      max     skew
+    clk_core  SS         17159    397.9    414.5    448.0     50.1
+    check_clock_arrival: SS, 3850 port registers within +-30 ps of their clock's mean
+    check_clock_arrival: FF, 3850 port registers within +-30 ps of their clock's mean
+    [INFO RSZ-0032] Inserted 6655 hold buffers.
+
+The tree stage's hold buffers fell from r38's 7,559 to 6,655. Commit 89810bb puts the rounded steps into
+``flow/cts_balance.tcl``; r38 itself ran without them.
+
+The routed ECO at r38
+---------------------
+
+Extracted before the ECO: setup -75.3 ps at SS (TNS -1.08 ns), hold -42.9 ps at SS and -43.4 ps at FF (TNS -10.37
+ns), 366 slew pins; at global route r38 had met setup (+9.5 ps) with 1,476 hold misses. The ECO inserted 134 slew
+buffers and 4,031 hold buffers (r35: 97 and 397), resized 16 cells for setup (to +10.2 ps on its estimate) and
+routed 7,889 nets again. Its incremental global route ended without overflow, and the whole-block detailed route
+ended clean in its first attempt: 52,344, 8,394, 6,204, 398, 93, 78, 74, 74, 15, 15, 15, 6, 6, 3, 3, 3, ..., 0.
+So the macro grid's move cleared the violations of r36.
+
+Extracted after the ECO::
+
+    [INFO FLW-0990] ECO after SS: setup -275.2 ps (TNS -314637.7 ps), hold 6.8 ps (TNS 0.0 ps)
+    [INFO FLW-0990] ECO after FF: setup 101.4 ps (TNS 0.0 ps), hold -7.2 ps (TNS -26.3 ps)
+    [INFO FLW-0991] ECO after: 239 slew and 1 capacitance violations
+
+Hold came nearly right, but setup at SS broke. The worst path starts at
+``u_read_control.g_stage[3].bus_array_stage[3]``, whose output net carried 21.3 fF before the ECO (slew 277 ps) and
+49.0 fF after it (slew 638 ps), through ``place24508`` (BUFx6f, upsized to BUFx8 by the ECO) and its 45 loads. The
+two SPEF files, compared net by net, show only 46 nets more than 5 fF heavier after the ECO, 12 of them by more than
+20 fF (``_23592_`` 15.4 to 68.5 fF, ``_21532_`` 22.7 to 62.5 fF), every one of them among the nets that the ECO routed
+again, so with guides from the incremental global route. A few select nets of wide fan-out, routed again on long
+detours, account for the setup loss, which the repair could not see: it judged the nets that it changed on placement
+estimates. Not yet checked: why the incremental route took those detours with no overflow. A global route of the whole
+block after the repair, in place of the incremental one, is the next thing to try.
+
 Figures of the later stages follow as the run reaches them.
 
 What is open
@@ -138,7 +184,8 @@ What is open
 
 - The drop with six macro straps in place of seven is not yet judged by sign-off's ir check (the project's own
   analysis above puts the macros 0.17 to 0.18 points higher).
-- r38's tree leaves 220 l2_st_data registers up to 34.8 ps late at SS (above); sign-off's clocks check judges the
-  same window on routed parasitics.
+- r38's tree leaves 220 l2_st_data registers up to 34.8 ps late at SS (above); the rounded steps of r38t, now in
+  the flow, have not yet run through routing.
+- The ECO's setup loss on nets that its incremental global route routed on detours (above).
 - The ECO's hold buffers still come from the clock leaf nets, which the global router keeps on M2 and M3 while the
   tree stage estimates them on M5 (record ``r35_pin_edges_clock_layers.rst``).

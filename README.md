@@ -17,14 +17,14 @@ The RTL is frozen at commit 3e599b4, with the outline and bump landing points in
 | coverage | 90% lines and branches | 100% lines, 99.58% branches | sign-off, commit 3e599b4; passes again in r19 and r23 |
 | mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | sign-off, commit 3e599b4 |
 | outline | 2:1 at 48% starting utilization | 312.12 x 156.06 um die, core inset 1.08 um, 46.9% at floorplan | r09, `runs/rtl_freeze.rst` |
-| size | about 48,000 placed instances (first estimate); about 75,000 as corrected in the specification from the measured synthesis and the buses' buffering | 56,250 cells synthesized; 76,465 placed instances after global route, 8,438 of them hold buffers from the tree stage, and 494 more buffers from the routed ECO (397 hold, 97 slew); r29 had 79,296 after global route, r23 80,197 in its final database | r35 |
+| size | about 48,000 placed instances (first estimate); about 75,000 as corrected in the specification from the measured synthesis and the buses' buffering | 56,250 cells synthesized; 75,694 placed instances after global route in r38, 7,559 of them hold buffers from the tree stage, and 4,165 more buffers from its routed ECO (4,031 hold, 134 slew); r35 had 76,465 after global route and 494 ECO buffers, r23 80,197 in its final database | r38, r35 |
 | final netlist | equal to the RTL | equivalence with the synthesized netlist and the RTL proved on the netlist as the flow writes it | sign-off, r23 |
-| routing | signals M2 to M7, no overflow | global route after the tree without overflow (pair channels of 34 um, a blocked gap of 14 um, M6 at all its tracks, M2 and M4 at 0.20); r23 had 1,086 | r35 (first in r29) |
-| detailed routing | no violation | 0 router violations after 14 unbounded iterations, with the grid's M5 pairs moved off the macro pin edges (r29 stalled at 86 there); in sign-off, r23's 367 router violations, 82 shorts and 7 failing DRC deck items stand until r35 is signed off | r35; sign-off r23 |
-| clk_core after the tree | port registers within 30 ps of the mean | registers 391.0 to 450.1 ps at SS (59.0 ps), mean 414.7 ps; all 3,847 port registers within 30 ps at SS and FF (own check, tree database); sign-off port skew 87.6 ps against 50 ps in r23, not yet judged for r35 | r35; sign-off r23 |
+| routing | signals M2 to M7, no overflow | global route after the tree without overflow (pair channels of 34 um, a blocked gap of 14 um, M6 at all its tracks, M2 and M4 at 0.20); r23 had 1,086 | r38, r35 (first in r29) |
+| detailed routing | no violation | 0 router violations after 10 iterations in r38, with the macro grid's straps also moved off the pin edges (r35: 14 iterations; r29 stalled at 86); r36's routed ECO had held 5 violations at the macro grid's pads by the pin edge, which r38 moved; in sign-off, r23's 367 router violations, 82 shorts and 7 failing DRC deck items stand until a later run is signed off | r38, r36; sign-off r23 |
+| clk_core after the tree | port registers within 30 ps of the mean | r38: 223 port registers outside the window at SS and 212 at FF, 220 of them l2_st_data registers up to +34.8 ps late behind the store port's output clock gate (own check, tree database); r35: all 3,847 within 30 ps at SS and FF; sign-off port skew 87.6 ps against 50 ps in r23 | r38, r35; sign-off r23 |
 | macro clock pins | about 50 ps ahead of the registers | 577.7 to 591.4 ps against a target of 582.2 ps at SS (tree stage, placement parasitics) | r23 |
-| setup at SS | no negative slack | -48.6 ps extracted before the routed ECO (TNS -0.26 ns), +10.7 ps at global route; sign-off: -78.1 ps (126 endpoints, -2.16 ns) and output setup -48.1 ps in r23 | r35; sign-off r23 |
-| hold at SS and FF | no negative slack | extracted before the routed ECO: -7.6 ps at SS, -25.1 ps at FF (TNS -4.09 ns), repaired there with 397 buffers; sign-off: -45.3 ps at SS (17 endpoints), -63.8 ps at FF (1,003 endpoints) in r23 | r35; sign-off r23 |
+| setup at SS | no negative slack | r38: +9.5 ps at global route after repair, -75.3 ps extracted before the routed ECO (TNS -1.08 ns), repaired there to the 10 ps margin on those parasitics; r35: -48.6 ps before its ECO; sign-off: -78.1 ps (126 endpoints, -2.16 ns) and output setup -48.1 ps in r23 | r38, r35; sign-off r23 |
+| hold at SS and FF | no negative slack | r38, extracted before the routed ECO: -42.9 ps at SS, -43.4 ps at FF (TNS -10.37 ns), repaired there with 4,031 buffers (r35: -25.1 ps at FF, 397 buffers); sign-off: -45.3 ps at SS (17 endpoints), -63.8 ps at FF (1,003 endpoints) in r23 | r38, r35; sign-off r23 |
 | power | under the power virus | 134.9 mW, 79.3 mW of it in the macros with the specification's 7.0 mW for each (estimate: typical-only macro views) | r23, sign-off |
 | static IR drop | 2.4% per rail at sign-off power | VDD 2.07% (14.5 mV at (88.8, 129.9) um, in the pin row of the north row's first macro), VSS 1.88%: both pass (estimate: typical-only macro views); r19 had VDD 4.17% before the grid fix | r23, sign-off, `runs/images/r23_VDD_ir.png` |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | r23 |
@@ -49,14 +49,17 @@ Closed:
 - a global route after the tree without overflow, for the first time at full size (r29: pair channels of 34 um, a blocked gap of 14 um, M6 at all its tracks; `runs/records/r29_r32_closure.rst`);
 - a detailed route without violations at full size (r35, 14 iterations): the core grid's M5 pairs stand off the macros' pin edges, where 85 of r29's last 87 violations lay, and the floorplan check judges that clearance (`runs/records/r35_pin_edges_clock_layers.rst`);
 - a clock tree whose port registers all lie within 30 ps of clk_core's mean at SS and FF (r35, own check on the tree database): each macro clock pin is buffered before the branch rounds, and the tree stage's hold buffers fell to 8,438 (r29 10,672, r23 11,787), 5,383 of them on the port inputs' minimum delay of 0;
+- the routed ECO routes the whole block again from its guides after its repair, and the macro grid's straps stand 2.97 um inside the macros' pin edges, where r36's ECO route had held its last five violations against their M6 pads: r38's detailed route ended clean after 10 iterations (`runs/records/r36_r38_eco_reroute_macro_grid.rst`);
 - `make views` and its read-back, the integration note (`doc/integration.rst`) and the open risks note (`doc/risks.rst`).
 
 Open:
 
-- sign-off of r35: its routed database went through the routed ECO (`make eco`) for the first time at size, but the ECO's detailed route held one, then two, then three violations on M6 on nets that cross the north row's west pair channel, through two retries that rerouted the named nets, and its last attempt had not ended when the session did, so `make finish` and the whole sign-off have not run on r35, and `runs/signoff.csv` and the sign-off rows above are still r23's;
-- timing: extracted before the ECO, r35 had setup -48.6 ps at SS and hold -25.1 ps at FF (TNS -4.09 ns); the ECO repaired them on those parasitics, and the result is judged only by sign-off;
-- the clock tree's leaf nets still run on M2 and M3, since the global router applies the clock layers (M4 to M7) only to nets that drive no register, while the tree stage judges every clock wire at M5's resistance; r35's worst hold at global route (-40.6 ps at FF) is on such a leaf;
-- routing, DRC and LVS in sign-off: r23's 367 detailed-route violations, 82 shorts and 7 failing deck items stand until r35 is signed off;
+- sign-off of r38 (commit bc1cbe7, `make signoff` from a clean clone): see `runs/records/r36_r38_eco_reroute_macro_grid.rst` for how far it went; `runs/signoff.csv` and the sign-off rows above are still r23's;
+- r38's tree leaves 220 l2_st_data registers up to 34.8 ps late at SS behind the store port's output clock gate, against the 30 ps window; the branch balance in `flow/cts_balance.tcl` delays only early branches, in 30 ps steps, and its rounds had not settled;
+- timing: extracted before the ECO, r38 had setup -75.3 ps at SS and hold -43.4 ps at FF (TNS -10.37 ns); the ECO repaired them on those parasitics with 4,031 hold buffers, and the result is judged only by sign-off;
+- the clock tree's leaf nets still run on M2 and M3, since the global router applies the clock layers (M4 to M7) only to nets that drive no register, while the tree stage judges every clock wire at M5's resistance; r35's worst hold at global route (-40.6 ps at FF) is on such a leaf, and r38 had 1,476 hold misses at global route;
+- routing, DRC and LVS in sign-off: r23's 367 detailed-route violations, 82 shorts and 7 failing deck items stand until a later run is signed off;
+- static IR drop with six macro straps in place of seven: not yet judged by sign-off (the project's own analysis puts the macros 0.17 to 0.18 points higher);
 - hand-off views: `make views` writes them, and its read-back of the LEF agrees with the database, but the timing models' arcs to the outputs hold the late arrival only, so their output hold is up to 79 ps better than the block's (r29's tree database, `signoff/pending`);
 - release 1.0 is not tagged, since no release run from a clean checkout of one commit has reached sign-off.
 
