@@ -367,6 +367,24 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - n/a
      - n/a
      - n/a
+   * - r38
+     - bc1cbe7 clean clone, empty build, make signoff; 8 threads through placement, then restarted at 14 threads from the tree stage
+     - GDS and the whole sign-off (see the record for its verdict)
+     - +9.5 at global route after repair; -75.3 extracted before the ECO, -275.2 after it
+     - -1.08 before the ECO, -314.6 after it
+     - -43.4 at FF before the ECO (TNS -10.37 ns), -7.2 at FF after it (TNS -0.03 ns)
+     - 0
+     - 0 after 10 iterations (28 minutes); the ECO's whole-block route 0 in its first attempt
+     - 75,694 placed instances after global route, 79,859 in the final database; 7,559 hold buffers at the tree and 4,031 in the ECO; 223 port registers outside 30 ps at SS on the tree database
+   * - r38t
+     - bc1cbe7 with the balance's rounded steps (as 89810bb), tree stage alone on r38's placement, 2 threads
+     - tree stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all 3,850 port registers within 30 ps at SS and FF; clk_core 397.9 to 448.0 ps at SS; 6,655 hold buffers
 
 Records
 -------
