@@ -49,17 +49,17 @@ First review
      - About 2,560 to 3,070 horizontal wires cross the die's middle against about 2,600 tracks where the cut passes through the macro rows.
      - serious
      - The second read bus serves operand B and the store port, so four buses cross. The pass-through is split over both macro rows, and the macro rows sit near the edges.
-     - runs r06 (overflow over the inner macros), r09 (gap between the pairs blocked), r11 (93,928 overflow after the tree), r14 (crossbar merged by macro column, central channel clear) and r17 (port registers anchored on the rows' inner edges, 7,475 overflow after the tree, left over the macros on M6 at the grid's via columns) and r19 (macro grid stacks of two cut rows: 1,143 overflow after the tree, 315 detailed-route violations at the pin edge of the second macro of each row) and r23 (1,086 overflow, 367 detailed-route violations at the pin edge of the west pair's inner macro, x = 112 um) and r29 (pair channels of 34 um with a blocked gap of 14 um, M6 given all its tracks: the global route after the tree ends without overflow, against 89 with M6 at 0.10; detailed route in ``runs/records/r29_r32_closure.rst``, 85 of its last 87 violations at the inner macros' pin edges, under the core grid's M5 pairs) and r35 (M5 pairs moved 2.73 um off the pin edges, the tree's upper nets on M4 to M7, M2 and M4 at 0.20: global route without overflow; ``runs/records/r35_pin_edges_clock_layers.rst``)
+     - runs r06 (overflow over the inner macros), r09 (gap between the pairs blocked), r11 (93,928 overflow after the tree), r14 (crossbar merged by macro column, central channel clear) and r17 (port registers anchored on the rows' inner edges, 7,475 overflow after the tree, left over the macros on M6 at the grid's via columns) and r19 (macro grid stacks of two cut rows: 1,143 overflow after the tree, 315 detailed-route violations at the pin edge of the second macro of each row) and r23 (1,086 overflow, 367 detailed-route violations at the pin edge of the west pair's inner macro, x = 112 um) and r29 (pair channels of 34 um with a blocked gap of 14 um, M6 given all its tracks: the global route after the tree ends without overflow, against 89 with M6 at 0.10; detailed route in ``runs/records/r29_r32_closure.rst``, 85 of its last 87 violations at the inner macros' pin edges, under the core grid's M5 pairs) and r35 (M5 pairs moved 2.73 um off the pin edges, the tree's upper nets on M4 to M7, M2 and M4 at 0.20: global route without overflow; ``runs/records/r35_pin_edges_clock_layers.rst``) and r38 (the macro grid's straps 2.97 um inside the pin edges: global route without overflow, detailed route clean after 10 iterations and the routed ECO's route clean; ``runs/records/r36_r38_eco_reroute_macro_grid.rst``)
    * - DR8
      - The IR split gave 0.6% from bumps to M7, but the lateral drop on M8 alone is about 0.8%.
      - minor
      - Split of 1.0% bumps to M8, 0.6% M7 to M2, 0.5% rails, 0.3% margin, checked on the first grid.
-     - first grid analysis at floorplan (runs/), and the first power-virus IR map of r19: VDD 4.17% and VSS 1.90% against 2.4%, the VDD drop in the cell row along each macro, where the core grid had no M2-M5 stacks inside the macro grid's halo (``runs/images/r19_VDD_ir.png``). The grid without the halo gave 2.43% against 5.19% in the project's own analysis of the regridded database, and run r23 routed it: sign-off's IR check passes with VDD 2.07% and VSS 1.88% (``runs/images/r23_VDD_ir.png``; an estimate, since the macros' power rests on their typical-only views); closed for the grid. Run r35 moves the core grid's M5 pairs by 2.73 um off the macros' pin edges, and its drop is judged again at its sign-off
+     - first grid analysis at floorplan (runs/), and the first power-virus IR map of r19: VDD 4.17% and VSS 1.90% against 2.4%, the VDD drop in the cell row along each macro, where the core grid had no M2-M5 stacks inside the macro grid's halo (``runs/images/r19_VDD_ir.png``). The grid without the halo gave 2.43% against 5.19% in the project's own analysis of the regridded database, and run r23 routed it: sign-off's IR check passes with VDD 2.07% and VSS 1.88% (``runs/images/r23_VDD_ir.png``; an estimate, since the macros' power rests on their typical-only views); closed for the grid. Run r35 moves the core grid's M5 pairs by 2.73 um off the macros' pin edges, and r38 leaves six macro-grid pairs over each macro in place of seven (the project's own analysis: the macros 0.17 to 0.18 points higher); the drop is judged again at sign-off
    * - DR9
      - The size target left out hold buffers.
      - minor
      - Placed instances are counted in the placed database, and hold buffers added later are reported beside that figure.
-     - runs r09 (64,075 placed instances), r11 (81,788 after the tree and 14,894 hold buffers) r17 (86,828 after the tree and 14,439 hold buffers) r19 (85,505 in the final database, 9,638 of them hold buffers) r23 (80,197 in the final database, with 11,787 hold buffers inserted at the tree) and r29 (10,672 hold buffers at the tree, by class in ``runs/records/r29_r32_closure.rst``) and r35 (8,438 hold buffers at the tree, 5,383 of them on port inputs; 76,465 placed instances after global route); the planned count is corrected in the specification's Size section
+     - runs r09 (64,075 placed instances), r11 (81,788 after the tree and 14,894 hold buffers) r17 (86,828 after the tree and 14,439 hold buffers) r19 (85,505 in the final database, 9,638 of them hold buffers) r23 (80,197 in the final database, with 11,787 hold buffers inserted at the tree) and r29 (10,672 hold buffers at the tree, by class in ``runs/records/r29_r32_closure.rst``) and r35 (8,438 hold buffers at the tree, 5,383 of them on port inputs; 76,465 placed instances after global route) and r38 (7,559 hold buffers at the tree, 75,694 placed instances after global route, 79,859 in the final database with the routed ECO's 4,165 buffers); the planned count is corrected in the specification's Size section
    * - DR10
      - A history record of (destination, old tile) cannot update the retirement map after a move.
      - minor
