@@ -2,7 +2,7 @@
 
 Kewanee-TRF is the renamed tile register file of a server core's matrix extension. It holds 16 physical tiles of 16 rows by 64 bytes behind the core's eight architectural tiles, renames tiles at dispatch, wakes tile operations on per-row ready bits and reads their operands at issue for the matrix engine. It also carries the vector unit's 512-bit store-data bus across the block in two pipeline stages. It is one flat block, `kewanee_trf`, in ASAP7 at 1.0 GHz, with eight fakeram7_64x256 macros in four single-port arrays.
 
-![Layout (run r35, after global route): macro rows north and south with their 34 um pair channels, the blocked gap between the pairs, the crossbar and port buffers in the central channel, cells coloured by unit](runs/images/layout_small.png)
+![Layout (run r38, final database): macro rows north and south with their 34 um pair channels, the blocked gap between the pairs, the crossbar and port buffers in the central channel, cells coloured by unit; the routed picture is runs/images/r38_routed_cells.png](runs/images/layout_small.png)
 
 The RTL is frozen at commit 3e599b4, with the outline and bump landing points in `runs/rtl_freeze.rst`. The function figures come from that commit; the layout figures come from the runs named in `runs/runs.rst`, each with its commit. The design is not signed off: `signoff/pending` lists every open item with its figure.
 
