@@ -174,8 +174,20 @@ two SPEF files, compared net by net, show only 46 nets more than 5 fF heavier af
 20 fF (``_23592_`` 15.4 to 68.5 fF, ``_21532_`` 22.7 to 62.5 fF), every one of them among the nets that the ECO routed
 again, so with guides from the incremental global route. A few select nets of wide fan-out, routed again on long
 detours, account for the setup loss, which the repair could not see: it judged the nets that it changed on placement
-estimates. Not yet checked: why the incremental route took those detours with no overflow. A global route of the whole
-block after the repair, in place of the incremental one, is the next thing to try.
+estimates. The guides of five of them, read from r38's routed database before the ECO and from the ECO's result::
+
+    net        pins  span of the pins (HPWL)  guides before  guides after  height of the guides, before -> after
+    _23592_    5     61.2 um                  18             194           7.4 -> 78.1 um
+    _21532_    5     81.9 um                  22             321           19.9 -> 96.3 um
+    _23487_    5     64.5 um                  23             247           6.3 -> 64.4 um
+    _23580_    5     61.4 um                  24             226           5.7 -> 77.5 um
+    _21499_    5     67.9 um                  39             165           14.8 -> 119.1 um
+
+The incremental global route, which routes only the changed nets around the usage of all the others, sent these
+nets on detours up to 100 um tall, and the detailed router followed their guides. It ended without overflow, so it
+bought its legality with those detours. A global route of the whole block after the repair, which negotiates every
+net's path again as the flow's own route does, in place of the incremental one, is the next thing to try; it costs
+about 20 minutes at this size.
 
 Figures of the later stages follow as the run reaches them.
 
@@ -186,6 +198,7 @@ What is open
   analysis above puts the macros 0.17 to 0.18 points higher).
 - r38's tree leaves 220 l2_st_data registers up to 34.8 ps late at SS (above); the rounded steps of r38t, now in
   the flow, have not yet run through routing.
-- The ECO's setup loss on nets that its incremental global route routed on detours (above).
+- The ECO's setup loss on nets that its incremental global route sent on detours (above); the global route of the
+  whole block in the ECO has not been tried.
 - The ECO's hold buffers still come from the clock leaf nets, which the global router keeps on M2 and M3 while the
   tree stage estimates them on M5 (record ``r35_pin_edges_clock_layers.rst``).
