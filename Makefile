@@ -141,9 +141,10 @@ bump-sources: floorplan
 scan-placed: $(PLACED_STAGE)
 	ODB=$(RESULTS)/3_3_place_gp.odb scripts/scan_shift_sim.sh
 
+# The final netlist is in the flow variant eco, and the list of reset synchronizers stays with synthesis in base.
 scan-sim: finish
 	NETLIST=$(FINAL)/6_final.v STITCH_REPORT=build/flow/reports/asap7/kewanee_trf/base/scan_chains_ordered.txt \
-	  scripts/scan_shift_sim.sh
+	  SYNC_LIST=$(RESULTS)/reset_sync_instances.txt scripts/scan_shift_sim.sh
 
 reset-x: $(SYNTH_STAGE)
 	NETLIST=$(RESULTS)/1_2_yosys.v scripts/reset_x_sim.sh
