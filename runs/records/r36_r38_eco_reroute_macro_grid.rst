@@ -189,13 +189,70 @@ bought its legality with those detours. A global route of the whole block after 
 net's path again as the flow's own route does, in place of the incremental one, is the next thing to try; it costs
 about 20 minutes at this size.
 
-Figures of the later stages follow as the run reaches them.
+Sign-off of r38
+---------------
+
+``make signoff`` went on to the final database (79,859 placed instances) and the whole sign-off with ``-j 14``,
+which took 26 minutes. Its last line::
+
+    SIGNOFF FAIL kewanee_trf (not signed off): 21 passed; failed: routing, drc, lvs; open: slack, clocks, electrical
+
+routing, drc and lvs failed only on their pending rows, which r38 made stale::
+
+    fail pending/*: nothing fails under the pending row kewanee_trf:routing: remove the row
+    fail pending/*: nothing fails under the pending row kewanee_trf:drc: remove the row
+    fail pending/*: nothing fails under the pending row kewanee_trf:lvs: remove the row
+
+So for the first time at full size the routing check, the DRC deck (on 103 of the die's 512 windows, as sign-off
+draws them) and the connectivity trace of the GDS pass. Those rows are gone from ``signoff/pending``.
+
+The static drop under the power virus passes with six macro straps: VDD 1.96% (13.7 mV, over
+``u_array0.u_sram0.u_macro``), VSS 1.94% (13.6 mV, over ``u_array2.u_sram1.u_macro``), against 2.4% (r23: 2.07% and
+1.88%). ``make ir-map`` on sign-off's voltage files puts every hot-spot class within the grid's 2.1% share::
+
+    rail  class                       worst drop          x, y (um)           where
+    VDD   macro pin rows               8.33 mV  1.19 %    (  88.80,  129.87)  pin row of u_array0.u_sram0.u_macro
+    VDD   clock leaf clusters         12.63 mV  1.80 %    ( 310.26,  150.93)  registers of clkbuf_leaf_3_u_passthrough.stage2_clock
+    VDD   crossbar at the macro rows   7.03 mV  1.00 %    ( 266.73,   50.49)  south row, under u_array3.u_sram1.u_macro
+    VSS   macro pin rows               8.28 mV  1.18 %    ( 115.51,  129.06)  pin row of u_array0.u_sram1.u_macro
+    VSS   clock leaf clusters         11.16 mV  1.59 %    (   1.86,  143.64)  registers of clkbuf_leaf_6_u_passthrough.stage1_clock
+    VSS   crossbar at the macro rows   8.41 mV  1.20 %    ( 120.15,  105.84)  north row, mouth of array 0
+
+Power under the power virus is 132.9 mW. Power and drop rest on the typical-only macro view and are estimates.
+
+Open in sign-off:
+
+- slack: setup -275.2 ps at SS (2,782 endpoints, -314.6 ns), the detoured select nets above; -31.5 ps at TT on one
+  endpoint; output setup -18.6 ps at SS on 3 endpoints (rst_core_n to l2_ld_ready); hold -0.3 ps at SS (1 endpoint),
+  -7.8 ps at TT (43) and -13.9 ps at FF (313 endpoints, -1.66 ns), worst me_res_data[227] to
+  u_result_port.in_data[227]. The ECO's own extraction had read -7.2 ps at FF; its 10 ps hold margin did not cover
+  sign-off's derates.
+- clocks: clk_core's port skew 78.0 ps at SS, 75.4 ps at TT and 73.0 ps at FF against 50 ps, latest
+  u_store_port.l2_st_data[31] (545 ps against a mean of 467 ps at SS), 523 of 3,816 port registers over: the late
+  store output branch above, which r38t's rounded steps remove at the tree; clock slew 68.9 ps at TT against 60 ps on
+  one pin (u_array3.read_swap).
+- electrical: 239 pins over the slew limit at SS, 104 at TT and 83 at FF. The worst (1.245 ns at SS) are the loads of
+  test_mode, a port net with no input buffer (73.4 fF, the same before and after the ECO: the flow's port buffering
+  leaves out inputs held by case analysis); others are on the detoured nets, such as
+  u_read_control.g_stage[3].bus_array_stage[3]/QN (0.638 ns), which is also the one pin over the capacitance limit
+  (49.05 fF against 46.08 fF).
+
+The project's own checks in ``make signoff``: ``check_cells`` passed, ``make reset-x`` passed (12 control outputs
+known for 64 cycles after release), ``make check-clock`` failed on the tree database as above (223 at SS, 212 at
+FF), and ``make scan-sim`` failed to start::
+
+    SCAN SHIFT FAIL: no list of reset synchronizers .../eco/reset_sync_instances.txt
+
+since the final netlist is now in the flow variant eco while the list stays with synthesis in base. Commit 0a6bfb7
+passes the list from base; run by hand on r38's final netlist with that recipe it gave ``SCAN SHIFT PASS: 40 chains``
+in 45 seconds.
+
+The whole run, from the empty build to the end of the own checks, took 2 hours 32 minutes of wall time, with the
+restart at the tree stage and, in its first hour, other runs on the machine.
 
 What is open
 ------------
 
-- The drop with six macro straps in place of seven is not yet judged by sign-off's ir check (the project's own
-  analysis above puts the macros 0.17 to 0.18 points higher).
 - r38's tree leaves 220 l2_st_data registers up to 34.8 ps late at SS (above); the rounded steps of r38t, now in
   the flow, have not yet run through routing.
 - The ECO's setup loss on nets that its incremental global route sent on detours (above); the global route of the
