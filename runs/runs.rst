@@ -369,7 +369,7 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - n/a
    * - r38
      - bc1cbe7 clean clone, empty build, make signoff; 8 threads through placement, then restarted at 14 threads from the tree stage
-     - GDS and the whole sign-off (see the record for its verdict)
+     - GDS and the whole sign-off: SIGNOFF FAIL only on the stale pending rows of routing, drc and lvs, which pass; slack, clocks and electrical open; IR VDD 1.96%, VSS 1.94%
      - +9.5 at global route after repair; -75.3 extracted before the ECO, -275.2 after it
      - -1.08 before the ECO, -314.6 after it
      - -43.4 at FF before the ECO (TNS -10.37 ns), -7.2 at FF after it (TNS -0.03 ns)
