@@ -54,7 +54,7 @@ First review
      - The IR split gave 0.6% from bumps to M7, but the lateral drop on M8 alone is about 0.8%.
      - minor
      - Split of 1.0% bumps to M8, 0.6% M7 to M2, 0.5% rails, 0.3% margin, checked on the first grid.
-     - first grid analysis at floorplan (runs/), and the first power-virus IR map of r19: VDD 4.17% and VSS 1.90% against 2.4%, the VDD drop in the cell row along each macro, where the core grid had no M2-M5 stacks inside the macro grid's halo (``runs/images/r19_VDD_ir.png``). The grid without the halo gave 2.43% against 5.19% in the project's own analysis of the regridded database, and run r23 routed it: sign-off's IR check passes with VDD 2.07% and VSS 1.88% (``runs/images/r23_VDD_ir.png``; an estimate, since the macros' power rests on their typical-only views); closed for the grid. Run r35 moves the core grid's M5 pairs by 2.73 um off the macros' pin edges, and r38 leaves six macro-grid pairs over each macro in place of seven (the project's own analysis: the macros 0.17 to 0.18 points higher); the drop is judged again at sign-off
+     - first grid analysis at floorplan (runs/), and the first power-virus IR map of r19: VDD 4.17% and VSS 1.90% against 2.4%, the VDD drop in the cell row along each macro, where the core grid had no M2-M5 stacks inside the macro grid's halo (``runs/images/r19_VDD_ir.png``). The grid without the halo gave 2.43% against 5.19% in the project's own analysis of the regridded database, and run r23 routed it: sign-off's IR check passes with VDD 2.07% and VSS 1.88% (``runs/images/r23_VDD_ir.png``; an estimate, since the macros' power rests on their typical-only views); closed for the grid. Run r35 moves the core grid's M5 pairs by 2.73 um off the macros' pin edges, and r38 leaves six macro-grid pairs over each macro in place of seven: sign-off's ir check passes on r38's final database, VDD 1.96% and VSS 1.94% against 2.4%, every hot-spot class within the grid's 2.1% share (``runs/images/r38_VDD_ir.png``)
    * - DR9
      - The size target left out hold buffers.
      - minor
