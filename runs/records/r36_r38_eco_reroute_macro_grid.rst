@@ -132,7 +132,7 @@ outside the window; r38's differs, since the floorplan's grid changed. The fix b
 and needs the tree stage again; it was not made in this run.
 
 The same tree stage with rounded balance steps (r38t)
-----------------------------------------------------
+-----------------------------------------------------
 
 r38t ran the tree stage alone on r38's placed database (a copy of its build through placement, 2 threads), first
 with per-branch prints in the balance and then with steps rounded to the nearest 30 ps, so that a branch less than 15
