@@ -257,5 +257,6 @@ What is open
   the flow, have not yet run through routing.
 - The ECO's setup loss on nets that its incremental global route sent on detours (above); the global route of the
   whole block in the ECO has not been tried.
+- The stop on a net without a guide (FLW-0993) has not yet been seen to fail on a bad input.
 - The ECO's hold buffers still come from the clock leaf nets, which the global router keeps on M2 and M3 while the
   tree stage estimates them on M5 (record ``r35_pin_edges_clock_layers.rst``).
