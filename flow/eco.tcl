@@ -129,6 +129,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # changed nets among the kept wires left one to three M6 violations over the north macros through three attempts,
 # while the flow's route from the same guides had ended with none. A net of two pins or more without a guide could
 # not be routed, so it stops the stage here.
+if {[info exists ::env(CHECK_DAMAGE_GUIDES)]} {
+  source $::env(CHECK_DAMAGE_GUIDES)
+}
 set rerouted 0
 set guideless {}
 foreach net [$block getNets] {

@@ -15,6 +15,13 @@ remove every signal wire after ``global_route -end_incremental`` and route the b
 are the flow's global-route guides for unchanged nets and the incremental route's for the changed ones. A net of two
 pins or more without a guide stops the stage (FLW-0993); none had one missing.
 
+The stop was seen to fail on a bad input: ``tests/cases/eco_net_without_guide.tcl``, sourced through
+CHECK_DAMAGE_GUIDES after the incremental global route, removes the guides of one net, and the stage, run on r38's
+routed database, ended::
+
+    eco_net_without_guide: guides of _00000_ removed
+    [ERROR FLW-0993] ECO: 1 nets have no guide, such as _00000_.
+
 The global and detailed routes repeated r35's exactly, at 9 threads against r35's 14: 0 overflow, and the router's
 violations after each iteration 45,133, 8,517, 6,967, 525, 111, 87, 25, 24, 24, 2, 2, 1, 1, 0. The global route
 took 19 minutes and the detailed route 45 (peak 21.6 GB), with the machine shared.
@@ -257,6 +264,5 @@ What is open
   the flow, have not yet run through routing.
 - The ECO's setup loss on nets that its incremental global route sent on detours (above); the global route of the
   whole block in the ECO has not been tried.
-- The stop on a net without a guide (FLW-0993) has not yet been seen to fail on a bad input.
 - The ECO's hold buffers still come from the clock leaf nets, which the global router keeps on M2 and M3 while the
   tree stage estimates them on M5 (record ``r35_pin_edges_clock_layers.rst``).
