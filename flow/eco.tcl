@@ -107,18 +107,16 @@ foreach name $wired_before {
     incr unwired
   }
 }
-set destroyed 0
-foreach name [dict keys $dirty] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
-}
+# Their wires are left in place until the incremental global route has closed, and every signal wire goes after it
+# (FULL REROUTE below). With the changed nets' wires removed ahead of -end_incremental, as up to commit 0ff4444, that
+# route sent select nets of wide fan-out on detours: on r38's database _23592_'s guides grew from 7.4 to 78.1 um tall
+# and _21499_'s from 14.8 to 119.1 um, and setup at SS fell from -75.3 to -275.2 ps after the ECO. Routed the same way
+# with the wires left in place, their guides were 8.0 and 12.5 um tall (probes in run r38e).
 set handle [open $reports/5_4_eco_nets.txt w]
 puts $handle [join [lsort [dict keys $dirty]] \n]
 close $handle
 utl::info FLW 984 "ECO: $changed_cells cells new, moved or resized; [dict size $dirty] nets to route again\
-  ($unwired unwired by the resizer, $destroyed wires removed here)."
+  ($unwired unwired by the resizer)."
 
 # The flow's global route may end with some overflow, so the incremental route is allowed to as well.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_congestion.rpt

@@ -57,8 +57,10 @@ The stage
   and ``repair_timing -setup`` (sizing and pin swaps) run with the flow's margins, and the new and resized cells
   are legalized with every other cell locked. Every other cell is freed only if that fails. The nets to route
   again are those whose pins changed, the nets of changed cells and the nets that the resizer left without wires.
-  Their remaining wires are destroyed, and ``global_route -end_incremental`` gives them guides while every other
-  net keeps its guides. Since commit 3986567 every signal wire is then removed and the detailed route runs on the
+  ``global_route -end_incremental`` gives them guides while every other net keeps its guides. Up to commit 0ff4444
+  their remaining wires were destroyed ahead of it, which sent some of them on long detours (r38, record
+  ``r36_r38_eco_reroute_macro_grid.rst``); they now keep them until it has closed. Since commit 3986567 every signal
+  wire is then removed and the detailed route runs on the
   whole block from those guides (see At size (r36)); before it, the other nets kept their wires. The detailed route
   follows, with a stop on any violation (FLW-0988), on unrouted
   nets (FLW-0989) or on a missing report (FLW-0987). Fill goes in last, and the result is written as
