@@ -385,6 +385,15 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - n/a
      - n/a
      - all 3,850 port registers within 30 ps at SS and FF; clk_core 397.9 to 448.0 ps at SS; 6,655 hold buffers
+   * - r38e
+     - 0ff4444's eco.tcl cut after its repair, on r38's routed database, three probes with different global routes, 1 to 7 threads
+     - ECO repair and global route; no detailed route
+     - +129.3 (incremental route, wires kept; global-route parasitics), -178.0 (whole-block route)
+     - n/a
+     - -86.6 on global-route parasitics in both
+     - n/a
+     - n/a
+     - the five detoured nets' guides 5.7 to 19.9 um tall with the wires kept, 64.4 to 119.1 um with them removed; FLW-0993 seen to fail on a net without guides
 
 Records
 -------

@@ -190,11 +190,23 @@ estimates. The guides of five of them, read from r38's routed database before th
     _23580_    5     61.4 um                  24             226           5.7 -> 77.5 um
     _21499_    5     67.9 um                  39             165           14.8 -> 119.1 um
 
-The incremental global route, which routes only the changed nets around the usage of all the others, sent these
-nets on detours up to 100 um tall, and the detailed router followed their guides. It ended without overflow, so it
-bought its legality with those detours. A global route of the whole block after the repair, which negotiates every
-net's path again as the flow's own route does, in place of the incremental one, is the next thing to try; it costs
-about 20 minutes at this size.
+The incremental global route sent these nets on detours up to 100 um tall, and the detailed router followed their
+guides.
+
+Three probes (r38e) ran the ECO session's repair again on r38's routed database, each with a different global route
+after it, and read the five nets' guides. The first two also timed the result on global-route parasitics, which put
+hold at -86.6 ps at SS in both, far from the extraction's -42.9 ps, so their slacks compare the two routes with each
+other only::
+
+    global route after the repair                                  guides, height (um)          setup at SS
+    incremental, changed nets' wires removed ahead of its end      78.1 96.3 64.4 77.5 119.1    (as the stage in r38)
+    incremental, wires left in place                               8.0 19.9 10.3 5.7 12.5       +129.3 ps
+    whole block, 30 congestion iterations                          not read                     -178.0 ps
+
+So the detours came from removing the changed nets' wires ahead of ``-end_incremental``, which the stage did to make
+those nets route again. Since commit 3986567 every signal wire is removed after that route anyway, so commit d78b71f
+leaves the wires in place until it has closed. A global route of the whole block is
+no better on this measure. The effect on slack after the ECO's detailed route and extraction has not yet been run.
 
 Sign-off of r38
 ---------------
@@ -262,7 +274,7 @@ What is open
 
 - r38's tree leaves 220 l2_st_data registers up to 34.8 ps late at SS (above); the rounded steps of r38t, now in
   the flow, have not yet run through routing.
-- The ECO's setup loss on nets that its incremental global route sent on detours (above); the global route of the
-  whole block in the ECO has not been tried.
+- The ECO's setup loss on nets that its incremental global route sent on detours (above): the cause is found and
+  the stage changed, but no ECO has run with the change through detailed route and extraction.
 - The ECO's hold buffers still come from the clock leaf nets, which the global router keeps on M2 and M3 while the
   tree stage estimates them on M5 (record ``r35_pin_edges_clock_layers.rst``).

@@ -57,7 +57,7 @@ Open:
 
 - sign-off: r38 (commit bc1cbe7, `make signoff` from a clean clone) leaves slack, clocks and electrical open (`runs/records/r36_r38_eco_reroute_macro_grid.rst`); `runs/signoff.csv` is r38's record;
 - r38's tree left 220 l2_st_data registers up to 34.8 ps late at SS behind the store port's output clock gate, against the 30 ps window; with the balance's steps rounded (commit 89810bb) the same tree stage put all 3,850 port registers within 30 ps at SS and FF (r38t), which has not yet run through routing;
-- timing: r38's routed ECO brought hold at FF from -43.4 ps to -7.2 ps, but setup at SS fell from -75.3 ps to -275.2 ps: 46 nets that it routed again came out more than 5 fF heavier, 12 by more than 20 fF, on detours of the incremental global route that the repair, judging its changes on placement estimates, did not see; a global route of the whole block after the repair is the next step;
+- timing: r38's routed ECO brought hold at FF from -43.4 ps to -7.2 ps, but setup at SS fell from -75.3 ps to -275.2 ps: 46 nets that it routed again came out more than 5 fF heavier, 12 by more than 20 fF, on detours of the incremental global route that the repair, judging its changes on placement estimates, did not see; probes (r38e) traced the detours to the changed nets' wires being removed ahead of the incremental route's end, which commit d78b71f no longer does; no ECO has run with it yet;
 - the clock tree's leaf nets still run on M2 and M3, since the global router applies the clock layers (M4 to M7) only to nets that drive no register, while the tree stage judges every clock wire at M5's resistance; r35's worst hold at global route (-40.6 ps at FF) is on such a leaf, and r38 had 1,476 hold misses at global route;
 - hand-off views: `make views` writes them, and its read-back of the LEF agrees with the database, but the timing models' arcs to the outputs hold the late arrival only, so their output hold is up to 79 ps better than the block's (r29's tree database, `signoff/pending`);
 - release 1.0 is not tagged, since no release run from a clean checkout of one commit has reached sign-off.
