@@ -44,7 +44,7 @@ Closed:
 - a first clean `make signoff` (r19, commit cafacb6) to GDS, the whole sign-off in both modes and the project's own checks, with one scripted net-name ECO on the routed database (`scripts/eco_port_net_names.tcl`);
 - a second clean `make signoff` (r23, commit 8ff010e) with the core grid that no longer leaves out the macro halo, the macro clock taps of DR6, setup repair at the tree to a 60 ps margin, and clk_core's ungated registers on eight regional branches with the reset synchronizers: static IR drop passes on both rails (VDD 2.07%, VSS 1.88%, estimate), the final netlist equals the RTL without an ECO, aclk's port skew passes, and setup at SS improved from -118.8 to -78.1 ps (`runs/records/r23_regional_branches.rst`);
 - allowed structure findings of the AXI4-Lite slave and the reset port's crossings are listed with their reasons, and both checks pass;
-- CI in two lanes side by side, the function checks beside synthesis and placement: 15 minutes 54 seconds for `.ci/run` on a fresh clone of commit 306ab9e with an empty HOME, `NUM_CORES=4` and `FUNCTION_CORES=2`, against 22 minutes 51 seconds for the serial order (`runs/records/ci_parallel.rst`);
+- CI in two lanes side by side, the function checks beside synthesis and placement: 10 minutes 8 seconds for `.ci/run` on a fresh clone of commit d868d4f with an empty HOME, `NUM_CORES=4` and `FUNCTION_CORES=2` (15 minutes 54 seconds on commit 306ab9e, against 22 minutes 51 seconds for the serial order, `runs/records/ci_parallel.rst`);
 - the specification's planned size, corrected from the measured synthesis and the buses' buffering to about 75,000 placed instances;
 - a global route after the tree without overflow, for the first time at full size (r29: pair channels of 34 um, a blocked gap of 14 um, M6 at all its tracks; `runs/records/r29_r32_closure.rst`);
 - a detailed route without violations at full size (r35, 14 iterations): the core grid's M5 pairs stand off the macros' pin edges, where 85 of r29's last 87 violations lay, and the floorplan check judges that clearance (`runs/records/r35_pin_edges_clock_layers.rst`);
@@ -58,6 +58,8 @@ Open:
 - sign-off: r38 (commit bc1cbe7, `make signoff` from a clean clone) leaves slack, clocks and electrical open (`runs/records/r36_r38_eco_reroute_macro_grid.rst`); `runs/signoff.csv` is r38's record;
 - r38's tree left 220 l2_st_data registers up to 34.8 ps late at SS behind the store port's output clock gate, against the 30 ps window; with the balance's steps rounded (commit 89810bb) the same tree stage put all 3,850 port registers within 30 ps at SS and FF (r38t), which has not yet run through routing;
 - timing: r38's routed ECO brought hold at FF from -43.4 ps to -7.2 ps, but setup at SS fell from -75.3 ps to -275.2 ps: 46 nets that it routed again came out more than 5 fF heavier, 12 by more than 20 fF, on detours of the incremental global route that the repair, judging its changes on placement estimates, did not see; probes (r38e) traced the detours to the changed nets' wires being removed ahead of the incremental route's end, which commit d78b71f no longer does; no ECO has run with it yet;
+- electrical: the worst slew (1.245 ns at SS) is on the loads of test_mode, a port net of 73.4 fF with no input buffer, since the flow's port buffering leaves out inputs held by case analysis; the others are mostly on the ECO's detoured nets;
+- hold after the routed ECO: -13.9 ps at FF in sign-off on 313 endpoints (me_res_data[227] worst), against -7.2 ps on the ECO's own extraction: its 10 ps margin does not cover sign-off's derates;
 - the clock tree's leaf nets still run on M2 and M3, since the global router applies the clock layers (M4 to M7) only to nets that drive no register, while the tree stage judges every clock wire at M5's resistance; r35's worst hold at global route (-40.6 ps at FF) is on such a leaf, and r38 had 1,476 hold misses at global route;
 - hand-off views: `make views` writes them, and its read-back of the LEF agrees with the database, but the timing models' arcs to the outputs hold the late arrival only, so their output hold is up to 79 ps better than the block's (r29's tree database, `signoff/pending`);
 - release 1.0 is not tagged, since no release run from a clean checkout of one commit has reached sign-off.
