@@ -19,14 +19,21 @@ Estimates
 Open at the block
 -----------------
 
-- Timing. Setup at SS and hold at FF are open. Repair at global route now covers slew, capacitance and setup; hold
-  is left to the routed ECO stage (``make eco``), which converged on ORFS's gcd but has not run on this design's
-  routed database (``runs/records/eco_stage.rst``).
-- Clock tree. Without the tree builder's latency balancer the port registers spread beyond the 30 ps window around
-  clk_core's mean, and with it the tree takes more hold buffers than the tree stage can legalize on the current
-  floorplan (runs r29 and r30 in ``runs/records/r29_r32_closure.rst``). Sign-off's port skew limit is not met.
-- Size. The design needs about 75,000 placed instances against the 48,000 first planned (the specification's Size
-  section), and hold buffers take about 13% of them.
+The rows of ``signoff/pending`` after run r38, the latest whole sign-off (``runs/records/r36_r38_eco_reroute_macro_grid.rst``):
+
+- slack: setup -275.2 ps at SS (2,782 endpoints) on select nets that the routed ECO's incremental global route sent on
+  detours, whose cause commit d78b71f removes without a run yet; output setup -18.6 ps at SS (rst_core_n to
+  l2_ld_ready); hold -13.9 ps at FF on 313 endpoints after the ECO.
+- clocks: clk_core's port skew 78.0 ps at SS against 50 ps, from one late branch (the store port's output gate),
+  which the rounded balance steps of commit 89810bb remove at the tree stage (run r38t) but not yet through routing;
+  clock slew 68.9 ps at TT against 60 ps on one pin.
+- electrical: 239 pins over the slew limit at SS, worst on the loads of test_mode, a port net with no input buffer.
+- placed_instances: 79,859 in r38's final database against the corrected plan of about 75,000 (the specification's
+  Size section), 7,559 hold buffers at the tree and 4,031 in the ECO.
+- clock_arrival: the project's own check fails on r38's tree database (223 port registers outside 30 ps at SS).
+- views: the timing models' output arcs hold the late arrival only.
+
+Routing, DRC, the GDS's connectivity and the static drop (VDD 1.96%, VSS 1.94% against 2.4%) pass in r38.
 
 What the level above must do
 ----------------------------
