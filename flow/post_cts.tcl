@@ -10,6 +10,62 @@ read_sdc $::env(FLOW_SDC)
 # constraints without this exception.
 set_false_path -setup -from [get_ports scan_en]
 
+# FAR CLOCK SINKS
+# The tree builder's clusters leave a few registers far from the leaf buffer that drives them: u_array3.read_swap sat
+# 59.4 um from its driver, and its clock pin saw 68.9 ps of slew at TT on routed parasitics against the clocks
+# check's 60 ps (run r38). A register more than far_sink_um from its driver, in Manhattan distance, gets a buffer
+# halfway along, which halves the wire that each driver sees. It goes in ahead of the branch balance, which counts
+# the buffer's delay in its branch's mean.
+set far_sink_um 55.0
+set far_cell BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set far_sinks {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$pin getAvgXY] found sink_x sink_y
+  set distance [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu)}]
+  if {$distance > $far_sink_um} {
+    lappend far_sinks [list [$inst getName] [expr {($sink_x + $driver_x) / 2.0 / $dbu}] \
+      [expr {($sink_y + $driver_y) / 2.0 / $dbu}] $distance]
+  }
+}
+set far_count 0
+foreach sink $far_sinks {
+  lassign $sink name x y distance
+  incr far_count
+  insert_buffer -buffer_cell $far_cell -load_pins [get_pins $name/CLK] -location [list $x $y] \
+    -buffer_name clock_far_$far_count -net_name clock_far_net_$far_count
+  utl::info FLW 962 "Clock pin of $name [format %.1f $distance] um from its driver: buffer clock_far_$far_count halfway."
+}
+utl::info FLW 963 "$far_count clock pins more than $far_sink_um um from their driver got a buffer halfway."
+
+# PORTS UNDER CASE ANALYSIS
+# buffer_ports leaves out the inputs that the constraints hold constant, and repair_design does not buffer a net that
+# a port drives. test_mode enters at the north-west corner and reaches the reset synchronizers' bypass gates 45 um and
+# 270 um away, and its loads saw 1.245 ns of slew at SS against 0.32 ns (run r38). It gets a buffer at its pin, and
+# the slew repair below buffers the long net after it.
+foreach port_name {test_mode} {
+  set port [$block findBTerm $port_name]
+  set box [$port getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port_name] -location $location \
+    -buffer_name ${port_name}_port_buffer -net_name ${port_name}_buffered
+  utl::info FLW 964 "Input $port_name under case analysis got a buffer at its pin."
+}
+estimate_parasitics -placement
+
 source [file join [file dirname [info script]] cts_balance.tcl]
 source [file join [file dirname [info script]] cts_macro_clock.tcl]
 estimate_parasitics -placement
@@ -18,7 +74,11 @@ estimate_parasitics -placement
 # The chains are stitched again after the tree, and some new hops are long: a scan input of a store entry saw a
 # 1.017 ns slew against the 0.32 ns limit at sign-off (run r17). Slew and capacitance are repaired with a fifth of
 # the limit kept back for the routes' detours.
+# The resizer does not repair a net that case analysis holds constant, so test_mode's case is lifted for this repair
+# and set again after it (in a probe on r38's tree, it then put 3 buffers on test_mode's net and left no slew over).
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.txt
 # Setup is repaired to 60 ps of margin: placement parasitics read setup about 60 ps better than the global route
 # does, and with the 10 ps of config.mk the route left TNS -4.99 ns; with 60 it left -0.73 ns and hold repair
