@@ -91,7 +91,7 @@ finish: eco
 # ROUTED ECO
 # Extraction before and after the ECO runs in sessions of its own (see flow/eco_extract.tcl).
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
-$(FINAL)/5_route.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl flow/eco_extract.tcl
+$(FINAL)/5_route.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl flow/eco_extract.tcl flow/eco_load.tcl
 	mkdir -p $(FINAL)
 	$(call ECO_RUN,eco_extract,5_4_eco_before) ECO_TAG=before ECO_SPEF=$(CURDIR)/$(FINAL)/5_4_eco_before.spef
 	$(call ECO_RUN,eco,5_4_eco) ECO_SPEF=$(CURDIR)/$(FINAL)/5_4_eco_before.spef ECO_RESULTS_DIR=$(CURDIR)/$(FINAL)

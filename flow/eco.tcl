@@ -1,6 +1,5 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+set eco_odb 5_route.odb
+source [file join [file dirname [info script]] eco_load.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set eco_results $::env(ECO_RESULTS_DIR)
@@ -13,6 +12,7 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+eco_read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -237,4 +237,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $eco_results/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_results/5_route.sdc
+# The constraints as this session read them, with the reference registers chosen on the extracted parasitics.
+write_sdc $eco_results/5_route.sdc

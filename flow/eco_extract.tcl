@@ -1,6 +1,5 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+set eco_odb 5_route.odb
+source [file join [file dirname [info script]] eco_load.tcl]
 
 # EXTRACTION
 # The platform's rules hold one process corner, so one SPEF is read for both timing corners. Extraction runs apart
@@ -13,6 +12,7 @@ write_spef $::env(ECO_SPEF)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+eco_read_constraints
 
 # SLACK BY CORNER
 set names {slow SS fast FF}
