@@ -19,37 +19,7 @@ set macro_lead 50.0
 set buffer_step 30.0
 set balance_rounds 6
 
-# Branch root of a register: the clock gate or branch buffer that drives its clock tree, or "" at the clock's root
-proc branch_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master] || [string match *_ungated_buffer [$driver getName]]} {
-      return $driver
-    }
-    set input ""
-    foreach pin [$driver getITerms] {
-      if {[$pin isInputSignal] && [$pin getSigType] eq "SIGNAL"} {
-        set input [$pin getNet]
-      }
-    }
-    if {$input eq ""} {
-      return ""
-    }
-    set net $input
-  }
-  return ""
-}
-
+# branch_root, the branch root of a register, is defined in post_cts.tcl, which sources this file.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macros {}

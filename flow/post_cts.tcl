@@ -10,46 +10,114 @@ read_sdc $::env(FLOW_SDC)
 # constraints without this exception.
 set_false_path -setup -from [get_ports scan_en]
 
+# Branch root of a register: the clock gate or branch buffer that drives its clock tree, or "" at the clock's root
+proc branch_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master] || [string match *_ungated_buffer [$driver getName]]} {
+      return $driver
+    }
+    set input ""
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getSigType] eq "SIGNAL"} {
+        set input [$pin getNet]
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net $input
+  }
+  return ""
+}
+
 # FAR CLOCK SINKS
 # The tree builder's clusters leave a few registers far from the leaf buffer that drives them: u_array3.read_swap sat
 # 59.4 um from its driver, and its clock pin saw 68.9 ps of slew at TT on routed parasitics against the clocks
-# check's 60 ps (run r38). A register more than far_sink_um from its driver, in Manhattan distance, gets a buffer
-# halfway along, which halves the wire that each driver sees. It goes in ahead of the branch balance, which counts
-# the buffer's delay in its branch's mean.
+# check's 60 ps (run r38). A register more than far_sink_um from its driver, in Manhattan distance, moves to the
+# nearest leaf net of its own branch when that one's driver is nearer than far_sink_um, so that its arrival stays
+# that of its branch. Otherwise it gets a buffer halfway along, which halves the wire that each driver sees; that
+# costs a buffer's delay, and a port register that took one, u_passthrough.out_data[256], arrived 35.9 ps after
+# clk_core's mean at SS against the 30 ps window of scripts/check_clock_arrival.tcl (tree stage of run r39).
+# This goes ahead of the branch balance, which counts what it changed.
 set far_sink_um 55.0
 set far_cell BUFx4_ASAP7_75t_L
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+proc clock_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc pin_distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set leaf_nets {}
 set far_sinks {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm CLK]
   set net [$pin getNet]
-  if {$net eq "NULL"} continue
-  set driver ""
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver $other
+  if {$net eq "NULL" || [clock_driver $net] eq ""} continue
+  set root [branch_root $inst]
+  dict set leaf_nets $root [$net getName] 1
+  if {[pin_distance $pin [clock_driver $net]] > $far_sink_um} {
+    lappend far_sinks [list $inst $root]
+  }
+}
+set far_moved 0
+set far_buffered 0
+foreach sink $far_sinks {
+  lassign $sink inst root
+  set pin [$inst findITerm CLK]
+  set distance [pin_distance $pin [clock_driver [$pin getNet]]]
+  set nearest ""
+  set nearest_distance $distance
+  foreach name [dict keys [dict get $leaf_nets $root]] {
+    set leaf [$block findNet $name]
+    set leaf_distance [pin_distance $pin [clock_driver $leaf]]
+    if {$leaf_distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $leaf_distance
     }
   }
-  if {$driver eq ""} continue
-  lassign [$driver getAvgXY] found driver_x driver_y
-  lassign [$pin getAvgXY] found sink_x sink_y
-  set distance [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu)}]
-  if {$distance > $far_sink_um} {
-    lappend far_sinks [list [$inst getName] [expr {($sink_x + $driver_x) / 2.0 / $dbu}] \
-      [expr {($sink_y + $driver_y) / 2.0 / $dbu}] $distance]
+  if {$nearest ne "" && $nearest_distance <= $far_sink_um} {
+    $pin disconnect
+    $pin connect $nearest
+    incr far_moved
+    utl::info FLW 962 [format "Clock pin of %s %.1f um from its driver moved to %s, %.1f um away." \
+      [$inst getName] $distance [$nearest getName] $nearest_distance]
+    continue
   }
+  lassign [$pin getAvgXY] found sink_x sink_y
+  lassign [[clock_driver [$pin getNet]] getAvgXY] found driver_x driver_y
+  incr far_buffered
+  insert_buffer -buffer_cell $far_cell -load_pins [get_pins [$inst getName]/CLK] \
+    -location [list [expr {($sink_x + $driver_x) / 2.0 / $dbu}] [expr {($sink_y + $driver_y) / 2.0 / $dbu}]] \
+    -buffer_name clock_far_$far_buffered -net_name clock_far_net_$far_buffered
+  utl::info FLW 962 [format "Clock pin of %s %.1f um from its driver: buffer clock_far_%d halfway." \
+    [$inst getName] $distance $far_buffered]
 }
-set far_count 0
-foreach sink $far_sinks {
-  lassign $sink name x y distance
-  incr far_count
-  insert_buffer -buffer_cell $far_cell -load_pins [get_pins $name/CLK] -location [list $x $y] \
-    -buffer_name clock_far_$far_count -net_name clock_far_net_$far_count
-  utl::info FLW 962 "Clock pin of $name [format %.1f $distance] um from its driver: buffer clock_far_$far_count halfway."
+utl::info FLW 963 "[llength $far_sinks] clock pins more than $far_sink_um um from their driver:\
+  $far_moved moved to a nearer leaf of their branch, $far_buffered buffered halfway."
+if {$far_moved > 0} {
+  estimate_parasitics -placement
 }
-utl::info FLW 963 "$far_count clock pins more than $far_sink_um um from their driver got a buffer halfway."
 
 # PORTS UNDER CASE ANALYSIS
 # buffer_ports leaves out the inputs that the constraints hold constant, and repair_design does not buffer a net that
