@@ -1,14 +1,12 @@
 # TIMING REPAIR AFTER THE TREE
-# Port budgets count from the mean clock arrival, which exists only once the tree is built, so the constraints are
-# read again before timing repair.
+# Port budgets count from the register nearest the mean clock arrival, which exists only once the tree is built and
+# balanced, so the constraints are read again after the balance and the chains' second stitch, ahead of timing
+# repair. Until then the placement's constraints stand, with the clocks propagated. Read at the top of this script,
+# as up to commit ffa39b0, they chose u_passthrough.out_data[256], then 64.5 um from its leaf driver, whose arrival
+# the far-sink move below changed: hold repair then needed 7,627 buffers against 4,417 the run before (tree stages
+# of the stopped runs r39), and in r38 the same register had been chosen before the balance too.
 set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-
-# scan_en is static in functional mode and changes only in shift mode, whose constraints time it at 10 ns.
-# From the tree on, its setup paths at 1 ns are left out of repair, which keeps its hold paths. Sign-off reads the
-# constraints without this exception.
-set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
 
 # Branch root of a register: the clock gate or branch buffer that drives its clock tree, or "" at the clock's root
 proc branch_root {inst} {
@@ -139,6 +137,15 @@ source [file join [file dirname [info script]] cts_macro_clock.tcl]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] cts_scan_order.tcl]
 estimate_parasitics -placement
+
+# CONSTRAINTS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# scan_en is static in functional mode and changes only in shift mode, whose constraints time it at 10 ns.
+# From the tree on, its setup paths at 1 ns are left out of repair, which keeps its hold paths. Sign-off reads the
+# constraints without this exception.
+set_false_path -setup -from [get_ports scan_en]
 # The chains are stitched again after the tree, and some new hops are long: a scan input of a store entry saw a
 # 1.017 ns slew against the 0.32 ns limit at sign-off (run r17). Slew and capacitance are repaired with a fifth of
 # the limit kept back for the routes' detours.
