@@ -146,6 +146,37 @@ read_sdc $::env(FLOW_SDC)
 # From the tree on, its setup paths at 1 ns are left out of repair, which keeps its hold paths. Sign-off reads the
 # constraints without this exception.
 set_false_path -setup -from [get_ports scan_en]
+
+# CLOCK GATE ENABLES
+# A clock gate is clocked ahead of its registers by the depth of the tree that it drives, so its enable setup check is
+# seen only now: placement judged it with ideal clocks. The store port's output gate, clocked 205 ps before
+# clk_core's mean, missed its enable setup from l2_st_ready by 10.7 ps at the tree stage, and repair left it at -15.2
+# ps after global route (run r39), since the enable's last gate, an OA211 with its other inputs beside the store
+# port's state registers, sat 80 um from the clock gate. On r39's tree database, moving that gate half, 0.8 and all
+# the way to the clock gate gave +20.5, +27.4 and +9.4 ps, with its other paths still over 165 ps of slack. So the
+# combinational cell that drives an enable that misses setup moves gate_pull of the way to its clock gate.
+set gate_pull 0.8
+estimate_parasitics -placement
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm ENA]
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {![string is double -strict $slack] || $slack >= 0} continue
+  set driver [clock_driver [$enable getNet]]
+  if {$driver eq ""} continue
+  set cell [$driver getInst]
+  if {[regexp {^(SDF|DFF|ICG)} [[$cell getMaster] getName]]} continue
+  lassign [$cell getLocation] cell_x cell_y
+  lassign [$inst getLocation] gate_x gate_y
+  $cell setLocation [expr {int($cell_x + $gate_pull * ($gate_x - $cell_x))}] \
+    [expr {int($cell_y + $gate_pull * ($gate_y - $cell_y))}]
+  incr pulled
+  utl::info FLW 971 [format "Enable of %s misses setup by %.1f ps: %s moved %.1f um towards it." [$inst getName] \
+    [expr {-$slack}] [$cell getName] [expr {$gate_pull * (abs($gate_x - $cell_x) + abs($gate_y - $cell_y)) / double($dbu)}]]
+}
+utl::info FLW 972 "$pulled enable drivers moved towards their clock gates."
+estimate_parasitics -placement
 # The chains are stitched again after the tree, and some new hops are long: a scan input of a store entry saw a
 # 1.017 ns slew against the 0.32 ns limit at sign-off (run r17). Slew and capacitance are repaired with a fifth of
 # the limit kept back for the routes' detours.
