@@ -49,8 +49,15 @@ remove_fillers
 global_route -start_incremental
 
 repair_design_helper
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap" -skip_last_gasp -verbose
+# Hold is repaired to 20 ps of margin: with 10, r39's route after the ECO took up to 11.3 ps of it and left -1.3 ps at
+# FF (u_result_port.g_entry[0].stored_data[8]/SI), and r38's up to 17 ps.
+repair_timing -hold -hold_margin 20 -verbose
+# Setup is mended by threshold swaps and pin swaps only. A cell that the resizer sizes up has its nets judged on
+# placement estimates, which read long nets lighter than their extraction: in r39 the ECO sized a BUFx5 of
+# u_array3.issue_index[0]'s select tree up to a BUFx6f, whose larger input loaded the BUFx2 ahead of it, and the
+# path went from -43.4 ps before the ECO to -66.9 ps after its route. A threshold swap keeps the footprint and the
+# input load.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "vt_swap,swap" -skip_last_gasp -verbose
 
 # LEGALIZATION
 # Unchanged cells are locked, so only new and resized cells move. Where the new cells find no room that way

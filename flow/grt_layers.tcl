@@ -45,9 +45,17 @@ if {[info commands ::orfs_global_route] eq ""} {
 # Repair at global route fixes slew, capacitance and setup only. Its hold repair found 6,339 endpoints (WNS -188.6
 # ps, TNS -294.5 ns at global-route parasitics) and mended about 13 endpoints a minute, since every buffer routed
 # its nets again (run r29), so it would have taken hours. Hold is repaired by the routed ECO on extracted parasitics.
+#
+# SETUP MARGIN AT GLOBAL ROUTE
+# Extraction after the detailed route reads the worst paths slower than the global route's parasitics: r39's repair
+# left -15.2 ps at global route on one clock-gate enable and no other endpoint under +10 ps, and the extraction
+# before the ECO read -68.4 ps on the store entries' data (u_store_port.g_entry[4].stored_data[17]) and -43.4 ps on a
+# macro's write data behind the select tree of u_array3.issue_index[0]. Setup is repaired here to 50 ps of margin, so
+# that the detailed route's parasitics leave it met. The routed ECO does not size cells for setup (flow/eco.tcl).
 if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
   proc ::repair_timing_helper {args} {
+    set ::env(SETUP_SLACK_MARGIN) 50
     return [uplevel 1 [list ::orfs_repair_timing_helper -setup {*}$args]]
   }
 }
