@@ -10,7 +10,7 @@ Data flow
 
 An operation enters at dispatch, is renamed in the next cycle and, if it reads tiles, waits in the operation queue. Loads fill their new tile from the L2 load port, row by row and in any order. Computes read their two sources beat by beat and send them to the matrix engine, which writes the destination tile back through the result port. Stores read their source row by row and send it to the L2 store port. Moves only change the map.
 
-We use these units:
+The specification uses these units:
 
 - rename: speculative map (8 entries of 4 bits), retirement map, free vector, reference count per physical tile and the rename history of (architectural destination, new tile, old tile);
 - row-ready table: 16 bits per physical tile, cleared at allocation and set by each row write;
@@ -62,7 +62,7 @@ Sizes and margins
 
 - Operand credits: a credit is taken at select (cycle 0) and the beat is at the port in cycle 4. An engine that takes a beat out of its buffer in the cycle after it arrives returns the credit in cycle 6, and the block can spend it in the select of cycle 8. The round trip is eight cycles, so OPERAND_CREDITS = 8 sustains one beat a cycle for such an engine. A slower engine lowers the operand rate by its extra cycles.
 - Result credits: a credit pulse in cycle n lets the engine send a row in cycle n+1. The row is in the input register at the edge that ends n+1, wins its array in n+2 at the earliest, and its credit is returned in n+3. Four credits (RESULT_CREDITS = 4) sustain one row a cycle.
-- Store buffer: four store reads can be in the read pipeline and one more row is held while l2_st_ready is sampled, so at least five slots are needed. We take six.
+- Store buffer: four store reads can be in the read pipeline and one more row is held while l2_st_ready is sampled, so at least five slots are needed. The buffer has six.
 - Load buffer: four rows, the input register's row and the one that can still arrive after l2_ld_ready falls included.
 - Pending B reads: eight entries, one for each A credit.
 - History: 32 records. The core holds at most 32 unretired tile operations.
@@ -80,7 +80,7 @@ QUEUE_DEPTH  Cells   Flops     Cell area, macros included
 8            56,756  about 17,200  20,831 um2
 ===========  ======  ========  ============================
 
-Each queue entry costs about 670 cells, so QUEUE_DEPTH 8 comes nearest the planned 48,000 placed instances, and we use it. The design is larger than planned because the plan counted about 12,000 flops. The 512-bit registers of the store buffer (3,700 flops), the load port (2,800), the result port (2,100), the four arrays' write and read registers (4,100) and the pass-through (1,000) make up most of the 17,200. None of them can go without cutting a function that the specification asks for, so the size stays above the plan and the placed count is recorded beside the target.
+Each queue entry costs about 670 cells, so QUEUE_DEPTH 8 comes nearest the planned 48,000 placed instances, and the design uses it. The design is larger than planned because the plan counted about 12,000 flops. The 512-bit registers of the store buffer (3,700 flops), the load port (2,800), the result port (2,100), the four arrays' write and read registers (4,100) and the pass-through (1,000) make up most of the 17,200. None of them can go without cutting a function that the specification asks for, so the size stays above the plan and the placed count is recorded beside the target.
 
 The planned 48,000 placed instances was an estimate made before the first synthesis. It is corrected here from the measured synthesis and the buffering that the wide buses need, counted by origin in run r23's final database (taps and fillers left out):
 
@@ -162,7 +162,7 @@ AXI4-Lite (aclk, 2 ns)    800 ps    1170 ps
 
 Every functional port is registered, so each of these shares holds only the wire from the pin to the first or last register and its buffers. The resets are the exception. rst_core_n and aresetn are asserted on a clock edge outside the block and gate the accepting and valid outputs directly. The reset input delay is 100 ps for rst_core_n and 500 ps for aresetn. The first placement showed that 300 ps for rst_core_n left only 120 ps for the path from the north pin through the gate to pt_out_valid on the east edge (550 ps outside), so the core must drive rst_core_n from a register at the block's north edge.
 
-We expect these paths to bind: the wakeup and select loop, the macro read through the rotation multiplexer into the read register (about 240 ps of macro access with derate, plus the 2:1 multiplexer and wire from the pair channel), the crossbar across the central channel into the port registers, the tag lookup ahead of the load buffer, and the synchronous reset fan-out, which is pipelined.
+These paths are expected to bind: the wakeup and select loop, the macro read through the rotation multiplexer into the read register (about 240 ps of macro access with derate, plus the 2:1 multiplexer and wire from the pair channel), the crossbar across the central channel into the port registers, the tag lookup ahead of the load buffer, and the synchronous reset fan-out, which is pipelined.
 
 Clocks and resets
 -----------------
@@ -192,7 +192,7 @@ Power grid
 
 Supply enters only through bumps on a 50 um grid, with centres at (25 + 50 i, 25 + 50 j) um from the block's origin. VDD bumps are in even columns i and VSS bumps in odd columns, so each rail's bumps are 50 um apart in y and 100 um apart in x. Each bump lands on a 20 by 20 um M9 area of its rail. M8 and M9 carry power only. The grid has M1 and M2 rails, M5 straps (over the macros too, to reach their M4 rails), and M6, M7, M8 and M9 straps.
 
-The limit is 3% per rail at 1.25 times the power-virus power. That is 2.4% (16.8 mV at 0.70 V) at the power that sign-off measures. Each macro counts 7 mW on top of its Liberty figure under the power virus, so a macro draws about 10 mW, and we estimate about 150 mW in all. We share the 2.4% as 1.0% from the bumps through M8, 0.6% from M7 to M2, 0.5% in the rails and 0.3% of margin, and check the first grid against it with the flow's own analysis before routing. Hot spots are expected where the pair channels meet the crossbar, under the macro pin rows and at clock leaf clusters.
+The limit is 3% per rail at 1.25 times the power-virus power. That is 2.4% (16.8 mV at 0.70 V) at the power that sign-off measures. Each macro counts 7 mW on top of its Liberty figure under the power virus, so a macro draws about 10 mW, and the estimate is about 150 mW in all. The 2.4% is shared as 1.0% from the bumps through M8, 0.6% from M7 to M2, 0.5% in the rails and 0.3% of margin, and the first grid is checked against it with the flow's own analysis before routing. Hot spots are expected where the pair channels meet the crossbar, under the macro pin rows and at clock leaf clusters.
 
 Clock tree
 ----------

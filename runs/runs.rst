@@ -394,6 +394,24 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - n/a
      - n/a
      - the five detoured nets' guides 5.7 to 19.9 um tall with the wires kept, 64.4 to 119.1 um with them removed; FLW-0993 seen to fail on a net without guides
+   * - r39a
+     - effe61c, build of r38 restored to the tree stage, 14 threads
+     - tree stage, then stopped in global route
+     - n/a
+     - n/a
+     - +10.0 after 4,417 hold buffers
+     - n/a
+     - n/a
+     - three clock pins over 55 um from their leaf driver buffered halfway; check_clock_arrival: u_passthrough.out_data[256] +35.9 ps at SS and +30.9 ps at FF after the mean, the only failure
+   * - r39b
+     - ffa39b0, same build, 14 threads
+     - tree stage, then stopped in global route
+     - n/a
+     - n/a
+     - +10.0 after 7,627 hold buffers
+     - n/a
+     - n/a
+     - two far clock pins moved to leaves 7.0 and 10.5 um away, one buffered; the constraints, read before the balance, took u_passthrough.out_data[256] as the mean's register, and its move shifted every port's budget
 
 Records
 -------
