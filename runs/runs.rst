@@ -412,6 +412,15 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - n/a
      - n/a
      - two far clock pins moved to leaves 7.0 and 10.5 um away, one buffered; the constraints, read before the balance, took u_passthrough.out_data[256] as the mean's register, and its move shifted every port's budget
+   * - r39
+     - 5f480c0 (ECO with 7d0484e's flow files), build of r38 restored to the tree stage, 14 threads
+     - make signoff: sign-off OPEN; own checks not run (see record)
+     - -15.2 at global route; -68.4 extracted before the ECO, -66.9 after it and in sign-off (130 endpoints, -2.80 ns)
+     - -2.80
+     - +16.5 SS, -1.3 FF after the ECO; sign-off: hold met at SS, TT and FF
+     - 0
+     - 0 after 23 iterations; 0 after the ECO's route (14)
+     - 8,548 hold buffers at the tree, 2,381 in the ECO; port skew 65.2 ps at SS; 86 slew pins; clock slew at TT met; IR passes
 
 Records
 -------
@@ -441,6 +450,8 @@ Records
   buffered before the branch rounds, and the tree's upper nets on M4 to M7.
 - ``records/r36_r38_eco_reroute_macro_grid.rst``: the ECO's whole-block route, its last violations at the macro
   grid's pads by the pin edge, and the macro grid moved off the pin edges (r38).
+- ``records/r39_tree_constraints_eco.rst``: far clock pins, test_mode's buffer, the constraints read after the
+  balance, the ECO on the project's constraints, and clock-gate enables (r39, r39a, r39b).
 - ``records/eco_stage.rst``: the routed ECO as a stage, the cause of r25's failed reroute, and the ECO's dry run on
   r29's global route (r29e).
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.
