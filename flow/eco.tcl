@@ -48,10 +48,14 @@ lassign [eco_snapshot] nets_before wired_before insts_before
 remove_fillers
 global_route -start_incremental
 
-repair_design_helper
-# Hold is repaired to 20 ps of margin: with 10, r39's route after the ECO took up to 11.3 ps of it and left -1.3 ps at
-# FF (u_result_port.g_entry[0].stored_data[8]/SI), and r38's up to 17 ps.
-repair_timing -hold -hold_margin 20 -verbose
+# Slew and capacitance are repaired with a fifth of each limit kept back, as at the tree stage: the new buffers'
+# nets are judged on placement estimates, and with no margin r39's route after the ECO left 86 pins over the slew
+# limit at SS (0.423 ns at worst, scan_en's loads in u_array2 among them).
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+# Hold is repaired to config.mk's 10 ps of margin. With 20, r40's ECO found 14,993 endpoints under the margin, since
+# the tree stage repairs to 10, inserted 15,878 buffers and still ended at -36.4 ps (RSZ-0064); it was stopped. With
+# 10, r39's route after the ECO left -1.3 ps at FF on its own extraction, and sign-off met hold at SS, TT and FF.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Setup is mended by threshold swaps and pin swaps only. A cell that the resizer sizes up has its nets judged on
 # placement estimates, which read long nets lighter than their extraction: in r39 the ECO sized a BUFx5 of
 # u_array3.issue_index[0]'s select tree up to a BUFx6f, whose larger input loaded the BUFx2 ahead of it, and the
