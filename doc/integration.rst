@@ -46,7 +46,7 @@ VSS   75, 175, 275         25, 75, 125
 
 The block owns M8 and M9 over its whole outline. M8 carries horizontal straps of both rails, 1.6 um wide at a 5.2 um pitch, and M9 carries vertical straps 1.6 um wide at a 2.6 um pitch, in 50 um bands that belong to one rail each (VDD in the bands of the VDD bump columns). The level above may not route, place its own grid or drop vias on M8 or M9 inside the outline, and joins the block's supply only through the bumps on the landing areas. No signal of the block uses M8 or M9.
 
-The block was signed off for static drop with its bumps as ideal sources (sign-off's feed points on the landing areas). Under the power virus at sign-off power it drops 1.96% on VDD (13.7 mV) and 1.94% on VSS (13.6 mV) in run r38, against 2.4% (16.8 mV at 0.70 V), which is the specification's 3% at 1.25 times the power (r23: 2.07% and 1.88%). The whole 2.4% is taken by the block, so any drop between the bumps and the landing areas must come out of the remaining margin of 0.44 points on VDD (3.1 mV) and 0.46 points on VSS (3.2 mV), or the levels must share the limit again. The power-virus power is 132.9 mW in r38; in r23 it was 134.9 mW, of which 79.3 mW is in the macros (7.0 mW of it for each as the specification counts them) and 10.6 mW in the clock. These figures rest on the typical-only macro views and are estimates.
+The block was signed off for static drop with its bumps as ideal sources (sign-off's feed points on the landing areas). Under the power virus at sign-off power it drops 1.96% on VDD (13.75 mV) and 1.94% on VSS (13.58 mV) in run r39 (r38: 1.96% and 1.94%), against 2.4% (16.8 mV at 0.70 V), which is the specification's 3% at 1.25 times the power (r23: 2.07% and 1.88%). The whole 2.4% is taken by the block, so any drop between the bumps and the landing areas must come out of the remaining margin of 0.44 points on VDD (3.1 mV) and 0.46 points on VSS (3.2 mV), or the levels must share the limit again. The power-virus power is 132.7 mW in r39 (79.0 mW in the macros); in r38 it was 132.9 mW; in r23 it was 134.9 mW, of which 79.3 mW is in the macros (7.0 mW of it for each as the specification counts them) and 10.6 mW in the clock. These figures rest on the typical-only macro views and are estimates.
 
 Pass-through
 ------------

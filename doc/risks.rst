@@ -19,21 +19,20 @@ Estimates
 Open at the block
 -----------------
 
-The rows of ``signoff/pending`` after run r38, the latest whole sign-off (``runs/records/r36_r38_eco_reroute_macro_grid.rst``):
+The rows of ``signoff/pending`` after run r39, the latest whole sign-off (``runs/records/r39_tree_constraints_eco.rst``):
 
-- slack: setup -275.2 ps at SS (2,782 endpoints) on select nets that the routed ECO's incremental global route sent on
-  detours, whose cause commit d78b71f removes without a run yet; output setup -18.6 ps at SS (rst_core_n to
-  l2_ld_ready); hold -13.9 ps at FF on 313 endpoints after the ECO.
-- clocks: clk_core's port skew 78.0 ps at SS against 50 ps, from one late branch (the store port's output gate),
-  which the rounded balance steps of commit 89810bb remove at the tree stage (run r38t) but not yet through routing;
-  clock slew 68.9 ps at TT against 60 ps on one pin.
-- electrical: 239 pins over the slew limit at SS, worst on the loads of test_mode, a port net with no input buffer.
-- placed_instances: 79,859 in r38's final database against the corrected plan of about 75,000 (the specification's
-  Size section), 7,559 hold buffers at the tree and 4,031 in the ECO.
-- clock_arrival: the project's own check fails on r38's tree database (223 port registers outside 30 ps at SS).
+- slack: setup -66.9 ps at SS (130 endpoints) behind u_array3.issue_index[0]'s select tree, which the routed ECO sized
+  up on placement estimates; commit 4fe0620 repairs setup at global route to 50 ps of margin (r40: -10.5 ps before
+  its ECO) and keeps the ECO to threshold and pin swaps. Hold passes at every corner.
+- clocks: clk_core's port skew 65.2 ps at SS against 50 ps (u_array3.read_data[259]); clock slew at TT passes.
+- electrical: 86 pins over the slew limit at SS after the ECO's route (0.423 ns at worst); commit 68cd343 keeps 20%
+  of the limit back in the ECO's repair, without a run yet.
+- placed_instances: 79,130 placed cells in r39's final database against the corrected plan of about 75,000, 8,548
+  hold buffers at the tree (5,344 on the 512-bit input buses' minimum input delay of 0) and 2,381 in the ECO.
+- clock_arrival: passes on r39's tree database by hand; not yet run by ``make signoff`` on a design built with it.
 - views: the timing models' output arcs hold the late arrival only.
 
-Routing, DRC, the GDS's connectivity and the static drop (VDD 1.96%, VSS 1.94% against 2.4%) pass in r38.
+Routing, DRC, the GDS's connectivity and the static drop (VDD 1.96%, VSS 1.94% against 2.4%, r39) pass.
 
 What the level above must do
 ----------------------------

@@ -421,6 +421,15 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - 0
      - 0 after 23 iterations; 0 after the ECO's route (14)
      - 8,548 hold buffers at the tree, 2,381 in the ECO; port skew 65.2 ps at SS; 86 slew pins; clock slew at TT met; IR passes
+   * - r40
+     - 393a709 from a clean clone and an empty build to the detailed route; ECO at 68cd343; 14 threads
+     - ECO's route, stopped when the work landed
+     - +13.2 at global route (50 ps margin); -10.5 extracted before the ECO
+     - -0.01
+     - -55.5 SS, -52.7 FF before the ECO
+     - 0
+     - 0 after 13 iterations
+     - 8,550 hold buffers at the tree; the ECO at 20 ps hold margin (15,878 buffers, -36.4 ps left) stopped, the ECO at 10 ps (2,720) still routing
 
 Records
 -------
@@ -452,6 +461,8 @@ Records
   grid's pads by the pin edge, and the macro grid moved off the pin edges (r38).
 - ``records/r39_tree_constraints_eco.rst``: far clock pins, test_mode's buffer, the constraints read after the
   balance, the ECO on the project's constraints, and clock-gate enables (r39, r39a, r39b).
+- ``records/r40_release_run.rst``: the run meant as the release run, its global route with 50 ps of setup margin,
+  and the ECO's hold margin.
 - ``records/eco_stage.rst``: the routed ECO as a stage, the cause of r25's failed reroute, and the ECO's dry run on
   r29's global route (r29e).
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.
