@@ -44,6 +44,22 @@ proc chain_successor {net} {
   return ""
 }
 
+# Mean clock arrival of the scan flops of each clock
+set clock_mean [dict create]
+foreach clock {clk_core aclk} {
+  set values {}
+  foreach register [all_registers -clock [get_clocks $clock] -edge_triggered] {
+    set name [[sta::sta_to_db_inst $register] getName]
+    if {[dict exists $arrival_of $name]} {
+      lappend values [lindex [dict get $arrival_of $name] 0]
+    }
+  }
+  if {[llength $values] == 0} {
+    utl::error FLW 945 "No scan flop of $clock has a clock arrival."
+  }
+  dict set clock_mean $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
 set old_report [open $::env(REPORTS_DIR)/scan_chains.txt]
 set chains [lsearch -all -inline -not [split [read $old_report] "\n"] {}]
 close $old_report
@@ -95,6 +111,23 @@ foreach line $chains {
       lappend order [lindex $member 3]
     }
   }
+
+  # The head's SI is on the path of the port scan_in, so sign-off counts the head among the port registers, whose
+  # clock must arrive within 50 ps of the mean at every corner even in the func mode. Led by the latest group, every
+  # chain began on one of the latest flops of the block: the eight port registers over 50 ps at SS in run r39 were
+  # all chain heads, u_array3.read_data[259] 65.2 ps after the mean. The flop nearest its clock's mean arrival leads
+  # instead, and the rest keep their order. Its hop to the latest group captures later than it launches, one hop a
+  # chain, which the tree stage's hold repair mends.
+  set nearest ""
+  set nearest_distance 1e30
+  foreach flop $order {
+    set distance [expr {abs([lindex [dict get $arrival_of [$flop getName]] 0] - [dict get $clock_mean $clock])}]
+    if {$distance < $nearest_distance} {
+      set nearest $flop
+      set nearest_distance $distance
+    }
+  }
+  set order [linsert [lsearch -all -inline -not -exact $order $nearest] 0 $nearest]
 
   # Stitch again
   set previous $head

@@ -430,6 +430,24 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - 0
      - 0 after 13 iterations
      - 8,550 hold buffers at the tree; the ECO at 20 ps hold margin (15,878 buffers, -36.4 ps left) stopped, the ECO at 10 ps (2,720) still routing
+   * - r41t
+     - the commit after 6b6ea90 (chain heads at the mean), build of r40 restored through placement, 4 threads
+     - tree stage and the own clock check at SS and FF
+     - +48.5 after the tree (60 ps margin)
+     - n/a
+     - +10.0 after 8,609 hold buffers
+     - n/a
+     - n/a
+     - clk_core chain heads -3.1 to +5.7 ps from the mean at SS (r39's tree: +4.3 to +29.0), -11.6 to +13.4 ps at FF; own check passes with 3,880 port registers
+   * - r41
+     - 6b6ea90 from a clean clone and an empty build, 14 threads
+     - make signoff and make views; the ECO's route still running when the work landed
+     - same as r40 through the detailed route; -10.5 extracted before the ECO
+     - -0.01
+     - -55.5 SS, -52.7 FF before the ECO
+     - 0
+     - 0 after 13 iterations (as r40)
+     - release run of 6b6ea90; no final database at landing
 
 Records
 -------
@@ -465,4 +483,6 @@ Records
   and the ECO's hold margin.
 - ``records/eco_stage.rst``: the routed ECO as a stage, the cause of r25's failed reroute, and the ECO's dry run on
   r29's global route (r29e).
+- ``records/r41_scan_chain_heads.rst``: the cause of clk_core's port skew (chain heads), the scan order that starts
+  each chain at the mean (r41t), and the release run r41 of commit 6b6ea90.
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.

@@ -141,14 +141,16 @@ foreach clock $clocks {
 
 # PORT REGISTERS
 # Registers whose data pin is reached from an input through combinational cells only, or whose output reaches an
-# output that way. Scan pins and inputs held by case analysis lead nowhere.
+# output that way. Inputs held by case analysis lead nowhere. A chain head's SI counts, as it does in sign-off's
+# set of port registers: scan_in reaches it in the func mode too (run r39's eight registers over sign-off's port
+# skew limit were all chain heads, which this check had left out). The scan enable's pins do not count.
 set asynchronous {}
 foreach pin [all_registers -async_pins] {
   dict set asynchronous [get_full_name $pin] 1
 }
 set data_pins {}
 foreach pin [all_registers -data_pins] {
-  if {[get_property $pin lib_pin_name] ni {SI SE} && ![dict exists $asynchronous [get_full_name $pin]]} {
+  if {[get_property $pin lib_pin_name] ne "SE" && ![dict exists $asynchronous [get_full_name $pin]]} {
     dict set data_pins [get_full_name $pin] 1
   }
 }

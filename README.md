@@ -8,7 +8,7 @@ The RTL is frozen at commit 3e599b4, with the outline and bump landing points in
 
 ## Targets and results
 
-The layout figures below come from run r39 (commit 5f480c0, its routed ECO with the flow files of 7d0484e), the latest run that reached the whole sign-off, unless a row names another. Run r40, a clean build of commit 393a709 through the detailed route with the ECO of commit 68cd343, was still in its ECO's route when this work landed (`runs/records/r40_release_run.rst`).
+The layout figures below come from run r39 (commit 5f480c0, its routed ECO with the flow files of 7d0484e), the latest run that reached the whole sign-off, unless a row names another. Run r40, a clean build of commit 393a709 through the detailed route with the ECO of commit 68cd343, was stopped in its ECO's route (`runs/records/r40_release_run.rst`); run r41, the release run of commit 6b6ea90 from a clean checkout, was in its ECO's route when this work landed (`runs/records/r41_scan_chain_heads.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -51,11 +51,11 @@ Closed:
 Open:
 
 - setup at SS (r39: -66.9 ps, 130 endpoints): commit 4fe0620 repairs setup at global route to 50 ps of margin and keeps the ECO to threshold and pin swaps; r40 reads -10.5 ps before its ECO, but has not reached sign-off;
-- clk_core's port skew after routing (r39: 65.2 ps at SS against 50 ps), behind u_array3's read clock gate, while the same registers lie within 30 ps of the mean at the tree stage; the project's own window check and sign-off count different sets of port registers, not yet traced;
+- clk_core's port skew after routing (r39: 65.2 ps at SS against 50 ps): the eight port registers over the limit at SS are all scan chain heads, which scan_in reaches in the func mode and which the scan order put at the latest flop of each chain; the own window check left them out. The commit after 6b6ea90 starts each chain at its flop nearest the mean (-3.1 to +5.7 ps at SS at the tree stage, run r41t) and counts the heads in the own check; not yet through sign-off (`runs/records/r41_scan_chain_heads.rst`);
 - slew on 86 pins at SS after the ECO's route (0.423 ns at worst against 0.32 ns): commit 68cd343 repairs slew in the ECO with 20% kept back, not yet through a run;
 - the own checks of `make signoff` (scan shift, four-state reset, clock arrival, cells) did not run on r39's build, since its scan-sim step restored the stages on flow files edited meanwhile and began to rebuild them; scripts/check_clock_arrival.tcl passed on r39's tree database by hand;
 - hand-off views: the timing models' arcs to the outputs hold the late arrival only (`signoff/pending`, `runs/records/views.rst`);
-- release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38.
+- release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38; the release run r41 of commit 6b6ea90 was in its ECO's route (112 violations after 14 iterations) when this work landed.
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
 
