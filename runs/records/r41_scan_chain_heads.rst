@@ -72,6 +72,6 @@ Run r41: the release run of commit 6b6ea90
 deterministic): the tree 9 minutes 5 seconds, the detailed route 38 minutes 45 seconds at 14 threads (r40: 24.3 minutes) with the
 tree probe r41t beside it, 0 violations after 13 iterations. The ECO read the same extraction as r40 (setup -10.5 ps at SS, hold -55.5 ps at SS and
 -52.7 ps at FF, 257 slew violations), and its whole-block route was still running when this work landed at about
-17:00: 1,004 violations after the 5th iteration, 405 after the 9th, 112 after the 14th, falling more slowly than the
+17:00: 1,004 violations after the 5th iteration, 405 after the 9th, 112 after the 14th, 61 after the 15th (at 17:20), falling more slowly than the
 main route's (0 after 13). The run therefore has no final database, sign-off or views in this
 record, and 1.0 is not tagged.

@@ -55,7 +55,7 @@ Open:
 - slew on 86 pins at SS after the ECO's route (0.423 ns at worst against 0.32 ns): commit 68cd343 repairs slew in the ECO with 20% kept back, not yet through a run;
 - the own checks of `make signoff` (scan shift, four-state reset, clock arrival, cells) did not run on r39's build, since its scan-sim step restored the stages on flow files edited meanwhile and began to rebuild them; scripts/check_clock_arrival.tcl passed on r39's tree database by hand;
 - hand-off views: the timing models' arcs to the outputs hold the late arrival only (`signoff/pending`, `runs/records/views.rst`);
-- release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38; the release run r41 of commit 6b6ea90 was in its ECO's route (112 violations after 14 iterations) when this work landed.
+- release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38; the release run r41 of commit 6b6ea90 was in its ECO's route (61 violations after 15 iterations) when this work landed.
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
 
