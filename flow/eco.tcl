@@ -132,23 +132,22 @@ utl::info FLW 984 "ECO: $changed_cells cells new, moved or resized; [dict size $
 # The flow's global route may end with some overflow, so the incremental route is allowed to as well.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_congestion.rpt
 
-# FULL REROUTE FROM THE GUIDES
-# Every signal wire is removed and the detailed router routes the whole block again from the guides, which the
-# incremental global route kept for unchanged nets and made anew for the changed ones. In run r35, routing only the
-# changed nets among the kept wires left one to three M6 violations over the north macros through three attempts,
-# while the flow's route from the same guides had ended with none. A net of two pins or more without a guide could
-# not be routed, so it stops the stage here.
+# REROUTE FROM THE GUIDES
+# The changed nets lose their wires and are routed again among the kept wires of every other net, from the guides
+# that the incremental global route made for them. Until commit d931e9e every signal wire was removed and the whole
+# block routed again (run r36), since in run r35 the changed nets alone left one to three M6 violations beside the
+# macro grid's via stacks at the pin edges, stacks that commit bc1cbe7 moved 2.97 um inside the edges. That whole-block
+# route took 14 iterations in r39 but was still at 61 violations after 15 iterations and some two hours in r41, with
+# 6,750 changed nets. Where routing the changed nets leaves violations, the nets that the report names lose their
+# wires too and are routed once more; where that still leaves violations, every signal wire is removed and the whole
+# block is routed from its guides, without a bound, as before. A net of two pins or more without a guide could not
+# be routed, so it stops the stage here.
 if {[info exists ::env(CHECK_DAMAGE_GUIDES)]} {
   source $::env(CHECK_DAMAGE_GUIDES)
 }
-set rerouted 0
 set guideless {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
     lappend guideless [$net getName]
   }
@@ -156,7 +155,24 @@ foreach net [$block getNets] {
 if {[llength $guideless] > 0} {
   utl::error FLW 993 "ECO: [llength $guideless] nets have no guide, such as [lrange $guideless 0 4]."
 }
-utl::info FLW 994 "ECO: $rerouted signal wires removed; the whole block is routed again from its guides."
+set rerouted 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+utl::info FLW 994 "ECO: $rerouted wires of changed nets removed; they are routed again among the kept wires."
+
+proc eco_remove_all_wires {block} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  utl::info FLW 995 "ECO: $removed signal wires removed; the whole block is routed again from its guides."
+}
 
 # DETAILED ROUTE
 # A pin that the router finds without an access point (DRT-1231) stops it, on nets that the ECO did not
@@ -170,55 +186,71 @@ foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -o
     lappend arguments $flag $::env($variable)
   }
 }
+set drc_report $reports/5_4_eco_drc.rpt
+set route_log $reports/5_4_eco_route.log
+# Routes of the changed nets (and of the nets that a violation names) stop after route_bound iterations, in place of
+# the flow's end iteration: r35's route of the changed nets was down to one violation from its 8th iteration and held
+# it to the router's end. The whole-block route runs to the flow's end iteration.
+set route_bound 20
 if {[info exists ::env(CHECK_DAMAGE)]} {
   source $::env(CHECK_DAMAGE)
 }
-set drc_report $reports/5_4_eco_drc.rpt
-set route_log $reports/5_4_eco_route.log
+set whole_block 0
+set targeted 0
+set last_attempt 6
 for {set attempt 1} {1} {incr attempt} {
   file delete -force $drc_report
   utl::teeFileBegin $route_log
-  # The first two attempts stop after 20 iterations, in place of the flow's end iteration. r35's ECO route was down to
-  # one violation from its 8th iteration and held it to the router's end. The last attempt runs to the flow's end.
   set attempt_arguments $arguments
-  if {$attempt < 3} {
+  if {!$whole_block} {
     set end [lsearch -exact $attempt_arguments -droute_end_iter]
     if {$end >= 0} {
       set attempt_arguments [lreplace $attempt_arguments $end [expr {$end + 1}]]
     }
-    lappend attempt_arguments -droute_end_iter 20
+    lappend attempt_arguments -droute_end_iter $route_bound
   }
+  utl::info FLW 996 "ECO: detailed route, attempt $attempt ([expr {$whole_block ? {whole block} : {changed nets}}])."
   set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$attempt_arguments} message]
   utl::teeFileEnd
   # Each attempt's report is kept, since the next attempt writes the report again.
   if {[file readable $drc_report]} {
     file copy -force $drc_report $reports/5_4_eco_drc_attempt$attempt.rpt
   }
+  if {$attempt == $last_attempt} break
   if {!$failed} {
-    # A violation that the router keeps is routed once more from its guides, with the wires of the signal nets
-    # named in the report removed.
-    if {![file readable $drc_report] || $attempt == 3} break
+    if {![file readable $drc_report]} break
     set handle [open $drc_report]
     set report [read $handle]
     close $handle
+    if {[regexp -all {violation type} $report] == 0} break
+    # After the whole-block route there is nothing left to try.
+    if {$whole_block} break
+    # A violation that the route of the changed nets keeps is routed once more, with the wires of the signal nets
+    # named in the report removed; on a second such miss the whole block is routed again.
     set removed 0
-    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
+    if {$targeted == 0} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        utl::info FLW 992 "ECO: wire of [$net getName] removed, since the route left a violation on it."
+        odb::dbWire_destroy [$net getWire]
+        incr removed
       }
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      utl::info FLW 992 "ECO: wire of [$net getName] removed, since the route left a violation on it."
-      odb::dbWire_destroy [$net getWire]
-      incr removed
     }
-    if {$removed == 0} break
+    incr targeted
+    if {$removed == 0} {
+      eco_remove_all_wires $block
+      set whole_block 1
+    }
     continue
   }
   set handle [open $route_log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
   close $handle
-  if {$attempt == 3 || [llength $pins] == 0} {
+  if {[llength $pins] == 0} {
     utl::error FLW 985 "ECO: detailed route failed ($message)."
   }
   foreach {line name} $pins {
@@ -227,6 +259,9 @@ for {set attempt 1} {1} {incr attempt} {
     utl::info FLW 986 "ECO: wire of [[$pin getNet] getName] removed for $name, which has no access point."
     odb::dbWire_destroy [[$pin getNet] getWire]
   }
+}
+if {$failed} {
+  utl::error FLW 985 "ECO: detailed route failed ($message)."
 }
 
 # ROUTE CHECKS
