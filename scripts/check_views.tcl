@@ -1,5 +1,6 @@
 # Usage: VIEWS=FOLDER CORNER=SS|TT|FF openroad -exit -no_init scripts/check_views.tcl
-# Run scripts/view_reference.tcl on the database first. TOLERANCE_PS (default 5) bounds the difference in a port's
+# Run scripts/view_reference.tcl on the database first. Setup slacks are taken from the timing model read with -max,
+# hold slacks from the hold view read with -min. TOLERANCE_PS (default 5) bounds the difference in a port's
 # slack, and CHECK_DAMAGE names a Tcl file that is sourced once the views are loaded, such as the deliberate fault in
 # tests/cases.
 
@@ -19,7 +20,8 @@ if {![string is double -strict $tolerance] || $tolerance < 0} {
 }
 set lef_path $::env(VIEWS)/$design.lef
 set liberty_path $::env(VIEWS)/${design}_$corner.lib
-foreach path [list $lef_path $liberty_path $folder/block_pins.txt $folder/block_ports_$corner.txt] {
+set hold_path $::env(VIEWS)/${design}_${corner}_min.lib
+foreach path [list $lef_path $liberty_path $hold_path $folder/block_pins.txt $folder/block_ports_$corner.txt] {
   if {![file readable $path]} {
     puts "FAIL: cannot read $path"
     exit 1
@@ -36,16 +38,28 @@ proc fail {message} {
 # VIEWS
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 read_lef $lef_path
-read_liberty $liberty_path
+read_liberty -max $liberty_path
+read_liberty -min $hold_path
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
   puts "FAIL: $lef_path holds no macro $design"
   exit 1
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set cell [get_lib_cells -quiet */$design]
-if {$cell eq ""} {
-  puts "FAIL: $liberty_path holds no cell $design"
+foreach path [list $liberty_path $hold_path] suffix {"" _min} {
+  set cell [get_lib_cells -quiet ${design}_[string tolower $corner]$suffix/$design]
+  if {$cell eq ""} {
+    puts "FAIL: $path holds no cell $design in library ${design}_[string tolower $corner]$suffix"
+    exit 1
+  }
+  set ports {}
+  foreach port [get_lib_pins -of_objects $cell] {
+    lappend ports [list [get_name $port] [get_property $port direction]]
+  }
+  dict set view_ports $path [lsort $ports]
+}
+if {[dict get $view_ports $liberty_path] ne [dict get $view_ports $hold_path]} {
+  puts "FAIL: $hold_path and $liberty_path differ in their pins"
   exit 1
 }
 
@@ -339,7 +353,8 @@ foreach entry [lsort -real -decreasing -index 6 [lmap entry $differences {
   if {$size > $tolerance} {
     incr over
     if {$over <= 20} {
-      fail [format "%s %s: model %s ps, block %s ps" $name $check $model_slack $block_slack]
+      fail [format "%s %s: %s %s ps, block %s ps" $name $check [expr {$check eq "hold" ? "hold view" : "model"}] \
+        $model_slack $block_slack]
     }
   }
   if {$difference ne "inf"} {
@@ -386,4 +401,4 @@ if {$failures > 0} {
   puts "check_views: $corner, $failures failure(s)"
   exit 1
 }
-puts "check_views: $corner, LEF and timing model agree with the database"
+puts "check_views: $corner, LEF, timing model and hold view agree with the database"

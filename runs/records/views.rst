@@ -134,3 +134,120 @@ Not run or not checked
   differ on the routed database.
 - The LEF was read by OpenROAD only, and routed to at eight pins of a trial top, not at a real level above.
 - Only the functional mode has a timing model.
+
+Hold view
+---------
+
+The timing model's arcs to the outputs hold the latest arrival only, and the timer uses them for hold too (see the
+diagnosis above). ``scripts/write_timing_views.tcl`` now writes a second library for each corner beside the model,
+kewanee_trf_CORNER_min.lib, which the level above reads with ``read_liberty -min``. It is the model as written,
+renamed kewanee_trf_CORNER_min, with the cell_rise and cell_fall tables of every arc to an output moved down by the
+block's late arrival less its early arrival at that output. Both arrivals are measured in the writer's session and at
+its conditions, with no derate and no port load:
+
+- An arc from a clock takes the registers' arrivals alone. Every other input is cut by a false path, since the input
+  delays with a reference pin cannot be unset.
+- An arc from an input (rst_core_n and aresetn, 12 arcs) takes that input's own filtered search, less the input's
+  arrival.
+- The setup and hold checks at the inputs already agreed with the block and are left as written.
+
+The writer fails if an arc to an output has no early arrival, if an early arrival lies after the late one, or if it
+cannot read a path's tag. ``scripts/check_views.tcl`` reads the model with -max and the hold view with -min, checks
+that each holds the cell in its own library with the same pins, and compares every port's hold slack against the
+hold view. ``scripts/view_reference.tcl`` already writes each port's hold slack of the block beside its setup slack
+(block_ports_CORNER.txt), so it was not changed.
+
+Run on the release run's tree database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views were written and read back from a copy of the tree database (``4_cts.odb``) of the release run building at
+commit 89eb72b, on 2 threads beside that run::
+
+    make view-files check-views VIEWS_ODB=/var/cache/helper22/4_cts.odb VIEWS=/var/cache/helper22/views \
+      PLACEMENT_PARASITICS=1 NUM_CORES=2
+
+This database is not routed, so every session estimated its parasitics from placement and no SPEF was written. Every
+figure in this section rests on placement parasitics and the typical-only SRAM view, and is an estimate, not a figure
+of the final database. The scripts were first brought up on the same run's ``3_4_place_resized.odb``.
+
+The writer printed one hold-view line a corner::
+
+    hold view SS: 4418 delay tables to outputs moved down by up to 297.12 ps (me_res_credit from clk_core)
+    hold view TT: 4418 delay tables to outputs moved down by up to 244.75 ps (me_res_credit from clk_core)
+    hold view FF: 4418 delay tables to outputs moved down by up to 211.12 ps (me_res_credit from clk_core)
+
+The moves at s_axi_awready, at the first load of each table:
+
+=================  ==========  ==========  ==========
+Arc                SS          TT          FF
+=================  ==========  ==========  ==========
+aclk, rise         78.08 ps    54.05 ps    40.67 ps
+aclk, fall         98.59 ps    64.24 ps    45.37 ps
+aresetn, rise      32.14 ps    24.13 ps    19.35 ps
+aresetn, fall      46.07 ps    30.54 ps    22.22 ps
+=================  ==========  ==========  ==========
+
+To compare, the check was also run on a copy of the same views whose hold view is the model itself, renamed, with
+the LEF and the block's files of the run above (for each corner C and its library name c)::
+
+    sed '1s/^library (kewanee_trf_c)/library (kewanee_trf_c_min)/' views/kewanee_trf_C.lib >views_before/kewanee_trf_C_min.lib
+    VIEWS=/var/cache/helper22/views_before CORNER=C openroad -exit -no_init -threads 2 scripts/check_views.tcl
+
+Output hold, hold-view slack less block slack, in ps:
+
+=======================================  ==================  ==================  ==================
+Output hold                              SS                  TT                  FF
+=======================================  ==================  ==================  ==================
+AXI4-Lite ready and valid, model         +45.38 to +48.29    +28.46 to +30.20    +17.86 to +18.90
+AXI4-Lite ready and valid, hold view     +0.06 to +0.30      -2.11 to -1.92      -3.89 to -3.68
+512-bit buses, model                     +20.58 to +28.48    +12.50 to +21.26    +7.71 to +17.47
+512-bit buses, hold view                 -4.18 to -0.05      -5.74 to -0.15      -7.60 to -0.21
+l2_st_valid, model                       -2.43               -6.38               -8.73
+l2_st_valid, hold view                   -9.97               -11.79              -13.04
+hold slacks over 5 ps, model             2193                2193                2158
+hold slacks over 5 ps, hold view         2                   8                   14
+=======================================  ==================  ==================  ==================
+
+The check's result lines::
+
+    port timing SS: 7794 slacks compared, 4395 differ, 9 by more than 5.0 ps (largest 9.97 ps)
+    check_views: SS, 9 failure(s)
+    port timing TT: 7794 slacks compared, 4394 differ, 21 by more than 5.0 ps (largest 11.79 ps)
+    check_views: TT, 21 failure(s)
+    port timing FF: 7794 slacks compared, 4396 differ, 31 by more than 5.0 ps (largest 13.04 ps)
+    check_views: FF, 21 failure(s)
+
+The check still fails at every corner, but no longer on optimistic hold. No output's hold-view slack is better than
+the block's by more than 0.30 ps at any corner. The hold slacks left over 5 ps belong to outputs whose setup differs
+by as much with the opposite sign (l2_st_valid at SS, hold -9.97 ps and setup +9.85 ps), and at each output the two
+differences add up to within 3.2 ps. That is the model's output error from the load's delay through the wire, noted
+above, which makes hold at the level above pessimistic. The LEF read-back and the trial top were as before, with
+8 nets routed without a violation.
+
+Bad input
+~~~~~~~~~
+
+``tests/cases/views_hold_late.tcl`` copies one corner's views and puts the late arcs of s_axi_awready back into the
+hold view. It was run at SS on the views above, and the check was run on the copy::
+
+    tclsh tests/cases/views_hold_late.tcl /var/cache/helper22/views SS /var/cache/helper22/views_hold_late
+    VIEWS=/var/cache/helper22/views_hold_late CORNER=SS openroad -exit -no_init -threads 2 scripts/check_views.tcl
+
+The check failed on that port, first of its list::
+
+    FAIL: s_axi_awready hold: hold view 386.54 ps, block 340.19 ps
+    s_axi_awready  output hold       1    +46.35    +46.35
+    port timing SS: 7794 slacks compared, 4395 differ, 10 by more than 5.0 ps (largest 46.35 ps)
+    check_views: SS, 10 failure(s)
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- No routed database. The hold view was not written from extracted parasitics, and the figures above are estimates.
+- The bad input was run at SS only.
+- The hold view moves each table by one value, measured with no port load, and keeps the late path's transition
+  tables. Its read-back is at the 10 fF load only.
+- check_views prints the 20 largest differences. A bad port with a smaller difference shows only in
+  differences_CORNER.txt and in the count.
+- The hold views were read by OpenROAD only.
+- The integration notes and the pending list still describe the model without its hold view.
