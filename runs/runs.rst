@@ -448,6 +448,15 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - 0
      - 0 after 13 iterations (as r40)
      - release run of 6b6ea90; no final database at landing
+   * - r42
+     - 89eb72b from a clean clone, an empty build and an empty HOME, 14 threads
+     - make signoff; in the ECO's route when this row was written
+     - +34.9 at global route (50 ps margin); -30.0 extracted before the ECO; no setup violation after its repair
+     - n/a
+     - -82.2 before the ECO; 2,706 hold buffers in it
+     - 0
+     - 0 after 7 iterations; ECO route: 80,322 after its first pass, restarted once on DRT-1231
+     - release run of 89eb72b; 8,609 hold buffers at the tree, 834 slew buffers in the ECO
 
 Records
 -------
@@ -485,4 +494,5 @@ Records
   r29's global route (r29e).
 - ``records/r41_scan_chain_heads.rst``: the cause of clk_core's port skew (chain heads), the scan order that starts
   each chain at the mean (r41t), and the release run r41 of commit 6b6ea90.
+- ``records/r42_release_run.rst``: the release run r42 of commit 89eb72b, stage by stage, and its sign-off.
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.
