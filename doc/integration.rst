@@ -60,14 +60,16 @@ aclk must be clk_core divided by two outside the block, with their rising edges 
 
 Port budgets count from the mean clock arrival at the block's port registers, not from the clock pin. The level above balances its own registers at these ports to the block's clock pin arrival plus the block's insertion delay. The insertion delay is the mean arrival of the rising edge at the registers, counted from the clock pin.
 
-=========  ======  ====================================================================
-Clock      Corner  Insertion delay (r23)
-=========  ======  ====================================================================
-clk_core   SS      607.9 ps at sign-off (extracted parasitics); 591.3 ps at the tree stage
-aclk       SS      597.2 ps at the tree stage, balanced to clk_core
-=========  ======  ====================================================================
+=========  ======  ==============================================  ==============================================
+Clock      Corner  Insertion delay, r42 tree stage (estimate)      Spread of the register arrivals
+=========  ======  ==============================================  ==============================================
+clk_core   SS      414.5 ps                                        397.9 to 443.5 ps over 17,159 registers
+aclk       SS      420.6 ps                                        416.2 to 422.1 ps over 67 registers
+clk_core   FF      268.2 ps                                        248.1 to 302.9 ps
+aclk       FF      251.9 ps                                        248.3 to 255.3 ps
+=========  ======  ==============================================  ==============================================
 
-r23 recorded the insertion delay at SS only. The timing models carry it at every corner in their arcs, and ``make views`` prints it for each corner in the log of each model.
+These are the mean arrivals on r42's tree database with placement parasitics (clock wires on M5), written by ``make check-clock`` (``runs/records/r42_release_run.rst``). No run of the present commit has reached a final database, so no extracted figure exists yet. In r39, routing and extraction made the latest chain head 36 ps later than at the tree stage. The timing models carry the insertion delay at every corner in their arcs, and ``make views`` prints it for each corner in the log of each model. TT lies between the two corners.
 
 Resets
 ------
@@ -130,6 +132,8 @@ Views
      - scripts/write_abstract.tcl on the database: the outline, every signal pin as placed, VDD and VSS on the M9 straps inside the landing areas, and the obstructions above
    * - kewanee_trf_SS.lib, kewanee_trf_TT.lib, kewanee_trf_FF.lib
      - OpenROAD's write_timing_model, in a session with that corner's cell libraries alone, the corner's extracted parasitics and the functional constraints without set_driving_cell (scripts/write_timing_views.tcl)
+   * - kewanee_trf_SS_min.lib, kewanee_trf_TT_min.lib, kewanee_trf_FF_min.lib
+     - the hold view of each corner, read with ``read_liberty -min``: the timing model of the same session, renamed, with the delay tables of each arc to an output moved down by the block's late less early arrival at that output (scripts/write_timing_views.tcl)
    * - kewanee_trf.v
      - the flow's final netlist, without the physical-only cells
    * - kewanee_trf_SS.spef, kewanee_trf_TT.spef, kewanee_trf_FF.spef
@@ -143,20 +147,22 @@ Notes on the timing models:
 - The constraints have no driving cell, because write_timing_model counts the clock port's driving cell into every arc (about 25 ps on ASAP7), which would make hold at the level above look better than flat timing does.
 - The models carry no derate, uncertainty or external delay. The level above applies its own.
 - scan_en has its arcs in the functional model, so the level above must hold it low by case analysis there. test_mode is held low in the model and has no arc.
-- The model's arcs to the outputs, from the clocks and from the resets, hold the latest arrival only, so hold at a register that a block output reaches is judged from the late arrival, which is optimistic. The model also leaves out the delay that the outside load adds through the wire from the last buffer to the pin, so its output setup is slightly optimistic too.
+- write_timing_model builds the arcs to the outputs, from the clocks and from the resets, from the latest arrival only. Read for hold, such an arc would judge a register that a block output reaches from the late arrival, which is optimistic. The level above therefore reads the model with ``read_liberty -max`` and the hold view with ``read_liberty -min``.
+- The model leaves out the delay that the outside load adds through the wire from the last buffer to the pin, so its output setup is slightly optimistic and the hold view's output hold slightly pessimistic.
 - The fakeram7_64x256 macros have a typical view only, so the SS and FF models of every path through a macro are estimates.
 - ASAP7 ships one set of extraction rules, so the three SPEF files carry the same resistance and capacitance.
 
 The read-back compares the LEF's size and every pin's direction, layer and shape with the database, checks that each supply pin shape is M9 metal of its rail and that every sign-off feed point lies on one, and checks the obstructions on M1 to M9. A trial top then routes one net to the first pin of each edge and layer (scripts/check_lef_access.tcl). The read-back then times the block with its own SPEF and the wrapped timing model under the same plain constraints (zero external delays, 10 fF loads, no derate) and lists every port whose worst setup or hold slack differs between the two, in build/views/work/differences_CORNER.txt. A difference beyond 5 ps fails the target.
 
-The views have been read back only on run r29's tree database, with parasitics estimated from placement, so these figures are estimates. The LEF agreed with the database in every pin, and the trial top routed its eight nets without a violation. Every input agreed within 0.01 ps at every corner, and the resets within 6 ps. The outputs did not (model slack less block slack):
+The views have been read back only on tree databases, with parasitics estimated from placement, so these figures are estimates. On run r29's tree database the LEF agreed with the database in every pin, and the trial top routed its eight nets without a violation. Every input agreed within 0.01 ps at every corner, and the resets within 6 ps. On run r42's tree database, with the hold views, the outputs compare as below (view slack less block slack):
 
 ==========================================  ==================  ==================  ==================
 Outputs                                     SS                  TT                  FF
 ==========================================  ==================  ==================  ==================
-512-bit buses, hold                         +21.1 to +30.3 ps   +11.6 to +23.0 ps   +5.9 to +19.3 ps
-AXI4-Lite ready and valid outputs, hold     +76.0 to +79.2 ps   +50.9 to +52.9 ps   +32.3 to +33.8 ps
-every output, setup                         -0.7 to +10.1 ps    +0.2 to +12.0 ps    +0.2 to +13.3 ps
+AXI4-Lite ready and valid, hold             +0.06 to +0.30 ps   -2.11 to -1.92 ps   -3.89 to -3.68 ps
+512-bit buses, hold                         -4.18 to -0.05 ps   -5.74 to -0.15 ps   -7.60 to -0.21 ps
+l2_st_valid, hold                           -9.97 ps            -11.79 ps           -13.04 ps
+port slacks differing by more than 5 ps     9                   21                  31
 ==========================================  ==================  ==================  ==================
 
-The hold of every other output is optimistic by less than at the AXI4-Lite outputs, except at l2_st_valid, pt_out_valid, l2_ld_ready and me_res_credit, where the model's hold is pessimistic by up to 8.9 ps (l2_st_valid at FF). Until the model carries the early arrival at the outputs, the level above must time hold at the registers behind the block's outputs flat, from the netlist and SPEF, or with a margin of the listed difference.
+Without the hold view, the model's output hold on the same database was up to 48.3 ps optimistic at SS (the AXI4-Lite outputs) and 28.5 ps on the 512-bit buses. With it, no output's hold is optimistic by more than 0.30 ps. The differences over 5 ps are the output wire that the model leaves out, pessimistic for hold and optimistic for setup, and they fail the read-back's 5 ps bound, so the views row stays open in the pending list. Until the views are read back on a final database, the level above should time the block's outputs flat from the netlist and SPEF, or keep a margin of the listed difference.

@@ -13,24 +13,34 @@ Estimates
   estimate.
 - Power under the power virus counts 7 mW per macro on top of its Liberty figure, as the specification asks. The
   static drop scales linearly with it, so 2.4% at sign-off power is the 3% limit at 1.25 times that power.
-- The hand-off timing models are written from the routed database at one corner per session, but their arcs to the
-  outputs carry the late arrival only (``runs/records/views.rst``).
+- The hand-off timing models are written at one corner per session, with a hold view beside each whose output arcs
+  carry the early arrival. Both have been read back only on tree databases with placement parasitics, where the
+  outputs differ from the block by up to 13.04 ps (``runs/records/views.rst``).
 
 Open at the block
 -----------------
 
-The rows of ``signoff/pending`` after run r39, the latest whole sign-off (``runs/records/r39_tree_constraints_eco.rst``):
+The rows of ``signoff/pending`` come from run r39, the latest whole sign-off
+(``runs/records/r39_tree_constraints_eco.rst``). The release run r42 of commit 89eb72b, which carries the fixes named
+below, was stopped in its routed ECO, whose route of 11,060 changed nets restarted twice on pins without an access
+point (``runs/records/r42_release_run.rst``). No final database of that commit exists, and 1.0 is not tagged.
 
 - slack: setup -66.9 ps at SS (130 endpoints) behind u_array3.issue_index[0]'s select tree, which the routed ECO sized
   up on placement estimates; commit 4fe0620 repairs setup at global route to 50 ps of margin (r40: -10.5 ps before
   its ECO) and keeps the ECO to threshold and pin swaps. Hold passes at every corner.
-- clocks: clk_core's port skew 65.2 ps at SS against 50 ps (u_array3.read_data[259]); clock slew at TT passes.
+- clocks: clk_core's port skew 65.2 ps at SS against 50 ps (u_array3.read_data[259]), all eight registers over the
+  limit being scan chain heads; commit 8f631e1 starts each chain at its flop nearest the mean, not yet through
+  sign-off. Clock slew at TT passes.
 - electrical: 86 pins over the slew limit at SS after the ECO's route (0.423 ns at worst); commit 68cd343 keeps 20%
   of the limit back in the ECO's repair, without a run yet.
 - placed_instances: 79,130 placed cells in r39's final database against the corrected plan of about 75,000, 8,548
   hold buffers at the tree (5,344 on the 512-bit input buses' minimum input delay of 0) and 2,381 in the ECO.
-- clock_arrival: passes on r39's tree database by hand; not yet run by ``make signoff`` on a design built with it.
-- views: the timing models' output arcs hold the late arrival only.
+- clock_arrival: passes on r42's tree database at SS and FF; not yet run by ``make signoff`` on a design that
+  reached sign-off.
+- views: the read-back fails by up to 13.04 ps on the outputs (the output wire that the model leaves out), on a tree
+  database.
+- The routed ECO is the stage that keeps the block from a final database: on r42 it inserted 2,706 hold buffers and
+  834 slew buffers, and its route stopped twice on pins without an access point, at about 40 minutes a restart.
 
 Routing, DRC, the GDS's connectivity and the static drop (VDD 1.96%, VSS 1.94% against 2.4%, r39) pass.
 
@@ -39,8 +49,9 @@ What the level above must do
 
 - Balance its registers at the block's ports to the block's clock pin arrival plus the insertion delay that the
   integration note gives for each corner.
-- Time hold into the block's neighbours flat, from the netlist and the SPEF of each corner, and not from the timing
-  models' output arcs.
+- Read each corner's timing model with ``read_liberty -max`` and its hold view with ``read_liberty -min``, and until
+  the views are read back on a final database, time hold into the block's neighbours flat from the netlist and the
+  SPEF of each corner, or keep the listed margin.
 - Route nothing on M8 or M9 over the block, and nothing over it on M1 to M7 except through the LEF's pins.
 - Deliver clk_core and aclk with rising edges aligned at the pins, and both resets asserted and released
   synchronously on their own clocks, within the input delays of the integration note.

@@ -47,12 +47,56 @@ setup violation after them::
 The changed nets had no wires left when the incremental global route closed, so FLW-0994 found none to remove. The
 first pass of the route among the kept wires left 80,322 violations, nearly twice the 43,503 of the whole block's
 first pass.
-The first attempt fell to 18,873 violations after one iteration, and in the second the router stopped on a pin
-without an access point, which the stage handles as it was written to (commit 89eb72b)::
+The first attempt fell to 18,873 violations after one iteration. In the second iteration, 60% through, the router
+stopped on a pin without an access point, and the stage removed that net's wire and began again, as it was written to
+do (commit 89eb72b). The second attempt began at 96,900 violations, fell to 35,336, and stopped the same way in its
+second iteration on another pin::
 
     [ERROR DRT-1231] Pin u_array1.issue_data\[204\]$_DFF_P_/SE does not have access point
     [INFO FLW-0986] ECO: wire of net25230 removed for u_array1.issue_data\[204\]$_DFF_P_/SE, which has no access point.
     [INFO FLW-0996] ECO: detailed route, attempt 2 (changed nets).
+    [ERROR DRT-1231] Pin u_result_port.g_entry\[2\].stored_data\[228\]$_DFF_P_/D does not have access point
+    [INFO FLW-0986] ECO: wire of u_result_port.in_data\[228\] removed for u_result_port.g_entry\[2\].stored_data\[228\]$_DFF_P_/D, which has no access point.
+    [INFO FLW-0996] ECO: detailed route, attempt 3 (changed nets).
 
-The second attempt starts again from the state after the incremental global route, since the stopped route wrote no
-wires.
+Both nets still had their wires, so neither was among the nets that the ECO changed (a scan enable branch and a
+result port input). Each stop cost about 40 minutes on this machine, since the router writes nothing back when it
+stops, and the next attempt routes every changed net from the start.
+
+The run was stopped at 23:41, in the third attempt, when it could no longer reach sign-off and the views before this
+work had to land. It has no final database, sign-off, IR map, scan shift simulation of the final netlist or views,
+and 1.0 is not tagged.
+
+Own checks on r42's stages
+--------------------------
+
+The checks that do not need the final database were run by ``make reset-x check-clock NUM_CORES=1`` in a clone of
+commit ad0d8e9 (which differs from 89eb72b only in the views scripts and the run records) with r42's stages copied
+in, while the ECO routed. The stage cache kept every stage::
+
+    RESET X PASS: 12 control outputs known for 64 cycles after release
+    check_clock_arrival: SS, 3880 port registers within +-30 ps of their clock's mean
+    check_clock_arrival: FF, 3880 port registers within +-30 ps of their clock's mean
+
+=========  ======  =========  =======  =======  =======  =============
+Clock      Corner  Registers  Min      Mean     Max      Skew
+=========  ======  =========  =======  =======  =======  =============
+clk_core   SS      17,159     397.9    414.5    443.5    45.6 ps
+aclk       SS      67         416.2    420.6    422.1    5.9 ps
+clk_core   FF      17,159     248.1    268.2    302.9    54.8 ps
+aclk       FF      67         248.3    251.9    255.3    7.0 ps
+=========  ======  =========  =======  =======  =======  =============
+
+These arrivals are on the tree database with placement parasitics (clock wires on M5), and the macro clock pins rest
+on the typical-only view, so they are estimates of the insertion delay.
+
+What the ECO needs next
+-----------------------
+
+- Hold is repaired at the tree on placement parasitics only, and the extraction before the ECO found 2,180 endpoints
+  under the margin (worst -82.2 ps), so the ECO inserted 2,706 hold buffers and touched 11,060 nets. Repair of hold
+  at global route, where the parasitics are nearer the extracted ones, would move most of them into the main detailed
+  route, which converged in 7 iterations.
+- A pin without an access point is met only in the router's second iteration, after some 40 minutes. The pins can be
+  looked for before the route, with the router's pin access on the ECO's database, and their nets' wires removed
+  at once (probe below).

@@ -8,7 +8,7 @@ The RTL is frozen at commit 3e599b4, with the outline and bump landing points in
 
 ## Targets and results
 
-The layout figures below come from run r39 (commit 5f480c0, its routed ECO with the flow files of 7d0484e), the latest run that reached the whole sign-off, unless a row names another. Run r40, a clean build of commit 393a709 through the detailed route with the ECO of commit 68cd343, was stopped in its ECO's route (`runs/records/r40_release_run.rst`); run r41, the release run of commit 6b6ea90 from a clean checkout, was in its ECO's route when this work landed (`runs/records/r41_scan_chain_heads.rst`).
+The layout figures below come from run r39 (commit 5f480c0, its routed ECO with the flow files of 7d0484e), the latest run that reached the whole sign-off, unless a row names another. The release run r42, `make signoff` from a clean clone of commit 89eb72b with an empty build and an empty HOME, reached the routed ECO with no global-route overflow and a detailed route without violations, and was stopped in the ECO's route, which restarted twice on pins without an access point (`runs/records/r42_release_run.rst`). No commit after r39 has a final database, so release 1.0 is not tagged.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The layout figures below come from run r39 (commit 5f480c0, its routed ECO with 
 | final netlist | equal to the RTL | equivalence with the synthesized netlist and the RTL proved on the netlist as the flow writes it | sign-off, r39 |
 | routing | signals M2 to M7, no overflow | global route after the tree without overflow (38.59% of the resources); r40: none either (38.61%) | r39, r40 |
 | detailed routing | no violation | 0 after 23 iterations in r39 and 0 again after its ECO's whole-block route; r40: 0 after 13 iterations; routing, DRC and the GDS's connectivity pass in sign-off | r39, r40 |
-| clk_core after the tree | port registers within 30 ps of the mean | all 3,849 within 30 ps at SS and FF (own check on r39's tree database, run by hand); sign-off's port skew on the routed database 65.2 ps at SS, 59.0 ps at TT and 54.0 ps at FF against 50 ps (8, 3 and 1 of 3,828 port registers, u_array3.read_data[259] latest) | r39 |
+| clk_core after the tree | port registers within 30 ps of the mean | all 3,880 within 30 ps at SS and FF, scan chain heads included (own check, `make check-clock` on r42's tree database); r39's tree: all 3,849 within 30 ps without the heads; sign-off's port skew on the routed database 65.2 ps at SS, 59.0 ps at TT and 54.0 ps at FF against 50 ps (8, 3 and 1 of 3,828 port registers, u_array3.read_data[259] latest) | r39 |
 | clock slew | at most 60 ps at TT | 57.6 ps (r38: 68.9 ps, before the far-sink rule) | sign-off, r39 |
 | setup at SS | no negative slack | r39: -15.2 ps at global route, -68.4 ps extracted before the routed ECO, -66.9 ps after it and in sign-off (130 endpoints, -2.80 ns), behind a select tree that the ECO sized up on placement estimates; TT +120.6 ps, FF +163.1 ps. r40, with setup repaired to 50 ps of margin at global route: +13.2 ps at global route and -10.5 ps extracted before its ECO (TNS -14.9 ps) | r39, r40 |
 | hold at SS, TT and FF | no negative slack | met in sign-off at every corner: +16.5 ps at SS, +14.0 ps at TT, +0.2 ps at FF (r38: -13.9 ps at FF), with the ECO reading the project's constraints on its own extraction | sign-off, r39 |
@@ -40,7 +40,7 @@ Closed:
 
 - the specification (`doc/spec.rst`), the interface note (`doc/interface.rst`) and the design review table (`doc/design_review.rst`);
 - the full-size RTL, frozen, with the self-checking bench, its reference model and the two Murphi models;
-- constraints for the func and shift modes, the ORFS flow with the project's hooks, and CI with coverage, mutants and the scan shift simulation of the placed netlist (9 minutes 53 seconds for `.ci/run` on a fresh clone of commit 393a709 with an empty HOME, `NUM_CORES=4` and `FUNCTION_CORES=2`, beside a flow run);
+- constraints for the func and shift modes, the ORFS flow with the project's hooks, and CI with coverage, mutants and the scan shift simulation of the placed netlist (23 minutes 9 seconds for `.ci/run` on a fresh clone of commit ad0d8e9 with an empty HOME and its defaults, `NUM_CORES=8` and `FUNCTION_CORES=2`, on the machine of run r42, which runs the flow at about half the speed of earlier ones; 9 minutes 53 seconds for commit 393a709 on the earlier machine);
 - the floorplan: the crossbar merged by macro column (r14), port registers on the macro rows' inner edges (r17), pair channels of 34 um and a blocked gap of 14 um (r29), and the grid's M5 pairs off the macro pin edges (r35, r38);
 - global route without overflow and detailed route without violations at full size, also after the routed ECO, which routes the whole block again from its guides (r35 to r40);
 - routing, DRC, the GDS's connectivity, the final netlist's equivalence, gate-level simulation and the static drop pass in sign-off (r38, r39);
@@ -51,11 +51,12 @@ Closed:
 Open:
 
 - setup at SS (r39: -66.9 ps, 130 endpoints): commit 4fe0620 repairs setup at global route to 50 ps of margin and keeps the ECO to threshold and pin swaps; r40 reads -10.5 ps before its ECO, but has not reached sign-off;
-- clk_core's port skew after routing (r39: 65.2 ps at SS against 50 ps): the eight port registers over the limit at SS are all scan chain heads, which scan_in reaches in the func mode and which the scan order put at the latest flop of each chain; the own window check left them out. The commit after 6b6ea90 starts each chain at its flop nearest the mean (-3.1 to +5.7 ps at SS at the tree stage, run r41t) and counts the heads in the own check; not yet through sign-off (`runs/records/r41_scan_chain_heads.rst`);
+- clk_core's port skew after routing (r39: 65.2 ps at SS against 50 ps): the eight port registers over the limit at SS are all scan chain heads, which scan_in reaches in the func mode and which the scan order put at the latest flop of each chain; the own window check left them out. Commit 8f631e1 starts each chain at its flop nearest the mean (-3.1 to +5.7 ps at SS at the tree stage, run r41t) and counts the heads in the own check; not yet through sign-off (`runs/records/r41_scan_chain_heads.rst`);
 - slew on 86 pins at SS after the ECO's route (0.423 ns at worst against 0.32 ns): commit 68cd343 repairs slew in the ECO with 20% kept back, not yet through a run;
-- the own checks of `make signoff` (scan shift, four-state reset, clock arrival, cells) did not run on r39's build, since its scan-sim step restored the stages on flow files edited meanwhile and began to rebuild them; scripts/check_clock_arrival.tcl passed on r39's tree database by hand;
-- hand-off views: the timing models' arcs to the outputs hold the late arrival only (`signoff/pending`, `runs/records/views.rst`);
-- release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38; the release run r41 of commit 6b6ea90 was in its ECO's route (61 violations after 15 iterations) when this work landed.
+- the own checks of `make signoff` (scan shift, four-state reset, clock arrival, cells) did not run on r39's build, since its scan-sim step restored the stages on flow files edited meanwhile and began to rebuild them; on r42's stages the four-state reset simulation and the clock arrival check at SS and FF pass, and the scan shift and cell checks wait for a final database;
+- hand-off views: each timing model now has a hold view whose output arcs carry the early arrival (commit 0242dbb); read back on r42's tree database with placement parasitics, the outputs still differ from the block by up to 13.04 ps against 5 ps, the wire from the last buffer to the pin that the model leaves out (`signoff/pending`, `runs/records/views.rst`);
+- the routed ECO's route: on r42 it had 11,060 changed nets (2,706 hold buffers and 834 slew buffers), and the router stopped twice in its second iteration on a pin without an access point, on nets that the ECO had not changed, at about 40 minutes a restart on this machine;
+- release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38; the release run r42 of commit 89eb72b was stopped in its ECO's route.
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
 
