@@ -450,13 +450,13 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - release run of 6b6ea90; no final database at landing
    * - r42
      - 89eb72b from a clean clone, an empty build and an empty HOME, 14 threads
-     - make signoff; in the ECO's route when this row was written
+     - make signoff; stopped in the ECO's route (third attempt) to land
      - +34.9 at global route (50 ps margin); -30.0 extracted before the ECO; no setup violation after its repair
      - n/a
      - -82.2 before the ECO; 2,706 hold buffers in it
      - 0
-     - 0 after 7 iterations; ECO route: 80,322 after its first pass, restarted once on DRT-1231
-     - release run of 89eb72b; 8,609 hold buffers at the tree, 834 slew buffers in the ECO
+     - 0 after 7 iterations; ECO route: 80,322 after its first pass, 18,873 after one iteration, restarted twice on DRT-1231
+     - release run of 89eb72b; 8,609 hold buffers at the tree, 2,706 hold and 834 slew buffers in the ECO; no final database
 
 Records
 -------
