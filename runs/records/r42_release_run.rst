@@ -90,13 +90,33 @@ aclk       FF      67         248.3    251.9    255.3    7.0 ps
 These arrivals are on the tree database with placement parasitics (clock wires on M5), and the macro clock pins rest
 on the typical-only view, so they are estimates of the insertion delay.
 
+Probe: pin access before the ECO's route
+---------------------------------------
+
+To see whether the pins that stop the router can be found before it starts, the ECO was run again in a clone of
+commit ad0d8e9 on r42's routed database and its extraction, up to the detailed route, and that database written out.
+The repair repeated r42's exactly (740 slew violations, 834 buffers, 2,180 hold endpoints, 2,706 hold buffers,
+11,060 nets to route again). The router's own pin access (``pin_access`` with ``set_routing_layers -signal M2-M7``,
+8 threads, about 15 minutes) was then run on it, and every signal pin of a standard cell was checked for a preferred
+access point::
+
+    PROBE: u_array1.issue_data\[204\]$_DFF_P_/SE net net25230 changed 0 pref 1 status PLACED master SDFHx1_ASAP7_75t_L
+    PROBE: u_result_port.g_entry\[2\].stored_data\[228\]$_DFF_P_/D net u_result_port.in_data\[228\] changed 0 pref 1 status PLACED master SDFHx1_ASAP7_75t_L
+    PROBE: 0 signal pins without a preferred access point, 0 on changed nets
+
+Both pins that stopped r42's route have an access point before the route, and no standard cell pin lacks one, so the
+pins cannot be found this way. The access point is lost during the route itself, most likely when the second
+iteration rips up kept nets around the violations. Within 1.5 um of each register, in its row and the rows beside it,
+lie 5 and 9 cells on changed nets. The probe scripts were not kept in the repository.
+
 What the ECO needs next
 -----------------------
 
-- Hold is repaired at the tree on placement parasitics only, and the extraction before the ECO found 2,180 endpoints
-  under the margin (worst -82.2 ps), so the ECO inserted 2,706 hold buffers and touched 11,060 nets. Repair of hold
-  at global route, where the parasitics are nearer the extracted ones, would move most of them into the main detailed
-  route, which converged in 7 iterations.
-- A pin without an access point is met only in the router's second iteration, after some 40 minutes. The pins can be
-  looked for before the route, with the router's pin access on the ECO's database, and their nets' wires removed
-  at once (probe below).
+- The route of the changed nets restarts from the beginning after each DRT-1231, and on this machine a restart costs
+  about 40 minutes. Routing the changed nets in a first attempt of one or two iterations, and removing the wires of
+  every net that the rip-up may reach (the nets of the cells beside a changed cell) before the long attempt, would
+  bound that cost; neither has been tried.
+- The ECO's 2,706 hold buffers make most of its 11,060 changed nets. Hold repair at global route was tried in r29 and
+  was far too slow (about 13 endpoints a minute, ``flow/grt_layers.tcl``), so the count has to come down at the tree
+  stage, whose hold repair runs on placement parasitics with a 10 ps margin while the extraction before the ECO reads
+  the worst hold at -82.2 ps.
