@@ -119,10 +119,10 @@ foreach name $wired_before {
   }
 }
 # Their wires are left in place until the incremental global route has closed, and every signal wire goes after it
-# (FULL REROUTE below). With the changed nets' wires removed ahead of -end_incremental, as up to commit 0ff4444, that
-# route sent select nets of wide fan-out on detours: on r38's database _23592_'s guides grew from 7.4 to 78.1 um tall
-# and _21499_'s from 14.8 to 119.1 um, and setup at SS fell from -75.3 to -275.2 ps after the ECO. Routed the same way
-# with the wires left in place, their guides were 8.0 and 12.5 um tall (probes in run r38e).
+# (REROUTE FROM THE GUIDES below). With the changed nets' wires removed ahead of -end_incremental, as up to commit
+# 0ff4444, that route sent select nets of wide fan-out on detours: on r38's database _23592_'s guides grew from 7.4 to
+# 78.1 um tall and _21499_'s from 14.8 to 119.1 um, and setup at SS fell from -75.3 to -275.2 ps after the ECO. Routed
+# the same way with the wires left in place, their guides were 8.0 and 12.5 um tall (probes in run r38e).
 set handle [open $reports/5_4_eco_nets.txt w]
 puts $handle [join [lsort [dict keys $dirty]] \n]
 close $handle
@@ -133,15 +133,15 @@ utl::info FLW 984 "ECO: $changed_cells cells new, moved or resized; [dict size $
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_congestion.rpt
 
 # REROUTE FROM THE GUIDES
-# The changed nets lose their wires and are routed again among the kept wires of every other net, from the guides
-# that the incremental global route made for them. Until commit d931e9e every signal wire was removed and the whole
-# block routed again (run r36), since in run r35 the changed nets alone left one to three M6 violations beside the
-# macro grid's via stacks at the pin edges, stacks that commit bc1cbe7 moved 2.97 um inside the edges. That whole-block
-# route took 14 iterations in r39 but was still at 61 violations after 15 iterations and some two hours in r41, with
-# 6,750 changed nets. Where routing the changed nets leaves violations, the nets that the report names lose their
-# wires too and are routed once more; where that still leaves violations, every signal wire is removed and the whole
-# block is routed from its guides, without a bound, as before. A net of two pins or more without a guide could not
-# be routed, so it stops the stage here.
+# Every signal wire is removed and the whole block is routed again from its guides: the changed nets from the guides
+# that the incremental global route made for them, every other net from the flow's global route. Routing the changed
+# nets alone among the kept wires (commit 89eb72b) cost more than this on r42's database: its 11,060 changed nets
+# began at 80,322 violations after the first pass, against 43,503 for the flow's own route of the whole block, and
+# the router stopped twice in its second iteration on a pin without an access point (DRT-1231) on nets that the ECO
+# had not touched, 40 minutes into each attempt. Pin access found an access point for both pins beforehand, so the
+# stop could not be foreseen (run r42). The whole-block route from these guides ended at 0 violations in r38 (first
+# attempt) and r39 (14 iterations). It runs to the flow's end iteration; a net of two pins or more without a guide
+# could not be routed, so it stops the stage here.
 if {[info exists ::env(CHECK_DAMAGE_GUIDES)]} {
   source $::env(CHECK_DAMAGE_GUIDES)
 }
@@ -155,28 +155,15 @@ foreach net [$block getNets] {
 if {[llength $guideless] > 0} {
   utl::error FLW 993 "ECO: [llength $guideless] nets have no guide, such as [lrange $guideless 0 4]."
 }
-set rerouted 0
-foreach name [dict keys $dirty] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
-  incr rerouted
+  incr removed
 }
-utl::info FLW 994 "ECO: $rerouted wires of changed nets removed; they are routed again among the kept wires."
-
-proc eco_remove_all_wires {block} {
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr removed
-  }
-  utl::info FLW 995 "ECO: $removed signal wires removed; the whole block is routed again from its guides."
-}
+utl::info FLW 995 "ECO: $removed signal wires removed; the whole block is routed again from its guides."
 
 # DETAILED ROUTE
-# A pin that the router finds without an access point (DRT-1231) stops it, on nets that the ECO did not
-# touch too. Those nets lose their wires as well and the route is run again.
 set arguments {}
 foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
                          VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
@@ -187,82 +174,12 @@ foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -o
   }
 }
 set drc_report $reports/5_4_eco_drc.rpt
-set route_log $reports/5_4_eco_route.log
-# Routes of the changed nets (and of the nets that a violation names) stop after route_bound iterations, in place of
-# the flow's end iteration: r35's route of the changed nets was down to one violation from its 8th iteration and held
-# it to the router's end. The whole-block route runs to the flow's end iteration.
-set route_bound 20
+file delete -force $drc_report
 if {[info exists ::env(CHECK_DAMAGE)]} {
   source $::env(CHECK_DAMAGE)
 }
-set whole_block 0
-set targeted 0
-set last_attempt 6
-for {set attempt 1} {1} {incr attempt} {
-  file delete -force $drc_report
-  utl::teeFileBegin $route_log
-  set attempt_arguments $arguments
-  if {!$whole_block} {
-    set end [lsearch -exact $attempt_arguments -droute_end_iter]
-    if {$end >= 0} {
-      set attempt_arguments [lreplace $attempt_arguments $end [expr {$end + 1}]]
-    }
-    lappend attempt_arguments -droute_end_iter $route_bound
-  }
-  utl::info FLW 996 "ECO: detailed route, attempt $attempt ([expr {$whole_block ? {whole block} : {changed nets}}])."
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$attempt_arguments} message]
-  utl::teeFileEnd
-  # Each attempt's report is kept, since the next attempt writes the report again.
-  if {[file readable $drc_report]} {
-    file copy -force $drc_report $reports/5_4_eco_drc_attempt$attempt.rpt
-  }
-  if {$attempt == $last_attempt} break
-  if {!$failed} {
-    if {![file readable $drc_report]} break
-    set handle [open $drc_report]
-    set report [read $handle]
-    close $handle
-    if {[regexp -all {violation type} $report] == 0} break
-    # After the whole-block route there is nothing left to try.
-    if {$whole_block} break
-    # A violation that the route of the changed nets keeps is routed once more, with the wires of the signal nets
-    # named in the report removed; on a second such miss the whole block is routed again.
-    set removed 0
-    if {$targeted == 0} {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        utl::info FLW 992 "ECO: wire of [$net getName] removed, since the route left a violation on it."
-        odb::dbWire_destroy [$net getWire]
-        incr removed
-      }
-    }
-    incr targeted
-    if {$removed == 0} {
-      eco_remove_all_wires $block
-      set whole_block 1
-    }
-    continue
-  }
-  set handle [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {[llength $pins] == 0} {
-    utl::error FLW 985 "ECO: detailed route failed ($message)."
-  }
-  foreach {line name} $pins {
-    set pin [$block findITerm $name]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getWire] eq "NULL"} continue
-    utl::info FLW 986 "ECO: wire of [[$pin getNet] getName] removed for $name, which has no access point."
-    odb::dbWire_destroy [[$pin getNet] getWire]
-  }
-}
-if {$failed} {
-  utl::error FLW 985 "ECO: detailed route failed ($message)."
-}
+utl::info FLW 996 "ECO: detailed route of the whole block."
+detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
 
 # ROUTE CHECKS
 if {![file readable $drc_report]} {
