@@ -60,16 +60,25 @@ aclk must be clk_core divided by two outside the block, with their rising edges 
 
 Port budgets count from the mean clock arrival at the block's port registers, not from the clock pin. The level above balances its own registers at these ports to the block's clock pin arrival plus the block's insertion delay. The insertion delay is the mean arrival of the rising edge at the registers, counted from the clock pin.
 
-=========  ======  ==============================================  ==============================================
-Clock      Corner  Insertion delay, r42 tree stage (estimate)      Spread of the register arrivals
-=========  ======  ==============================================  ==============================================
-clk_core   SS      414.5 ps                                        397.9 to 443.5 ps over 17,159 registers
-aclk       SS      420.6 ps                                        416.2 to 422.1 ps over 67 registers
-clk_core   FF      268.2 ps                                        248.1 to 302.9 ps
-aclk       FF      251.9 ps                                        248.3 to 255.3 ps
-=========  ======  ==============================================  ==============================================
+=========  ======  ==========================  ==========================  ==========================================
+Clock      Corner  r42 tree stage (estimate)   r42n extracted (estimate)   Spread of the arrivals, r42n extracted
+=========  ======  ==========================  ==========================  ==========================================
+clk_core   SS      414.5 ps                    443.0 ps                    393.5 to 551.6 ps over 17,159 registers
+aclk       SS      420.6 ps                    413.7 ps                    411.2 to 415.3 ps over 67 registers
+clk_core   FF      268.2 ps                    291.2 ps                    245.3 to 382.9 ps
+aclk       FF      251.9 ps                    247.2 ps                    245.1 to 250.5 ps
+=========  ======  ==========================  ==========================  ==========================================
 
-These are the mean arrivals on r42's tree database with placement parasitics (clock wires on M5), written by ``make check-clock`` (``runs/records/r42_release_run.rst``). No run of the present commit has reached a final database, so no extracted figure exists yet. In r39, routing and extraction made the latest chain head 36 ps later than at the tree stage. The timing models carry the insertion delay at every corner in their arcs, and ``make views`` prints it for each corner in the log of each model. TT lies between the two corners.
+The tree stage's figures are the mean arrivals on r42's tree database with placement parasitics (clock wires on M5),
+written by ``make check-clock`` (``runs/records/r42_release_run.rst``). The extracted ones are the same check on r42's
+routed database finished without the routed ECO (run r42n), with the flow's final extraction read in place of the
+estimate (``runs/records/r43_release_run.rst``); they count the clock port's driving cell, and the views, written
+without it, give 407.8 ps for clk_core at SS. The extraction spreads clk_core's registers over 158 ps at SS: operand
+port B's registers arrive up to 88.5 ps after the mean, behind a long branch wire that the tree timed on its estimate.
+This is open at the block (``signoff/pending``, clock_arrival). Until it is closed, the level above must take the
+insertion delay from the views of the delivered database, port group by port group, not from this table. No
+database of the present commit has been signed off. The timing models carry the insertion delay at every corner in
+their arcs, and ``make views`` prints it for each corner in the log of each model. TT lies between the two corners.
 
 Resets
 ------
@@ -148,13 +157,13 @@ Notes on the timing models:
 - The models carry no derate, uncertainty or external delay. The level above applies its own.
 - scan_en has its arcs in the functional model, so the level above must hold it low by case analysis there. test_mode is held low in the model and has no arc.
 - write_timing_model builds the arcs to the outputs, from the clocks and from the resets, from the latest arrival only. Read for hold, such an arc would judge a register that a block output reaches from the late arrival, which is optimistic. The level above therefore reads the model with ``read_liberty -max`` and the hold view with ``read_liberty -min``.
-- The model leaves out the delay that the outside load adds through the wire from the last buffer to the pin, so its output setup is slightly optimistic and the hold view's output hold slightly pessimistic.
+- The model leaves out the delay that the outside load adds through the wire from the last buffer to the pin, so its output setup is optimistic and the hold view's output hold pessimistic, by up to 8.68, 10.67 and 12.39 ps at SS, TT and FF on a routed database (run r42n).
 - The fakeram7_64x256 macros have a typical view only, so the SS and FF models of every path through a macro are estimates.
 - ASAP7 ships one set of extraction rules, so the three SPEF files carry the same resistance and capacitance.
 
 The read-back compares the LEF's size and every pin's direction, layer and shape with the database, checks that each supply pin shape is M9 metal of its rail and that every sign-off feed point lies on one, and checks the obstructions on M1 to M9. A trial top then routes one net to the first pin of each edge and layer (scripts/check_lef_access.tcl). The read-back then times the block with its own SPEF and the wrapped timing model under the same plain constraints (zero external delays, 10 fF loads, no derate) and lists every port whose worst setup or hold slack differs between the two, in build/views/work/differences_CORNER.txt. A difference beyond 5 ps fails the target.
 
-The views have been read back only on tree databases, with parasitics estimated from placement, so these figures are estimates. On run r29's tree database the LEF agreed with the database in every pin, and the trial top routed its eight nets without a violation. Every input agreed within 0.01 ps at every corner, and the resets within 6 ps. On run r42's tree database, with the hold views, the outputs compare as below (view slack less block slack):
+The views were read back on tree databases, with parasitics estimated from placement, and once on a routed database with its extraction (run r42n, r42's routed database without the routed ECO); all these figures are estimates. On run r29's tree database the LEF agreed with the database in every pin, and the trial top routed its eight nets without a violation. Every input agreed within 0.01 ps at every corner, and the resets within 6 ps. On run r42's tree database, with the hold views, the outputs compare as below (view slack less block slack):
 
 ==========================================  ==================  ==================  ==================
 Outputs                                     SS                  TT                  FF
@@ -166,3 +175,20 @@ port slacks differing by more than 5 ps     9                   21              
 ==========================================  ==================  ==================  ==================
 
 Without the hold view, the model's output hold on the same database was up to 48.3 ps optimistic at SS (the AXI4-Lite outputs) and 28.5 ps on the 512-bit buses. With it, no output's hold is optimistic by more than 0.30 ps. The differences over 5 ps are the output wire that the model leaves out, pessimistic for hold and optimistic for setup, and they fail the read-back's 5 ps bound, so the views row stays open in the pending list. Until the views are read back on a final database, the level above should time the block's outputs flat from the netlist and SPEF, or keep a margin of the listed difference.
+
+On run r42n's routed database, each corner with its own extraction, the LEF read-back and the trial top passed again, and the port timing compares as below (view slack less block slack; ``runs/records/r43_release_run.rst``):
+
+==========================================  ==================  ==================  ==================
+Ports                                       SS                  TT                  FF
+==========================================  ==================  ==================  ==================
+me_opa_data, setup                          +1.85 to +8.68 ps   +1.76 to +9.84 ps   +1.55 to +11.79 ps
+l2_st_data, setup                           +2.21 to +6.71 ps   +1.86 to +6.74 ps   +1.60 to +8.01 ps
+me_opb_data, setup                          +1.55 to +6.00 ps   +1.83 to +6.01 ps   +1.58 to +7.17 ps
+pt_out_data, setup                          +0.33 to +0.97 ps   +0.33 to +0.97 ps   +0.33 to +0.96 ps
+inputs other than the resets                within 0.01 ps      within 0.01 ps      within 0.01 ps
+aresetn, setup                              +5.46 ps            +5.87 ps            +7.30 ps
+port slacks differing by more than 5 ps     233                 262                 945
+largest difference                          8.68 ps             10.67 ps            12.39 ps
+==========================================  ==================  ==================  ==================
+
+The outputs' hold differs by the same amounts with the opposite sign, so the hold view is pessimistic and safe. The setup side is optimistic: the level above must keep 9 ps at SS (11 ps at TT, 13 ps at FF) of margin on paths from the block's outputs, or time them flat, until the model carries the wire.

@@ -14,17 +14,25 @@ Estimates
 - Power under the power virus counts 7 mW per macro on top of its Liberty figure, as the specification asks. The
   static drop scales linearly with it, so 2.4% at sign-off power is the 3% limit at 1.25 times that power.
 - The hand-off timing models are written at one corner per session, with a hold view beside each whose output arcs
-  carry the early arrival. Both have been read back only on tree databases with placement parasitics, where the
-  outputs differ from the block by up to 13.04 ps (``runs/records/views.rst``).
+  carry the early arrival. Read back on r42n's routed database, the outputs differ from the block by up to 12.39 ps
+  at FF, optimistic for setup (``runs/records/r43_release_run.rst``).
 
 Open at the block
 -----------------
 
 The rows of ``signoff/pending`` come from run r39, the latest whole sign-off
-(``runs/records/r39_tree_constraints_eco.rst``). The release run r42 of commit 89eb72b, which carries the fixes named
-below, was stopped in its routed ECO, whose route of 11,060 changed nets restarted twice on pins without an access
-point (``runs/records/r42_release_run.rst``). No final database of that commit exists, and 1.0 is not tagged.
+(``runs/records/r39_tree_constraints_eco.rst``), with later figures where a row names them. The release runs r42
+(commit 89eb72b) and r43 (commit ba374f5, on r42's stages) were stopped in the routed ECO's route: r42's route of the
+changed nets among the kept wires restarted twice on pins without an access point, and r43's whole-block route fell
+from 70,705 violations to 1,489 after iteration 12 without ending (``runs/records/r43_release_run.rst``). No
+final database of either commit exists, and 1.0 is not tagged. r42's routed database finished without the ECO (r42n)
+served as a probe of sign-off's layout and timing checks and of the views.
 
+- clock tree on routed parasitics: on r42n's extraction clk_core's registers spread from 393.5 to 551.6 ps at SS,
+  against 397.9 to 443.5 ps on the tree stage's estimate, and 1,163 port registers lie outside 30 ps of the mean.
+  Operand port B's registers arrive up to 88.5 ps late, behind a balance buffer at the far end of a 114 um branch
+  wire that the tree timed on its M5 estimate. This spread makes most of the routed ECO's 2,706 hold buffers, and
+  through them the ECO's slow route. The fix belongs in the tree stage.
 - slack: setup -66.9 ps at SS (130 endpoints) behind u_array3.issue_index[0]'s select tree, which the routed ECO sized
   up on placement estimates; commit 4fe0620 repairs setup at global route to 50 ps of margin (r40: -10.5 ps before
   its ECO) and keeps the ECO to threshold and pin swaps. Hold passes at every corner.
@@ -35,14 +43,16 @@ point (``runs/records/r42_release_run.rst``). No final database of that commit e
   of the limit back in the ECO's repair, without a run yet.
 - placed_instances: 79,130 placed cells in r39's final database against the corrected plan of about 75,000, 8,548
   hold buffers at the tree (5,344 on the 512-bit input buses' minimum input delay of 0) and 2,381 in the ECO.
-- clock_arrival: passes on r42's tree database at SS and FF; not yet run by ``make signoff`` on a design that
+- clock_arrival: passes on r42's tree database at SS and FF, fails on r42n's extraction (1,163 port registers
+  outside 30 ps at SS, 1,150 at FF; see the clock tree above); not yet run by ``make signoff`` on a design that
   reached sign-off.
-- views: the read-back fails by up to 13.04 ps on the outputs (the output wire that the model leaves out), on a tree
-  database.
-- The routed ECO is the stage that keeps the block from a final database: on r42 it inserted 2,706 hold buffers and
-  834 slew buffers, and its route stopped twice on pins without an access point, at about 40 minutes a restart.
+- views: the read-back fails on the outputs by up to 8.68, 10.67 and 12.39 ps at SS, TT and FF on r42n's routed
+  database (the output wire that the model leaves out): output setup in the model is optimistic by that much.
+- The routed ECO is the stage that keeps the block from a final database: with r42's 2,706 hold buffers and 834 slew
+  buffers its route of the changed nets stopped on pins without an access point, and its whole-block route did not
+  converge within the session (r43).
 
-Routing, DRC, the GDS's connectivity and the static drop (VDD 1.96%, VSS 1.94% against 2.4%, r39) pass.
+Routing, DRC, the GDS's connectivity and the static drop (VDD 1.96%, VSS 1.94% against 2.4%, r39; the same on r42n) pass.
 
 What the level above must do
 ----------------------------

@@ -457,6 +457,24 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - 0
      - 0 after 7 iterations; ECO route: 80,322 after its first pass, 18,873 after one iteration, restarted twice on DRT-1231
      - release run of 89eb72b; 8,609 hold buffers at the tree, 2,706 hold and 834 slew buffers in the ECO; no final database
+   * - r42n
+     - r42's routed database finished without the ECO (do-finish do-gds, 2 threads) in a clone of ba374f5; sign-off's layout and timing checks as a probe (--only, -j 3)
+     - GDS; placement, grid, macros, power, parasitics, corners, IR and routing pass; slack and electrical fail, as before any ECO
+     - -30.0 at SS in sign-off (17 endpoints)
+     - -0.15
+     - -82.2 SS, -81.3 TT, -81.2 FF (1,163 endpoints at FF), scan hops into u_array3 worst
+     - 0
+     - routing passes in sign-off
+     - IR VDD 1.96%, VSS 1.94%; 313 slew pins at SS (0.413 ns)
+   * - r43
+     - ba374f5 clean clone with r42's build (the stage cache kept every stage to the detailed route), 14 threads
+     - make signoff; the ECO's whole-block route stopped at landing
+     - -30.0 extracted before the ECO (as r42); no setup violation after its repair
+     - n/a
+     - -82.2 before the ECO; 2,706 hold buffers in it
+     - 0 (incremental global route)
+     - ECO route: 70,705 after its first pass, 23,686 after iteration 1, 2,329 after iteration 10, 1,489 after iteration 12; still routing at landing
+     - 2,706 hold and 834 slew buffers in the ECO, as r42; no final database
 
 Records
 -------
@@ -495,4 +513,6 @@ Records
 - ``records/r41_scan_chain_heads.rst``: the cause of clk_core's port skew (chain heads), the scan order that starts
   each chain at the mean (r41t), and the release run r41 of commit 6b6ea90.
 - ``records/r42_release_run.rst``: the release run r42 of commit 89eb72b, stage by stage, and its sign-off.
+- ``records/r43_release_run.rst``: the ECO's whole-block route on r42's stages (r43), the hold misses before the ECO
+  by class, and sign-off's layout and timing checks on r42's routed database without the ECO (r42n).
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.

@@ -1,6 +1,7 @@
 # Usage: CTS_ODB=... CORNER=SS|FF openroad -exit -no_init scripts/check_clock_arrival.tcl
 # Paths count from the project root. SDC overrides the functional constraints, REPORT names a file for every port
-# register with its arrival, and WINDOW_PS (default 30) is the allowed distance from the clock's mean arrival.
+# register with its arrival, WINDOW_PS (default 30) is the allowed distance from the clock's mean arrival, and SPEF
+# names an extraction to read in place of the placement estimate (for a routed database).
 
 if {![info exists ::env(CTS_ODB)] || ![file readable $::env(CTS_ODB)]} {
   puts "FAIL: no database after the clock tree (CTS_ODB)"
@@ -61,7 +62,16 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $sdc_path
-estimate_parasitics -placement
+# SPEF names the extraction of a routed database, which is then read in place of the placement estimate.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  if {![file readable $::env(SPEF)]} {
+    puts "FAIL: cannot read $::env(SPEF)"
+    exit 1
+  }
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # CLOCK ARRIVAL AT THE REGISTERS
 # A register's arrival is midway between the early and the late arrival of the rising clock edge at its clock pin.

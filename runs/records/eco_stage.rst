@@ -59,12 +59,11 @@ The stage
   again are those whose pins changed, the nets of changed cells and the nets that the resizer left without wires.
   ``global_route -end_incremental`` gives them guides while every other net keeps its guides. Up to commit 0ff4444
   their remaining wires were destroyed ahead of it, which sent some of them on long detours (r38, record
-  ``r36_r38_eco_reroute_macro_grid.rst``); they now keep them until it has closed. Since commit 3986567 every signal
-  wire is then removed and the detailed route runs on the
-  whole block from those guides (see At size (r36)); before it, the other nets kept their wires. The detailed route
-  follows, with a stop on any violation (FLW-0988), on unrouted
-  nets (FLW-0989) or on a missing report (FLW-0987). Fill goes in last, and the result is written as
-  ``eco/5_route.odb``.
+  ``r36_r38_eco_reroute_macro_grid.rst``); they now keep them until it has closed. Then every signal wire is
+  removed and the detailed route runs on the whole block from those guides (commit 3986567, and again since commit
+  ba374f5; see At size (r36) and At size (r42)). The detailed route runs to the flow's end iteration, and the stage
+  stops on any violation (FLW-0988), on unrouted nets (FLW-0989) or on a missing report (FLW-0987). Fill goes in
+  last, and the result is written as ``eco/5_route.odb``.
 - ``flow/eco_extract.tcl`` again on the result, in the flow variant ``eco``.
 
 Finish runs in the variant ``eco`` by its steps (``do-finish do-gds``), because that variant holds no earlier stage,
@@ -73,9 +72,9 @@ GDS and netlist from there too. ``scripts/stage_cache.py`` knows the
 stage (inputs ``flow/eco*.tcl``) and the variant folder of eco and finish. The list of nets routed again goes to
 ``reports/.../base/5_4_eco_nets.txt``.
 
-A pin without an access point (DRT-1231) is handled as the kit's note advises. The pin is read from the route's own
-log, the wire of its net is destroyed and the route runs again, at most three times. This path was not exercised
-(see Unchecked).
+A pin without an access point (DRT-1231) stops the detailed route and, with it, the stage. From commit 89eb72b to
+commit ba374f5 the stage routed the changed nets among the kept wires first and, on DRT-1231, removed the named
+net's wire and began again, as the kit's note advises; r42 shows what that cost at this size (At size (r42)).
 
 Mechanics on gcd
 ----------------
@@ -153,7 +152,7 @@ Unchecked
 
 - The detailed reroute and the figures after it, at the design's size. Its time, its iterations and whether DRT-1231
   comes up are not known. r25 saw 28 minutes of pin access alone on 3 threads and 15 GB of memory.
-- The DRT-1231 retry. It follows the kit's note but has not run.
+- The DRT-1231 retry ran in r42 (At size (r42)) and was removed in commit ba374f5.
 - The guides that ``-end_incremental`` gives the changed nets. It was not checked whether they count the routed wires'
   usage. On gcd the router converged from them in four iterations.
 - The stage inside ``make signoff`` (stage cache, the variant's finish, sign-off on ``eco/6_final.odb``). Only
@@ -177,3 +176,13 @@ its guides, as ``signoff help closing`` gives for an ECO on asap7 at size. Its f
 iterations with five M6 spacing violations, all against the small M6 pads of the macro grid's first strap pair just
 inside the pin edge of the north row's west inner macro; a second attempt with those nets' wires removed held 16.
 The cause and the floorplan change that follows from it (commit bc1cbe7) are in ``r36_r38_eco_reroute_macro_grid.rst``.
+
+At size (r42)
+-------------
+
+Commit 89eb72b routed the changed nets among the kept wires first, and fell back to the whole block only when
+violations remained. On r42's database the ECO changed 11,060 nets (2,706 hold buffers and 834 slew buffers). Their
+route began at 80,322 violations after its first pass, against 43,503 for the flow's own route of the whole block,
+and stopped twice in its second iteration on a pin without an access point (DRT-1231) on nets that the ECO had not
+changed, about 40 minutes into each attempt (``r42_release_run.rst``). Commit ba374f5 therefore routes the whole
+block from the guides at once, as in r36 to r39; its run on r42's database is r43 (``r43_release_run.rst``).

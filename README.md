@@ -2,13 +2,13 @@
 
 Kewanee-TRF is the renamed tile register file of a server core's matrix extension. It holds 16 physical tiles of 16 rows by 64 bytes behind the core's eight architectural tiles, renames tiles at dispatch, wakes tile operations on per-row ready bits and reads their operands at issue for the matrix engine. It also carries the vector unit's 512-bit store-data bus across the block in two pipeline stages. It is one flat block, `kewanee_trf`, in ASAP7 at 1.0 GHz, with eight fakeram7_64x256 macros in four single-port arrays.
 
-![Layout (run r39, final database): macro rows north and south with their 34 um pair channels, the blocked gap between the pairs, the crossbar and port buffers in the central channel, cells coloured by unit; the routed picture of r38 is runs/images/r38_routed_cells.png](runs/images/layout_small.png)
+![Layout (run r42n, r42's routed database finished without the ECO): macro rows north and south with their 34 um pair channels, the blocked gap between the pairs, the crossbar and port buffers in the central channel, cells coloured by unit; the routed picture of r38 is runs/images/r38_routed_cells.png](runs/images/layout_small.png)
 
 The RTL is frozen at commit 3e599b4, with the outline and bump landing points in `runs/rtl_freeze.rst`. The function figures come from that commit; the layout figures come from the runs named in `runs/runs.rst`, each with its commit. The design is not signed off: `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
-The layout figures below come from run r39 (commit 5f480c0, its routed ECO with the flow files of 7d0484e), the latest run that reached the whole sign-off, unless a row names another. The release run r42, `make signoff` from a clean clone of commit 89eb72b with an empty build and an empty HOME, reached the routed ECO with no global-route overflow and a detailed route without violations, and was stopped in the ECO's route, which restarted twice on pins without an access point (`runs/records/r42_release_run.rst`). No commit after r39 has a final database, so release 1.0 is not tagged.
+The layout figures below come from run r39 (commit 5f480c0, its routed ECO with the flow files of 7d0484e), the latest run that reached the whole sign-off, unless a row names another. The release run r43 (commit ba374f5, on the stages of r42, which were built by `make signoff` from a clean clone of commit 89eb72b with an empty build and an empty HOME) reached the routed ECO, whose whole-block route was still at 1,489 violations after iteration 12 when the work landed (`runs/records/r43_release_run.rst`). r42's routed database, finished without the ECO (r42n), passes sign-off's placement, grid, macros, power, parasitics, corners, IR and routing checks as a probe; on its extraction the clock tree spreads clk_core's registers over 158 ps at SS, which is the cause of most of the ECO's hold work. No commit after r39 has a signed-off final database, so release 1.0 is not tagged.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -22,13 +22,13 @@ The layout figures below come from run r39 (commit 5f480c0, its routed ECO with 
 | size | about 48,000 placed instances (first estimate); about 75,000 as corrected in the specification from the measured synthesis and the buses' buffering | 56,250 cells synthesized; 79,130 placed cells in r39's final database (sign-off's count), with 8,548 hold buffers from the tree stage (5,344 of them on the three 512-bit input buses' minimum input delay of 0) and 2,381 from its routed ECO; r38 had 79,859 | r39, r38 |
 | final netlist | equal to the RTL | equivalence with the synthesized netlist and the RTL proved on the netlist as the flow writes it | sign-off, r39 |
 | routing | signals M2 to M7, no overflow | global route after the tree without overflow (38.59% of the resources); r40: none either (38.61%) | r39, r40 |
-| detailed routing | no violation | 0 after 23 iterations in r39 and 0 again after its ECO's whole-block route; r40: 0 after 13 iterations; routing, DRC and the GDS's connectivity pass in sign-off | r39, r40 |
-| clk_core after the tree | port registers within 30 ps of the mean | all 3,880 within 30 ps at SS and FF, scan chain heads included (own check, `make check-clock` on r42's tree database); r39's tree: all 3,849 within 30 ps without the heads; sign-off's port skew on the routed database 65.2 ps at SS, 59.0 ps at TT and 54.0 ps at FF against 50 ps (8, 3 and 1 of 3,828 port registers, u_array3.read_data[259] latest) | r39 |
+| detailed routing | no violation | 0 after 23 iterations in r39 and 0 again after its ECO's whole-block route; r40: 0 after 13 iterations; r42: 0 after 7; r43's ECO route of the whole block: 1,489 after iteration 12, unfinished; routing, DRC and the GDS's connectivity pass in sign-off | r39, r40, r42, r43 |
+| clk_core after the tree | port registers within 30 ps of the mean | all 3,880 within 30 ps at SS and FF, scan chain heads included (own check, `make check-clock` on r42's tree database), but on r42n's extraction 1,163 outside at SS and 1,150 at FF: clk_core 393.5 to 551.6 ps at SS, me_opb_data's registers up to +88.5 ps behind a balance buffer at the far end of a 114 um branch wire; r39's tree: all 3,849 within 30 ps without the heads; sign-off's port skew on the routed database 65.2 ps at SS, 59.0 ps at TT and 54.0 ps at FF against 50 ps (8, 3 and 1 of 3,828 port registers, u_array3.read_data[259] latest) | r39 |
 | clock slew | at most 60 ps at TT | 57.6 ps (r38: 68.9 ps, before the far-sink rule) | sign-off, r39 |
 | setup at SS | no negative slack | r39: -15.2 ps at global route, -68.4 ps extracted before the routed ECO, -66.9 ps after it and in sign-off (130 endpoints, -2.80 ns), behind a select tree that the ECO sized up on placement estimates; TT +120.6 ps, FF +163.1 ps. r40, with setup repaired to 50 ps of margin at global route: +13.2 ps at global route and -10.5 ps extracted before its ECO (TNS -14.9 ps) | r39, r40 |
 | hold at SS, TT and FF | no negative slack | met in sign-off at every corner: +16.5 ps at SS, +14.0 ps at TT, +0.2 ps at FF (r38: -13.9 ps at FF), with the ECO reading the project's constraints on its own extraction | sign-off, r39 |
 | power | under the power virus | 132.7 mW, 79.0 mW of it in the macros with the specification's 7.0 mW for each; estimate: typical-only macro views | sign-off, r39 |
-| static IR drop | 2.4% per rail at sign-off power (3% at 1.25 times the power-virus power) | VDD 1.96% (13.75 mV over u_array0.u_sram0), VSS 1.94% (13.58 mV over u_array2.u_sram1): both pass; 2.45% and 2.43% scaled to 1.25 times against 3%; every hot-spot class within the grid's 2.1% share (estimate: typical-only macro views); r19 had VDD 4.17% before the grid fix | sign-off, r39, `runs/images/r39_VDD_ir.png` |
+| static IR drop | 2.4% per rail at sign-off power (3% at 1.25 times the power-virus power) | VDD 1.96% (13.75 mV over u_array0.u_sram0), VSS 1.94% (13.58 mV over u_array2.u_sram1): both pass; 2.45% and 2.43% scaled to 1.25 times against 3%; every hot-spot class within the grid's 2.1% share (estimate: typical-only macro views); r19 had VDD 4.17% before the grid fix; r42n (no ECO): VDD 1.96%, VSS 1.94%, by class VDD die 1.96, macro pin rows 1.17, clock leaf clusters 1.80, crossbar 1.01 (r19: 4.17, 2.38, 3.43, 4.17) | sign-off, r39, r42n, `runs/images/r42n_VDD_ir.png` |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | r39 |
 | utilization | 48% at the start | 46.9% at floorplan, 52.71% in the final database | r09, r39 |
 | scan | chains of at most 500 flops | 40 chains of at most 440 flops; shifted through on r38's final netlist; not run on r39's (see `runs/records/r39_tree_constraints_eco.rst`) | r38 |
@@ -53,10 +53,11 @@ Open:
 - setup at SS (r39: -66.9 ps, 130 endpoints): commit 4fe0620 repairs setup at global route to 50 ps of margin and keeps the ECO to threshold and pin swaps; r40 reads -10.5 ps before its ECO, but has not reached sign-off;
 - clk_core's port skew after routing (r39: 65.2 ps at SS against 50 ps): the eight port registers over the limit at SS are all scan chain heads, which scan_in reaches in the func mode and which the scan order put at the latest flop of each chain; the own window check left them out. Commit 8f631e1 starts each chain at its flop nearest the mean (-3.1 to +5.7 ps at SS at the tree stage, run r41t) and counts the heads in the own check; not yet through sign-off (`runs/records/r41_scan_chain_heads.rst`);
 - slew on 86 pins at SS after the ECO's route (0.423 ns at worst against 0.32 ns): commit 68cd343 repairs slew in the ECO with 20% kept back, not yet through a run;
-- the own checks of `make signoff` (scan shift, four-state reset, clock arrival, cells) did not run on r39's build, since its scan-sim step restored the stages on flow files edited meanwhile and began to rebuild them; on r42's stages the four-state reset simulation and the clock arrival check at SS and FF pass, and the scan shift and cell checks wait for a final database;
-- hand-off views: each timing model now has a hold view whose output arcs carry the early arrival (commit 0242dbb); read back on r42's tree database with placement parasitics, the outputs still differ from the block by up to 13.04 ps against 5 ps, the wire from the last buffer to the pin that the model leaves out (`signoff/pending`, `runs/records/views.rst`);
-- the routed ECO's route: on r42 it had 11,060 changed nets (2,706 hold buffers and 834 slew buffers), and the router stopped twice in its second iteration on a pin without an access point, on nets that the ECO had not changed, at about 40 minutes a restart on this machine;
-- release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38; the release run r42 of commit 89eb72b was stopped in its ECO's route.
+- the own checks of `make signoff` (scan shift, four-state reset, clock arrival, cells) did not run on r39's build, since its scan-sim step restored the stages on flow files edited meanwhile and began to rebuild them; on r42's stages the four-state reset simulation and the clock arrival check at SS and FF pass on the tree database, the clock arrival check fails on r42n's extraction (above), and the scan shift and cell checks wait for a final database;
+- hand-off views: each timing model has a hold view whose output arcs carry the early arrival (commit 0242dbb); read back on r42n's routed database with its extraction, the outputs differ from the block by up to 8.68, 10.67 and 12.39 ps at SS, TT and FF against 5 ps, optimistic for setup, from the wire between the last buffer and the pin that the model leaves out (`signoff/pending`, `runs/records/r43_release_run.rst`);
+- the clock tree on routed parasitics: on r42n's extraction clk_core's registers spread from 393.5 to 551.6 ps at SS (mean 443.0; the tree stage's estimate was 397.9 to 443.5), and 1,163 port registers lie outside 30 ps; me_opb_data's registers arrive up to 88.5 ps late behind a balance buffer at the far end of a 114 um branch wire, whose stage reads 182.2 ps extracted. The branch balance times such wires on the M5 estimate. This spread makes most of the routed ECO's hold work (`runs/records/r43_release_run.rst`);
+- the routed ECO's route: with r42's 11,060 changed nets (2,706 hold buffers and 834 slew buffers), the route of the changed nets among kept wires stopped twice on a pin without an access point (r42), and the whole-block route from the guides of commit ba374f5 fell from 70,705 violations to 1,489 after iteration 12, slowing as it went, without ending (r43);
+- release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38; the release runs r42 and r43 were stopped in the ECO's route.
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
 
