@@ -238,6 +238,21 @@ balance buffers with a long input wire; the fix belongs in the branch
 balance (a buffer at the driver end of a long branch wire, or balance rounds on parasitics nearer the routed ones)
 and needs a run from the tree stage.
 
+The same check on r42's global-route database (``base/5_1_grt.odb``, the tree and the global route, before any
+detailed route), with ``estimate_parasitics -global_routing`` in place of the placement estimate (a copy of the
+script changed in that one line, not kept), reads nearly what the extraction reads:
+
+==========  ======  ===========================  ===========================  ==============================
+Clock       Corner  Global-route parasitics      Extraction (r42n)            me_opb_data after the mean
+==========  ======  ===========================  ===========================  ==============================
+clk_core    SS      405.8 / 442.4 / 539.1 ps     393.5 / 443.0 / 551.6 ps     +70.4 to +85.8 (+76.0 to +88.5)
+clk_core    FF      253.8 / 293.0 / 374.8 ps     245.3 / 291.2 / 382.9 ps     +60.7 to +76.1 (+66.1 to +78.2)
+==========  ======  ===========================  ===========================  ==============================
+
+with 696 and 741 port registers outside 30 ps at SS and FF, the scan chain heads up to +71.6 ps and the result
+port's inputs up to +48.6 ps at SS. So the gap opens between the placement estimate and the global route, not in
+the detailed route or the extraction, and the global route's parasitics are good enough to balance the tree on.
+
 A missing extraction was seen to stop the check (``SPEF=/var/cache/no_such.spef``)::
 
     FAIL: cannot read /var/cache/no_such.spef
@@ -296,9 +311,10 @@ What comes next
 
 - The clock tree on routed parasitics. The branch balance and the far-sink rule time the tree on the placement
   estimate with M5 clock wires; on the extraction one trunk net of 290.5 um puts operand port B's branch 88 ps late.
-  Either the balance rounds run on parasitics nearer the routed ones (global-route parasitics of the clock nets), or
-  long trunk nets get a repeater so that no branch's delay rests on one wire; then port registers within 30 ps must
-  hold on the extraction (``check_clock_arrival.tcl`` with SPEF), and the ECO's hold work falls with the spread.
+  The global route's parasitics already show the late branch (+85.8 ps at SS against +88.5 ps extracted), so the
+  balance rounds can run after a global route, on its parasitics, or long trunk nets can get a repeater so that no
+  branch's delay rests on one wire; then port registers within 30 ps must hold on the extraction
+  (``check_clock_arrival.tcl`` with SPEF), and the ECO's hold work falls with the spread.
 - The routed ECO with fewer changes. Its 2,706 hold buffers follow from that spread; with fewer, its route should
   come nearer the flow's own (43,503 violations after the first pass, 0 after 7 more iterations in r42).
 - The views: the model must carry the output wire's load-dependent delay (up to 12.39 ps at FF), or the level above
