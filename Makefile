@@ -17,7 +17,7 @@ FINAL_LOGS := build/flow/logs/asap7/kewanee_trf/eco
 .DELETE_ON_ERROR:
 
 .PHONY: all help ci test bench mutants coverage model synth floorplan place place_gp grt cts route eco finish \
-        early check-floorplan check-placed check-cells check-clock bump-sources scan-placed scan-sim reset-x ir-map signoff \
+        early check-floorplan check-placed check-cells check-clock check-clock-final bump-sources scan-placed scan-sim reset-x ir-map signoff \
         views view-files check-views clean-flow restore
 
 all: place
@@ -128,6 +128,18 @@ check-clock: cts
 	status=0; \
 	for corner in SS FF; do \
 	  CTS_ODB=$(RESULTS)/4_cts.odb CORNER=$$corner REPORT=build/flow/clock_arrival_$$corner.txt \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock_arrival.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The same check on the final database with the flow's final extraction: the tree stage judges the arrivals on the
+# placement estimate, which read every port register within 30 ps on r42's tree while the extraction of its routed
+# database spread clk_core over 158 ps at SS (runs/records/r43_release_run.rst).
+check-clock-final: finish
+	status=0; \
+	for corner in SS FF; do \
+	  CTS_ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef CORNER=$$corner \
+	    REPORT=build/flow/clock_arrival_final_$$corner.txt \
 	    openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock_arrival.tcl || status=1; \
 	done; \
 	exit $$status
@@ -271,5 +283,6 @@ signoff: finish
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
+	$(MAKE) --no-print-directory check-clock-final || status=1; \
 	ODB=$(FINAL)/6_final.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/check_cells.tcl || status=1; \
 	exit $$status

@@ -253,6 +253,11 @@ with 696 and 741 port registers outside 30 ps at SS and FF, the scan chain heads
 port's inputs up to +48.6 ps at SS. So the gap opens between the placement estimate and the global route, not in
 the detailed route or the extraction, and the global route's parasitics are good enough to balance the tree on.
 
+``make check-clock-final`` (this commit) runs the check on the final database with the flow's final extraction at SS
+and FF, and ``make signoff`` now calls it after ``check-clock``. Its recipe was run on r42n's database
+(``make -o finish check-clock-final FINAL=build/flow/results/asap7/kewanee_trf/base NUM_CORES=4``) and gave the
+figures above, with exit status 2 from make.
+
 A missing extraction was seen to stop the check (``SPEF=/var/cache/no_such.spef``)::
 
     FAIL: cannot read /var/cache/no_such.spef
