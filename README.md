@@ -57,7 +57,7 @@ Open:
 - hand-off views: each timing model has a hold view whose output arcs carry the early arrival (commit 0242dbb); read back on r42n's routed database with its extraction, the outputs differ from the block by up to 8.68, 10.67 and 12.39 ps at SS, TT and FF against 5 ps, optimistic for setup, from the wire between the last buffer and the pin that the model leaves out (`signoff/pending`, `runs/records/r43_release_run.rst`);
 - the clock tree on routed parasitics: on r42n's extraction clk_core's registers spread from 393.5 to 551.6 ps at SS (mean 443.0; the tree stage's estimate was 397.9 to 443.5), and 1,163 port registers lie outside 30 ps; me_opb_data's registers arrive up to 88.5 ps late behind a balance buffer at the far end of a 114 um branch wire, whose stage reads 182.2 ps extracted. The branch balance times such wires on the M5 estimate, while the global route's parasitics already read the branch +85.8 ps late, so the balance can move after the global route. This spread makes most of the routed ECO's hold work (`runs/records/r43_release_run.rst`);
 - the routed ECO's route: with r42's 11,060 changed nets (2,706 hold buffers and 834 slew buffers), the route of the changed nets among kept wires stopped twice on a pin without an access point (r42), and the whole-block route from the guides of commit ba374f5 fell from 70,705 violations to 1,489 after iteration 12, slowing as it went, without ending (r43);
-- release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38; the release runs r42 and r43 were stopped in the ECO's route.
+- release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38; the release runs r42 and r43 were stopped in the ECO's route (`doc/release.rst`).
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
 
@@ -87,5 +87,5 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | flow/ | ORFS configuration and the project's Tcl hooks (synthesis, floorplan, pins, grid, taps, scan, clock tree, routed ECO) |
 | scripts/ | the project's own checks and helpers |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| doc/ | specification, interface, design review, verification plan |
+| doc/ | specification, interface, design review, verification plan, integration note, open risks, release note (`doc/release.rst`) |
 | runs/ | table of runs and a record of each run that decided something |
