@@ -253,6 +253,23 @@ with 696 and 741 port registers outside 30 ps at SS and FF, the scan chain heads
 port's inputs up to +48.6 ps at SS. So the gap opens between the placement estimate and the global route, not in
 the detailed route or the extraction, and the global route's parasitics are good enough to balance the tree on.
 
+Where the gap opens: the same stage of u_operand_ports.me_opb_data[7]'s clock path, and the net ahead of it, on
+r42's tree database with the placement estimate (clock wires on M5, as the tree stage) and on its global-route
+database with ``estimate_parasitics -global_routing`` (probes at SS, 2 threads, not kept):
+
+==============================  ======================  =====================  ==================
+clknet_4_2_0_clk_core           placement estimate      global route           extraction (r42n)
+==============================  ======================  =====================  ==================
+wire capacitance                35.25 fF                52.46 fF               (67.0 fF with pins)
+clock_balance_48126094 stage    86.9 ps                 172.4 ps               182.2 ps
+==============================  ======================  =====================  ==================
+
+The estimate with the clock wires on M4 or M3 in place of M5 did not close the gap on the tree database (me_opb_data
+at most +9.1 and +14.6 ps after the mean at SS, against +7.9 ps on M5 and +85.8 ps on the global route), so it is not
+the layer's RC but the route: the global router takes the net's far branch south and round (its wires run from the
+driver at y = 61 um down to y = 11 um and back up to the gate at y = 54 um), half again as much wire as the Steiner
+estimate, with the far pin at the end of it.
+
 ``make check-clock-final`` (this commit) runs the check on the final database with the flow's final extraction at SS
 and FF, and ``make signoff`` now calls it after ``check-clock``. Its recipe was run on r42n's database
 (``make -o finish check-clock-final FINAL=build/flow/results/asap7/kewanee_trf/base NUM_CORES=4``) and gave the
