@@ -267,7 +267,8 @@ clock_balance_48126094 stage    86.9 ps                 172.4 ps               1
 The estimate with the clock wires on M4 or M3 in place of M5 did not close the gap on the tree database (me_opb_data
 at most +9.1 and +14.6 ps after the mean at SS, against +7.9 ps on M5 and +85.8 ps on the global route), so it is not
 the layer's RC but the route: the global router takes the net's far branch south and round (its wires run from the
-driver at y = 61 um down to y = 11 um and back up to the gate at y = 54 um), half again as much wire as the Steiner
+driver at y = 61 um down to y = 23 to 25 um, east along M6, and back up to the gate at y = 54 um, read from the
+final DEF), half again as much wire as the Steiner
 estimate, with the far pin at the end of it.
 
 ``make check-clock-final`` (this commit) runs the check on the final database with the flow's final extraction at SS
