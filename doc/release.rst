@@ -18,8 +18,8 @@ Run       Commit                                      Where it stopped
 ========  ==========================================  ========================================================
 r42       89eb72b, clean clone, empty build and HOME  the ECO's route of its changed nets among the kept
                                                       wires, after two restarts on DRT-1231
-r43       ba374f5, on r42's stages (stage cache)      the ECO's whole-block route, 1,489 violations after
-                                                      iteration 12
+r43       ba374f5, on r42's stages (stage cache)      the ECO's whole-block route, 1,252 violations after
+                                                      iteration 13
 ========  ==========================================  ========================================================
 
 Records: ``runs/records/r42_release_run.rst`` and ``runs/records/r43_release_run.rst``.
@@ -31,7 +31,8 @@ The rows of ``signoff/pending`` stand open, each with its best figure, its run a
 
 - ``kewanee_trf:slack``: setup at SS (r39: -66.9 ps; r42n, before any ECO: -30.0 ps) and, before the ECO, hold at
   every corner (r42n: -82.2 ps at SS);
-- ``kewanee_trf:clocks``: clk_core's port skew after routing (r39: 65.2 ps at SS against 50 ps);
+- ``kewanee_trf:clocks``: clk_core's port skew after routing (r39: 65.2 ps at SS against 50 ps; r42n: 88.5 ps, operand
+  port B's 512 registers);
 - ``kewanee_trf:electrical``: slew at SS (r39: 86 pins, 0.423 ns at worst; r42n before the ECO: 313 pins);
 - ``placed_instances``: 79,130 placed cells in r39's final database against the corrected plan of about 75,000;
 - ``clock_arrival``: port registers outside 30 ps of the mean on the extraction (r42n: 1,163 at SS);

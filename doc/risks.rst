@@ -24,7 +24,7 @@ The rows of ``signoff/pending`` come from run r39, the latest whole sign-off
 (``runs/records/r39_tree_constraints_eco.rst``), with later figures where a row names them. The release runs r42
 (commit 89eb72b) and r43 (commit ba374f5, on r42's stages) were stopped in the routed ECO's route: r42's route of the
 changed nets among the kept wires restarted twice on pins without an access point, and r43's whole-block route fell
-from 70,705 violations to 1,489 after iteration 12 without ending (``runs/records/r43_release_run.rst``). No
+from 70,705 violations to 1,252 after iteration 13 without ending (``runs/records/r43_release_run.rst``). No
 final database of either commit exists, and 1.0 is not tagged. r42's routed database finished without the ECO (r42n)
 served as a probe of sign-off's layout and timing checks and of the views.
 

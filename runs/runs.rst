@@ -459,7 +459,7 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - release run of 89eb72b; 8,609 hold buffers at the tree, 2,706 hold and 834 slew buffers in the ECO; no final database
    * - r42n
      - r42's routed database finished without the ECO (do-finish do-gds, 2 threads) in a clone of ba374f5; sign-off's layout and timing checks as a probe (--only, -j 3)
-     - GDS; placement, grid, macros, power, parasitics, corners, IR and routing pass; slack and electrical fail, as before any ECO
+     - GDS; placement, grid, macros, power, parasitics, corners, IR and routing pass; slack and electrical fail, as before any ECO; clocks fail on port skew (88.5 ps at SS, 514 of 3,825 port registers, me_opb_data)
      - -30.0 at SS in sign-off (17 endpoints)
      - -0.15
      - -82.2 SS, -81.3 TT, -81.2 FF (1,163 endpoints at FF), scan hops into u_array3 worst
@@ -473,7 +473,7 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - n/a
      - -82.2 before the ECO; 2,706 hold buffers in it
      - 0 (incremental global route)
-     - ECO route: 70,705 after its first pass, 23,686 after iteration 1, 2,329 after iteration 10, 1,489 after iteration 12; still routing at landing
+     - ECO route: 70,705 after its first pass, 23,686 after iteration 1, 2,329 after iteration 10, 1,252 after iteration 13; still routing at landing
      - 2,706 hold and 834 slew buffers in the ECO, as r42; no final database
 
 Records

@@ -62,6 +62,7 @@ Iteration  r43, after the ECO      Time          r42's route before the ECO
 10         2,329                   23.7 min
 11         1,730                   29.9 min
 12         1,489                   28.2 min
+13         1,252                   49.7 min
 =========  ======================  ============  ===========================
 
 After iteration 5 the violations were spread over M2 to M4 (shorts, end-of-line keep-outs and spacing), with a few
@@ -80,8 +81,8 @@ iteration 10, about 3 of the 14 threads busy), so the last tiles of each iterati
 in a few dense regions, not across the block. The router writes their places only when it ends, so the regions are
 not yet known. From 04:00 two probes (below) shared the machine with it, which lengthened iterations 9 and later.
 
-The route was still in iteration 13 when the work landed, and it was stopped with the session; it left no report
-and no database.
+The route was in iteration 14 when the work landed, and it was stopped with the session; it left no report and no
+database.
 
 Cell density after the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,6 +148,20 @@ extracted parasitics. Slack and electrical are expected to fail, since the ECO's
     FAIL  slack        39 of 48 items passed, 874 s
     PASS  ir           2 of 2 items passed, 1270 s
     PASS  routing      5 of 5 items passed, 1599 s
+    FAIL  clocks       13 of 16 items passed, 6315 s
+    SIGNOFF FAIL probe_noeco (not signed off): 8 passed; failed: slack, clocks, electrical; not applicable: lock; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, antenna, drc, lvs, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The clocks group took 105 minutes at one thread for each of its timing audits. It fails on clk_core's port skew
+alone, at every corner, on operand port B's registers (the balance buffer's branch below)::
+
+    fail port_skew/func/SS/clk_core: 0.088477 ns (at most 0.05), u_operand_ports.me_opb_data[7]$_DFF_P_/CLK at 0.5314, mean 0.443; 514 of 3825 port registers over
+    fail port_skew/func/TT/clk_core: 0.082563 ns (at most 0.05), u_operand_ports.me_opb_data[7]$_DFF_P_/CLK at 0.4287, mean 0.3461; 514 of 3825 port registers over
+    fail port_skew/func/FF/clk_core: 0.078191 ns (at most 0.05), u_operand_ports.me_opb_data[269]$_DFF_P_/CLK at 0.3694, mean 0.2912; 514 of 3825 port registers over
+
+Its figures line gives the power under the power virus as 132.11 mW (r39: 132.7 mW; estimate, typical-only macro
+view)::
+
+    figures: die_area_um2=48709 core_area_um2=47703 cell_area_um2=12335 wire_length_um=1.4892e+06 power_mw=132.11 period_ns=1 setup_slack_ns=-0.030011 hold_slack_ns=-0.08217
 
 Sign-off's timing agrees with the ECO's own extraction (setup -30.0 ps at SS; hold -82.2 ps at SS)::
 
@@ -324,8 +339,7 @@ Not run
 - The ECO's route did not end, so r43 has no final database: no sign-off of it, no own checks on it (scan shift of
   the final netlist, cells), no views and no layout picture of it. Release 1.0 is not tagged.
 - r42n's sign-off probe left out the function, logic and deck checks (bench, coverage, mutants, gate-level
-  simulation, equivalence, structure, crossings, DRC, LVS, antenna) and the project checks; the clocks group had not
-  ended when the work landed (see below).
+  simulation, equivalence, structure, crossings, DRC, LVS, antenna) and the project checks.
 - The density probe and the hold class probe read r42's databases, whose ECO repair equals r43's; they were not
   repeated on r43's.
 

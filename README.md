@@ -8,7 +8,7 @@ The RTL is frozen at commit 3e599b4, with the outline and bump landing points in
 
 ## Targets and results
 
-The layout figures below come from run r39 (commit 5f480c0, its routed ECO with the flow files of 7d0484e), the latest run that reached the whole sign-off, unless a row names another. The release run r43 (commit ba374f5, on the stages of r42, which were built by `make signoff` from a clean clone of commit 89eb72b with an empty build and an empty HOME) reached the routed ECO, whose whole-block route was still at 1,489 violations after iteration 12 when the work landed (`runs/records/r43_release_run.rst`). r42's routed database, finished without the ECO (r42n), passes sign-off's placement, grid, macros, power, parasitics, corners, IR and routing checks as a probe; on its extraction the clock tree spreads clk_core's registers over 158 ps at SS, which is the cause of most of the ECO's hold work. No commit after r39 has a signed-off final database, so release 1.0 is not tagged.
+The layout figures below come from run r39 (commit 5f480c0, its routed ECO with the flow files of 7d0484e), the latest run that reached the whole sign-off, unless a row names another. The release run r43 (commit ba374f5, on the stages of r42, which were built by `make signoff` from a clean clone of commit 89eb72b with an empty build and an empty HOME) reached the routed ECO, whose whole-block route was still at 1,252 violations after iteration 13 when the work landed (`runs/records/r43_release_run.rst`). r42's routed database, finished without the ECO (r42n), passes sign-off's placement, grid, macros, power, parasitics, corners, IR and routing checks as a probe, and fails clocks on port skew (88.5 ps at SS); on its extraction the clock tree spreads clk_core's registers over 158 ps at SS, which is the cause of most of the ECO's hold work. No commit after r39 has a signed-off final database, so release 1.0 is not tagged.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -22,8 +22,8 @@ The layout figures below come from run r39 (commit 5f480c0, its routed ECO with 
 | size | about 48,000 placed instances (first estimate); about 75,000 as corrected in the specification from the measured synthesis and the buses' buffering | 56,250 cells synthesized; 79,130 placed cells in r39's final database (sign-off's count), with 8,548 hold buffers from the tree stage (5,344 of them on the three 512-bit input buses' minimum input delay of 0) and 2,381 from its routed ECO; r38 had 79,859 | r39, r38 |
 | final netlist | equal to the RTL | equivalence with the synthesized netlist and the RTL proved on the netlist as the flow writes it | sign-off, r39 |
 | routing | signals M2 to M7, no overflow | global route after the tree without overflow (38.59% of the resources); r40: none either (38.61%) | r39, r40 |
-| detailed routing | no violation | 0 after 23 iterations in r39 and 0 again after its ECO's whole-block route; r40: 0 after 13 iterations; r42: 0 after 7; r43's ECO route of the whole block: 1,489 after iteration 12, unfinished; routing, DRC and the GDS's connectivity pass in sign-off | r39, r40, r42, r43 |
-| clk_core after the tree | port registers within 30 ps of the mean | all 3,880 within 30 ps at SS and FF, scan chain heads included (own check, `make check-clock` on r42's tree database), but on r42n's extraction 1,163 outside at SS and 1,150 at FF: clk_core 393.5 to 551.6 ps at SS, me_opb_data's registers up to +88.5 ps behind a balance buffer at the far end of a 114 um branch wire; r39's tree: all 3,849 within 30 ps without the heads; sign-off's port skew on the routed database 65.2 ps at SS, 59.0 ps at TT and 54.0 ps at FF against 50 ps (8, 3 and 1 of 3,828 port registers, u_array3.read_data[259] latest) | r39 |
+| detailed routing | no violation | 0 after 23 iterations in r39 and 0 again after its ECO's whole-block route; r40: 0 after 13 iterations; r42: 0 after 7; r43's ECO route of the whole block: 1,252 after iteration 13, unfinished; routing, DRC and the GDS's connectivity pass in sign-off | r39, r40, r42, r43 |
+| clk_core after the tree | port registers within 30 ps of the mean | all 3,880 within 30 ps at SS and FF, scan chain heads included (own check, `make check-clock` on r42's tree database), but on r42n's extraction 1,163 outside at SS and 1,150 at FF: clk_core 393.5 to 551.6 ps at SS, me_opb_data's registers up to +88.5 ps behind a balance buffer at the far end of a 114 um branch wire; r39's tree: all 3,849 within 30 ps without the heads; sign-off's port skew on the routed database 65.2 ps at SS, 59.0 ps at TT and 54.0 ps at FF against 50 ps (8, 3 and 1 of 3,828 port registers, u_array3.read_data[259] latest); r42n: 88.5, 82.6 and 78.2 ps (514 of 3,825, me_opb_data) | r39, r42n |
 | clock slew | at most 60 ps at TT | 57.6 ps (r38: 68.9 ps, before the far-sink rule) | sign-off, r39 |
 | setup at SS | no negative slack | r39: -15.2 ps at global route, -68.4 ps extracted before the routed ECO, -66.9 ps after it and in sign-off (130 endpoints, -2.80 ns), behind a select tree that the ECO sized up on placement estimates; TT +120.6 ps, FF +163.1 ps. r40, with setup repaired to 50 ps of margin at global route: +13.2 ps at global route and -10.5 ps extracted before its ECO (TNS -14.9 ps) | r39, r40 |
 | hold at SS, TT and FF | no negative slack | met in sign-off at every corner: +16.5 ps at SS, +14.0 ps at TT, +0.2 ps at FF (r38: -13.9 ps at FF), with the ECO reading the project's constraints on its own extraction | sign-off, r39 |
@@ -56,7 +56,7 @@ Open:
 - the own checks of `make signoff` (scan shift, four-state reset, clock arrival, cells) did not run on r39's build, since its scan-sim step restored the stages on flow files edited meanwhile and began to rebuild them; on r42's stages the four-state reset simulation and the clock arrival check at SS and FF pass on the tree database, the clock arrival check fails on r42n's extraction (above), and the scan shift and cell checks wait for a final database;
 - hand-off views: each timing model has a hold view whose output arcs carry the early arrival (commit 0242dbb); read back on r42n's routed database with its extraction, the outputs differ from the block by up to 8.68, 10.67 and 12.39 ps at SS, TT and FF against 5 ps, optimistic for setup, from the wire between the last buffer and the pin that the model leaves out (`signoff/pending`, `runs/records/r43_release_run.rst`);
 - the clock tree on routed parasitics: on r42n's extraction clk_core's registers spread from 393.5 to 551.6 ps at SS (mean 443.0; the tree stage's estimate was 397.9 to 443.5), and 1,163 port registers lie outside 30 ps; me_opb_data's registers arrive up to 88.5 ps late behind a balance buffer at the far end of a 114 um branch wire, whose stage reads 182.2 ps extracted. The branch balance times such wires on the M5 estimate, while the global route's parasitics already read the branch +85.8 ps late, so the balance can move after the global route. This spread makes most of the routed ECO's hold work (`runs/records/r43_release_run.rst`);
-- the routed ECO's route: with r42's 11,060 changed nets (2,706 hold buffers and 834 slew buffers), the route of the changed nets among kept wires stopped twice on a pin without an access point (r42), and the whole-block route from the guides of commit ba374f5 fell from 70,705 violations to 1,489 after iteration 12, slowing as it went, without ending (r43);
+- the routed ECO's route: with r42's 11,060 changed nets (2,706 hold buffers and 834 slew buffers), the route of the changed nets among kept wires stopped twice on a pin without an access point (r42), and the whole-block route from the guides of commit ba374f5 fell from 70,705 violations to 1,252 after iteration 13, slowing as it went, without ending (r43);
 - release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38; the release runs r42 and r43 were stopped in the ECO's route (`doc/release.rst`).
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
