@@ -140,9 +140,9 @@ Views
    * - kewanee_trf.lef
      - scripts/write_abstract.tcl on the database: the outline, every signal pin as placed, VDD and VSS on the M9 straps inside the landing areas, and the obstructions above
    * - kewanee_trf_SS.lib, kewanee_trf_TT.lib, kewanee_trf_FF.lib
-     - OpenROAD's write_timing_model, in a session with that corner's cell libraries alone, the corner's extracted parasitics and the functional constraints without set_driving_cell, with the delay tables of each arc to an output moved to the block's late arrival at that output, without a port load and at the constraints' port load, and in proportion in between (scripts/write_timing_views.tcl)
+     - OpenROAD's write_timing_model, in a session with that corner's cell libraries alone, the corner's extracted parasitics and the functional constraints without set_driving_cell, with the delay tables of each arc to an output moved to the block's late arrival at that output and its transition tables to the block's largest slew at the output pin, each without a port load and at the constraints' port load, and in proportion in between (scripts/write_timing_views.tcl)
    * - kewanee_trf_SS_min.lib, kewanee_trf_TT_min.lib, kewanee_trf_FF_min.lib
-     - the hold view of each corner, read with ``read_liberty -min``: the timing model of the same session, renamed, with the delay tables of each arc to an output moved in the same way to the block's early arrival at that output (scripts/write_timing_views.tcl)
+     - the hold view of each corner, read with ``read_liberty -min``: the timing model of the same session, renamed, with the delay and transition tables of each arc to an output moved in the same way to the block's early arrival and smallest slew at that output (scripts/write_timing_views.tcl)
    * - kewanee_trf.v
      - the flow's final netlist, without the physical-only cells
    * - kewanee_trf_SS.spef, kewanee_trf_TT.spef, kewanee_trf_FF.spef
@@ -157,11 +157,11 @@ Notes on the timing models:
 - The models carry no derate, uncertainty or external delay. The level above applies its own.
 - scan_en has its arcs in the functional model, so the level above must hold it low by case analysis there. test_mode is held low in the model and has no arc.
 - write_timing_model builds the arcs to the outputs, from the clocks and from the resets, from the latest arrival only. Read for hold, such an arc would judge a register that a block output reaches from the late arrival, which is optimistic. The level above therefore reads the model with ``read_liberty -max`` and the hold view with ``read_liberty -min``.
-- write_timing_model adds the outside load at the last buffer as a lumped load and leaves out what it adds on the wire from the buffer to the pin. On run r42n's routed database that made output setup optimistic by up to 8.68, 10.67 and 12.39 ps at SS, TT and FF. The writer therefore measures the block's arrival at each output without a port load and at the constraints' 10 fF and moves the tables to both. At 20 fF the FF model stays within 1.2 ps of the block. The transition tables are still the buffer's own and faster than the slew at the pin (62 against 123 ps on me_opa_data[13] at FF and 10 fF).
+- write_timing_model adds the outside load at the last buffer as a lumped load and leaves out what it adds on the wire from the buffer to the pin. On run r42n's routed database that made output setup optimistic by up to 8.68, 10.67 and 12.39 ps at SS, TT and FF. The writer therefore measures the block's arrival at each output without a port load and at the constraints' 10 fF and moves the tables to both. At 20 fF the FF model stays within 1.2 ps of the block. The transition tables had the same fault, the buffer's own slew rather than the slew at the pin (62 against 123 ps on me_opa_data[13] at FF and 10 fF), and are moved in the same way, so that each output's slew in the model is the block's at 10 fF.
 - The fakeram7_64x256 macros have a typical view only, so the SS and FF models of every path through a macro are estimates.
 - ASAP7 ships one set of extraction rules, so the three SPEF files carry the same resistance and capacitance.
 
-The read-back compares the LEF's size and every pin's direction, layer and shape with the database, checks that each supply pin shape is M9 metal of its rail and that every sign-off feed point lies on one, and checks the obstructions on M1 to M9. A trial top then routes one net to the first pin of each edge and layer (scripts/check_lef_access.tcl). The read-back then times the block with its own SPEF and the wrapped timing model under the same plain constraints (zero external delays, 10 fF loads, no derate) and lists every port whose worst setup or hold slack differs between the two, in build/views/work/differences_CORNER.txt. A difference beyond 5 ps fails the target.
+The read-back compares the LEF's size and every pin's direction, layer and shape with the database, checks that each supply pin shape is M9 metal of its rail and that every sign-off feed point lies on one, and checks the obstructions on M1 to M9. A trial top then routes one net to the first pin of each edge and layer (scripts/check_lef_access.tcl). The read-back then times the block with its own SPEF and the wrapped timing model under the same plain constraints (zero external delays, 10 fF loads, no derate) and lists every port whose worst setup or hold slack differs between the two, in build/views/work/differences_CORNER.txt, and every output whose slew differs, in build/views/work/slew_differences_CORNER.txt. A slack or a slew that differs by more than 5 ps fails the target.
 
 The views were read back on tree databases, with parasitics estimated from placement, and once on a routed database with its extraction (run r42n, r42's routed database without the routed ECO); all these figures are estimates. On run r29's tree database the LEF agreed with the database in every pin, and the trial top routed its eight nets without a violation. Every input agreed within 0.01 ps at every corner, and the resets within 6 ps. On run r42's tree database, with the hold views, the outputs compare as below (view slack less block slack):
 

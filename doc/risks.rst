@@ -15,8 +15,8 @@ Estimates
   static drop scales linearly with it, so 2.4% at sign-off power is the 3% limit at 1.25 times that power.
 - The hand-off timing models are written at one corner per session, with a hold view beside each, and their output
   arcs carry the block's late and early arrivals without a port load and at the constraints' 10 fF. Read back on
-  r42n's routed database they agree with the block within 0.01 ps at 10 fF, and within 1.2 ps at 20 fF at FF. The
-  output transition tables remain the last buffer's and are faster than the slew at the pin.
+  r42n's routed database they agree with the block within 0.01 ps at 10 fF, and within 1.2 ps at 20 fF at FF. Their
+  output transition tables are moved in the same way and give the slew at the pin within 0.2 ps at 10 fF.
 
 Open at the block
 -----------------

@@ -1,8 +1,9 @@
 # Usage: VIEWS=FOLDER CORNER=SS|TT|FF openroad -exit -no_init scripts/check_views.tcl
-# Run scripts/view_reference.tcl on the database first. Setup slacks are taken from the timing model read with -max,
-# hold slacks from the hold view read with -min. TOLERANCE_PS (default 5) bounds the difference in a port's
-# slack, and CHECK_DAMAGE names a Tcl file that is sourced once the views are loaded, such as the deliberate fault in
-# tests/cases.
+# Run scripts/view_reference.tcl on the database first. Setup slacks and the largest output slews are taken from the
+# timing model read with -max, hold slacks and the smallest output slews from the hold view read with -min.
+# TOLERANCE_PS (default 5) bounds the difference in a port's slack and SLEW_TOLERANCE_PS (default 5) that in an
+# output's slew, and CHECK_DAMAGE names a Tcl file that is sourced once the views are loaded, such as the deliberate
+# fault in tests/cases.
 
 foreach name {VIEWS CORNER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -18,10 +19,20 @@ if {![string is double -strict $tolerance] || $tolerance < 0} {
   puts "FAIL: TOLERANCE_PS is '$tolerance'"
   exit 1
 }
+
+# An output's slew reaches the level above only through the first cell it drives. On ASAP7's RVT BUFx2, BUFx4 and
+# INVx2 the delay grows by at most 0.41 ps for each ps of input slew at any corner, so 5 ps of slew stays within 2 ps
+# of delay, inside the slack tolerance.
+set slew_tolerance [expr {[info exists ::env(SLEW_TOLERANCE_PS)] ? $::env(SLEW_TOLERANCE_PS) : 5.0}]
+if {![string is double -strict $slew_tolerance] || $slew_tolerance < 0} {
+  puts "FAIL: SLEW_TOLERANCE_PS is '$slew_tolerance'"
+  exit 1
+}
 set lef_path $::env(VIEWS)/$design.lef
 set liberty_path $::env(VIEWS)/${design}_$corner.lib
 set hold_path $::env(VIEWS)/${design}_${corner}_min.lib
-foreach path [list $lef_path $liberty_path $hold_path $folder/block_pins.txt $folder/block_ports_$corner.txt] {
+foreach path [list $lef_path $liberty_path $hold_path $folder/block_pins.txt $folder/block_ports_$corner.txt \
+    $folder/block_slews_$corner.txt] {
   if {![file readable $path]} {
     puts "FAIL: cannot read $path"
     exit 1
@@ -296,12 +307,13 @@ source [file join [file dirname [info script]] view_ports.tcl]
 constrain_view_ports
 write_port_slacks $folder/views_ports_$corner.txt
 
-proc read_slacks {path} {
+# Port lines of a fixed number of fields, keyed by port name
+proc read_port_lines {path fields} {
   set found {}
   set channel [open $path]
   foreach line [split [read $channel] "\n"] {
     if {$line eq ""} continue
-    if {[llength $line] != 4} {
+    if {[llength $line] != $fields} {
       puts "FAIL: unread line in $path: $line"
       exit 1
     }
@@ -310,8 +322,8 @@ proc read_slacks {path} {
   close $channel
   return $found
 }
-set block [read_slacks $folder/block_ports_$corner.txt]
-set model [read_slacks $folder/views_ports_$corner.txt]
+set block [read_port_lines $folder/block_ports_$corner.txt 4]
+set model [read_port_lines $folder/views_ports_$corner.txt 4]
 if {[dict size $block] == 0} {
   puts "FAIL: no port slack of the block"
   exit 1
@@ -396,6 +408,76 @@ foreach key [lsort -index 0 [dict keys $groups]] {
 }
 puts [format "port timing %s: %d slacks compared, %d differ, %d by more than %.1f ps (largest %.2f ps)" $corner \
   $compared [llength $differences] $over $tolerance $worst]
+
+# OUTPUT SLEWS
+# Each output's slew at the constraints' load, rising and falling, the model's largest against the block's largest and
+# the hold view's smallest against the block's smallest
+write_output_slews $folder/views_slews_$corner.txt
+set block_slews [read_port_lines $folder/block_slews_$corner.txt 5]
+set view_slews [read_port_lines $folder/views_slews_$corner.txt 5]
+if {[dict size $block_slews] == 0} {
+  puts "FAIL: no output slew of the block"
+  exit 1
+}
+
+set slew_differences {}
+set untimed 0
+dict for {name block_values} $block_slews {
+  if {![dict exists $view_slews $name]} {
+    fail "output $name is not in the timing model"
+    continue
+  }
+  foreach view {model model "hold view" "hold view"} edge {rise fall rise fall} \
+      block_slew $block_values view_slew [dict get $view_slews $name] {
+    if {$block_slew eq "none" && $view_slew eq "none"} {
+      incr untimed
+      continue
+    }
+    if {$block_slew eq "none" || $view_slew eq "none"} {
+      lappend slew_differences [list $name $view $edge $block_slew $view_slew inf]
+      continue
+    }
+    lappend slew_differences [list $name $view $edge $block_slew $view_slew [expr {$view_slew - $block_slew}]]
+  }
+}
+dict for {name view_values} $view_slews {
+  if {![dict exists $block_slews $name]} {
+    fail "model output $name is no output of the database"
+  }
+}
+
+set channel [open $folder/slew_differences_$corner.txt w]
+puts $channel [format "%-28s %-9s %-4s %10s %10s %10s" port view edge block view difference]
+set slew_over 0
+set slew_worst 0.0
+set slew_worst_at ""
+foreach entry [lsort -real -decreasing -index 6 [lmap entry $slew_differences {
+    linsert $entry end [expr {[lindex $entry 5] eq "inf" ? 1e9 : abs([lindex $entry 5])}]
+  }]] {
+  lassign $entry name view edge block_slew view_slew difference size
+  puts $channel [format "%-28s %-9s %-4s %10s %10s %10s" $name [string map {" " _} $view] $edge $block_slew \
+    $view_slew [expr {$difference eq "inf" ? "missing" : [format %+.2f $difference]}]]
+  if {$size > $slew_tolerance} {
+    incr slew_over
+    if {$slew_over <= 20} {
+      fail "$name $edge slew: $view $view_slew ps, block $block_slew ps"
+    }
+  }
+  if {$difference ne "inf" && $size > $slew_worst} {
+    set slew_worst $size
+    set slew_worst_at "$name $edge, $view"
+  }
+}
+close $channel
+if {$slew_over > 20} {
+  fail "[expr {$slew_over - 20}] more output slews differ by more than $slew_tolerance ps"
+}
+if {[llength $slew_differences] == 0} {
+  fail "no output slew compared"
+}
+puts [format "output slew %s: %d slews of %d outputs compared, %d untimed on both sides, %d by more than %.1f ps\
+  (largest %.2f ps%s)" $corner [llength $slew_differences] [dict size $block_slews] $untimed $slew_over \
+  $slew_tolerance $slew_worst [expr {$slew_worst_at eq "" ? "" : ", $slew_worst_at"}]]
 
 if {$failures > 0} {
   puts "check_views: $corner, $failures failure(s)"

@@ -44,3 +44,22 @@ proc write_port_slacks {path} {
   }
   close $channel
 }
+
+# One line an output: name, then its slew at the pin in ps, rising and falling, largest and then smallest, "none"
+# where the timer has none
+proc write_output_slews {path} {
+  set channel [open $path w]
+  set ports {}
+  foreach port [all_outputs] {
+    dict set ports [get_full_name $port] $port
+  }
+  foreach name [lsort -dictionary [dict keys $ports]] {
+    set values {}
+    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      set slew [get_property [dict get $ports $name] $property]
+      lappend values [expr {[string is double -strict $slew] && abs($slew) < 1e9 ? [format %.2f $slew] : "none"}]
+    }
+    puts $channel "$name [join $values { }]"
+  }
+  close $channel
+}

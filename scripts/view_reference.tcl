@@ -1,6 +1,7 @@
 # Usage: ODB=FILE.odb CORNER=SS|TT|FF VIEWS=FOLDER openroad -exit -no_init scripts/view_reference.tcl
-# Writes VIEWS/work/block_pins.txt and VIEWS/work/block_ports_CORNER.txt for scripts/check_views.tcl, timed with
-# VIEWS/kewanee_trf_CORNER.spef. PLACEMENT_PARASITICS=1 estimates parasitics from placement where there is no SPEF.
+# Writes VIEWS/work/block_pins.txt, VIEWS/work/block_ports_CORNER.txt and VIEWS/work/block_slews_CORNER.txt for
+# scripts/check_views.tcl, timed with VIEWS/kewanee_trf_CORNER.spef. PLACEMENT_PARASITICS=1 estimates parasitics from
+# placement where there is no SPEF.
 
 foreach name {ODB CORNER VIEWS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -67,4 +68,6 @@ if {[file readable $spef_path]} {
   exit 1
 }
 write_port_slacks $folder/block_ports_$corner.txt
-puts "view_reference: $corner, [llength $lines] pin and metal lines, port slacks in $folder/block_ports_$corner.txt"
+write_output_slews $folder/block_slews_$corner.txt
+puts "view_reference: $corner, [llength $lines] pin and metal lines, port slacks in $folder/block_ports_$corner.txt,\
+  output slews in $folder/block_slews_$corner.txt"

@@ -96,12 +96,14 @@ if {![regexp {\n\s*time_unit\s*:\s*"1ps";} $model] || ![regexp {\n\s*capacitive_
   exit 1
 }
 
-# OUTPUT ARRIVALS
+# OUTPUT ARRIVALS AND SLEWS
 # write_timing_model builds every arc to an output from the latest arrival alone, also for hold, and adds the port
-# load at the last cell as a lumped load, without what the load adds on the wire from that cell to the pin. The model
-# therefore takes the block's late arrival at each output, per related pin and output edge, and the hold view the
-# early one, each without a port load and at the constraints' load. All are measured as the writer measures: no
-# derate, clock-to-output arcs from the registers alone, input-to-output arcs from that input alone.
+# load at the last cell as a lumped load, without what the load adds on the wire from that cell to the pin. Its
+# transition tables are likewise the last cell's own slew, not the slew at the pin after the wire. The model therefore
+# takes the block's late arrival and largest slew at each output, per related pin and output edge, and the hold view
+# the early arrival and smallest slew, each without a port load and at the constraints' load. All are measured as the
+# writer measures: no derate, clock-to-output arcs from the registers alone, input-to-output arcs from that input
+# alone.
 unset_timing_derate
 set edge_times {}
 foreach clock [all_clocks] {
@@ -208,12 +210,32 @@ proc clock_arrivals {} {
   return $found
 }
 
+# Slew at the pin in ps, {largest smallest} keyed {output output_edge}
+proc output_slews {} {
+  set found {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set slews [lmap side {max min} { get_property $port slew_${side}_$edge }]
+      foreach slew $slews {
+        if {![string is double -strict $slew] || abs($slew) >= 1e9} {
+          puts "FAIL: no $edge slew at $name"
+          exit 1
+        }
+      }
+      dict set found [list $name $edge] $slews
+    }
+  }
+  return $found
+}
+
 # Without port loads
 # The writer sets the input delays aside. Here a false path from every input cuts them for the clock-to-output
 # arrivals instead, since input delays with a reference pin cannot be unset.
 set unloaded [input_arrivals]
 set_false_path -from [all_inputs -no_clocks]
 set unloaded [dict merge $unloaded [clock_arrivals]]
+set unloaded_slews [output_slews]
 
 # At the constraints' loads
 # A load set after the parasitics is timed without them until they are read again, so the SPEF is read, or the
@@ -227,14 +249,15 @@ if {$routed} {
   estimate_parasitics -placement
 }
 set loaded [clock_arrivals]
+set loaded_slews [output_slews]
 unset_path_exceptions -from [all_inputs -no_clocks]
 set loaded [dict merge $loaded [input_arrivals]]
 
-# DELAY TABLES
+# DELAY AND TRANSITION TABLES
 # Each table to an output is read at the pin's own capacitance, where write_timing_model puts the block's arrival
 # without a port load, and at that capacitance plus the port load, as the level above reads it. It is moved by the
-# block's arrival less the table's at both, in between in proportion to the load: the late arrivals in the model and
-# the early ones in the hold view.
+# block's arrival or slew less the table's at both, in between in proportion to the load: the late arrivals and
+# largest slews in the model, the early arrivals and smallest slews in the hold view.
 proc table_value {index values load} {
   set last [expr {[llength $index] - 2}]
   if {$last < 0} {
@@ -256,7 +279,8 @@ dict for {load ports} $port_loads {
   }
 }
 
-# Per table {index capacitance port_load unloaded_late loaded_late unloaded_early loaded_early}, each move in ps
+# Per table {index capacitance port_load unloaded_late loaded_late unloaded_early loaded_early}, each move in ps,
+# keyed {output related_pin timing_type table}
 set moves {}
 set pin ""
 set direction ""
@@ -276,20 +300,32 @@ foreach line [split $model "\n"] {
   if {[regexp {^\s*(\w+)\(\S*\) \{} $line -> table]} {
     set index {}
   }
-  if {$direction ne "output" || $table ni {cell_rise cell_fall}} continue
+  if {$direction ne "output" || $table ni {cell_rise cell_fall rise_transition fall_transition}} continue
   regexp {^\s*index_1\("([^"]+)"\);} $line -> index
   if {![regexp {^\s*values\("([^"]+)"\);$} $line -> values]} continue
-  set key [list $pin $related $type [expr {$table eq "cell_rise" ? "rise" : "fall"}]]
-  if {![dict exists $unloaded $key] || ![dict exists $loaded $key] || ![dict exists $output_loads $pin]
-      || $capacitance eq ""} {
-    puts "FAIL: no arrival or no load for the [lrange $key 2 end] arc from $related to $pin"
+  set edge [expr {$table in {cell_rise rise_transition} ? "rise" : "fall"}]
+  if {[string match cell_* $table]} {
+    set quantity arrival
+    set key [list $pin $related $type $edge]
+    set measured [list $unloaded $loaded]
+  } else {
+    set quantity slew
+    set key [list $pin $edge]
+    set measured [list $unloaded_slews $loaded_slews]
+  }
+  if {![dict exists [lindex $measured 0] $key] || ![dict exists [lindex $measured 1] $key]
+      || ![dict exists $output_loads $pin] || $capacitance eq ""} {
+    puts "FAIL: no $quantity or no load for the $type $table arc from $related to $pin"
     exit 1
   }
-  foreach arrivals [list $unloaded $loaded] {
-    lassign [dict get $arrivals $key] late early
-    if {$early > $late + 0.01} {
+
+  # Only arrivals are held to their order. The timer's smallest slew at an output can lie up to about 1 ps above its
+  # largest (484 rising outputs at SS on r42n, by up to 0.96 ps).
+  foreach values_at_load $measured {
+    lassign [dict get $values_at_load $key] late early
+    if {$quantity eq "arrival" && $early > $late + 0.01} {
       puts [format "FAIL: early arrival %.2f ps after the late one on the %s %s arc from %s to %s" \
-        [expr {$early - $late}] $type [lindex $key 3] $related $pin]
+        [expr {$early - $late}] $type $table $related $pin]
       exit 1
     }
   }
@@ -298,11 +334,11 @@ foreach line [split $model "\n"] {
   set port_load [dict get $output_loads $pin]
   set entry [list $index $capacitance $port_load]
   foreach side {0 1} {
-    foreach arrivals [list $unloaded $loaded] load [list $capacitance [expr {$capacitance + $port_load}]] {
-      lappend entry [expr {[lindex [dict get $arrivals $key] $side] - [table_value $index $values $load]}]
+    foreach values_at_load $measured load [list $capacitance [expr {$capacitance + $port_load}]] {
+      lappend entry [expr {[lindex [dict get $values_at_load $key] $side] - [table_value $index $values $load]}]
     }
   }
-  dict set moves $key $entry
+  dict set moves [list $pin $related $type $table] $entry
   set table ""
 }
 
@@ -316,11 +352,11 @@ proc table_move {entry side load} {
   return [expr {$unloaded + ($loaded - $unloaded) * ($load - $capacitance) / $port_load}]
 }
 
-# Smallest and largest move, without a port load or at the constraints' load
-proc report_moves {moves side loaded} {
+# Smallest and largest move of the tables named, without a port load or at the constraints' load
+proc report_moves {moves tables side loaded} {
   set low {}
   set high {}
-  dict for {key entry} $moves {
+  dict for {key entry} [dict filter $moves key "* * * $tables"] {
     set move [lindex $entry [expr {3 + 2 * $side + $loaded}]]
     set where "[lindex $key 0] from [lindex $key 1]"
     if {$low eq "" || $move < [lindex $low 0]} {
@@ -353,24 +389,36 @@ foreach path [list $liberty_path $hold_path] side {0 1} {
     regexp {^\s*related_pin : "([^"]+)";} $line -> related
     regexp {^\s*timing_type : (\w+);} $line -> type
     regexp {^\s*(\w+)\(\S*\) \{} $line -> table
-    if {$direction eq "output" && $table in {cell_rise cell_fall}
+    if {$direction eq "output" && $table in {cell_rise cell_fall rise_transition fall_transition}
         && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
-      set entry [dict get $moves [list $pin $related $type [expr {$table eq "cell_rise" ? "rise" : "fall"}]]]
-      set index [lindex $entry 0]
+      set entry [dict get $moves [list $pin $related $type $table]]
+      lassign $entry index capacitance
       set values [split $values ,]
       if {[llength $index] == 0} {
         set index [lrepeat [llength $values] 0]
       }
-      set line $head[join [lmap value $values load $index {
-        format %.5f [expr {$value + [table_move $entry $side $load]}]
-      }] ,]$tail
+
+      # Below the pin's own capacitance, which no load at the level above reaches, a slew keeps its unloaded move.
+      # Carried on down, the wire's steep slope gives the first loads of a long output wire negative slews.
+      set transition [string match *_transition $table]
+      set values [lmap value $values load $index {
+        if {$transition && $load < $capacitance} {
+          set load $capacitance
+        }
+        expr {$value + [table_move $entry $side $load]}
+      }]
+      if {$transition && [tcl::mathfunc::min {*}$values] <= 0} {
+        puts "FAIL: $table from $related to $pin falls to [format %.2f [tcl::mathfunc::min {*}$values]] ps in $path"
+        exit 1
+      }
+      set line $head[join [lmap value $values { format %.5f $value }] ,]$tail
       set table ""
       incr moved
     }
     lappend lines $line
   }
   if {$moved != [dict size $moves]} {
-    puts "FAIL: $moved of [dict size $moves] delay tables moved in $path"
+    puts "FAIL: $moved of [dict size $moves] delay and transition tables moved in $path"
     exit 1
   }
   set channel [open $path w]
@@ -378,7 +426,10 @@ foreach path [list $liberty_path $hold_path] side {0 1} {
   close $channel
 }
 foreach name {"timing model" "hold view"} side {0 1} {
-  puts "$name $corner: [dict size $moves] delay tables to outputs moved by [report_moves $moves $side 0] without a\
-    port load, by [report_moves $moves $side 1] at the constraints' load"
+  foreach kind {delay transition} tables {cell_* *_transition} {
+    puts "$name $corner: [dict size [dict filter $moves key "* * * $tables"]] $kind tables to outputs moved by\
+      [report_moves $moves $tables $side 0] without a port load, by [report_moves $moves $tables $side 1] at the\
+      constraints' load"
+  }
 }
 puts "write_timing_views: $corner, [expr {$routed ? "extracted" : "placement"}] parasitics, $liberty_path, $hold_path"

@@ -376,3 +376,130 @@ Not run or not checked
 - The placement branch of the writer (PLACEMENT_PARASITICS=1), which now estimates a second time, was not run.
 - Only r42n's database without the ECO was used, and the views were read by OpenROAD only.
 - The pending list and the README still describe the views row as failing.
+
+Output transition tables on r42n's routed database
+--------------------------------------------------
+
+After the delay tables were moved, the transition tables of every arc to an output were still write_timing_model's.
+They give the last buffer's slew at a lumped load, and the slew at the port pin comes after the wire. The read-back
+compared slacks only, so it passed. We wrote the views with the unchanged writer of commit b20e0ab and read them
+back with the new slew comparison, and then wrote and read back the views of the fixed writer. Both came from run
+r42n's routed database with each corner's own extraction, on 2 threads beside routing runs::
+
+    make view-files check-views VIEWS_ODB=/var/cache/kt-noeco/build/flow/results/asap7/kewanee_trf/base/6_final.odb \
+      VIEWS=build/views NUM_CORES=2
+
+Every figure in this section rests on the typical-only SRAM model and is an estimate.
+
+Cause
+~~~~~
+
+The fault is the one the delay tables had. The model puts the port load at the buffer, where it hardly slows the
+edge, while in the block the load sits behind the wire's resistance. At me_opa_data[13], rising at FF and 10 fF,
+the model gave 61.90 ps and the block 123.19 ps at the pin. The model was faster at every output, so the first cell
+outside the block was timed with too fast an input slew.
+
+Fix
+~~~
+
+``scripts/write_timing_views.tcl`` now also takes the block's largest and smallest slew at each output pin, rising
+and falling, in the two states in which it measures the arrivals: without a port load, and with the constraints'
+loads put back and the SPEF read again. Each rise_transition and fall_transition table to an output is moved like the
+delay tables, so that it gives the block's slew at the pin's own capacitance and at that capacitance plus 10 fF, in
+proportion in between and beyond. The model takes the largest slews and the hold view the smallest. Below the pin's
+own capacitance, which no load at the level above reaches, a table keeps its unloaded move, since the steep slope
+of a long output wire, carried on down, gave negative slews at the first index. The writer fails on a transition
+value that is not positive.
+
+The timer's smallest slew at an output lay above its largest at 484 rising outputs at SS, by up to 0.96 ps, so the
+writer checks the order of arrivals only.
+
+``scripts/view_reference.tcl`` writes the block's slews at each output pin to block_slews_CORNER.txt, and
+``scripts/check_views.tcl`` compares them with the model's largest and the hold view's smallest slews at the same
+10 fF, four slews an output. The list goes to slew_differences_CORNER.txt. A difference over SLEW_TOLERANCE_PS,
+5 ps by default, fails the check. On ASAP7's RVT BUFx2, BUFx4 and INVx2 the delay grows by at most 0.41 ps for
+each ps of input slew at any corner, so 5 ps of slew costs the first cell outside under 2 ps, inside the slack
+tolerance. A missing or unreadable slew file, a line with the wrong number of fields, an output missing on either
+side and an empty comparison all fail.
+
+The writer's lines at FF::
+
+    timing model FF: 4418 transition tables to outputs moved by -0.11 ps (pt_out_data[237] from clk_core) to +37.47 ps (l2_st_valid from rst_core_n) without a port load, by +0.86 ps (scan_out[2] from clk_core) to +66.32 ps (me_opa_data[13] from clk_core) at the constraints' load
+    hold view FF: 4418 transition tables to outputs moved by -0.21 ps (scan_out[36] from clk_core) to +37.43 ps (l2_st_valid from rst_core_n) without a port load, by +0.84 ps (scan_out[2] from clk_core) to +66.31 ps (me_opa_data[13] from clk_core) at the constraints' load
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The check on the unchanged writer's views failed at every corner::
+
+    FAIL: l2_st_valid fall slew: model 43.93 ps, block 103.14 ps
+    output slew SS: 8796 slews of 2199 outputs compared, 0 untimed on both sides, 6708 by more than 5.0 ps (largest 59.21 ps, l2_st_valid fall, model)
+    check_views: SS, 21 failure(s)
+    output slew TT: 8796 slews of 2199 outputs compared, 0 untimed on both sides, 6544 by more than 5.0 ps (largest 63.16 ps, l2_st_valid fall, model)
+    check_views: TT, 21 failure(s)
+    output slew FF: 8796 slews of 2199 outputs compared, 0 untimed on both sides, 6544 by more than 5.0 ps (largest 66.32 ps, me_opa_data[13] fall, model)
+    check_views: FF, 21 failure(s)
+
+The port slacks passed there as before, so these failures are the slews alone. On the fixed views the check passes
+at every corner::
+
+    output slew SS: 8796 slews of 2199 outputs compared, 0 untimed on both sides, 0 by more than 5.0 ps (largest 2.25 ps, s_axi_rresp[0] rise, model)
+    check_views: SS, LEF, timing model and hold view agree with the database
+    output slew TT: 8796 slews of 2199 outputs compared, 0 untimed on both sides, 0 by more than 5.0 ps (largest 2.25 ps, s_axi_rresp[0] rise, model)
+    check_views: TT, LEF, timing model and hold view agree with the database
+    output slew FF: 8796 slews of 2199 outputs compared, 0 untimed on both sides, 0 by more than 5.0 ps (largest 2.25 ps, s_axi_rresp[0] rise, model)
+    check_views: FF, LEF, timing model and hold view agree with the database
+
+=======  =================  ==============================  =================  ==========================
+Corner   over 5 ps, before  largest, before                 over 5 ps, after   largest with an arc, after
+=======  =================  ==============================  =================  ==========================
+SS       6,708 of 8,796     59.21 ps, l2_st_valid fall      0                  0.15 ps
+TT       6,544 of 8,796     63.16 ps, l2_st_valid fall      0                  0.16 ps
+FF       6,544 of 8,796     66.32 ps, me_opa_data[13] fall  0                  0.17 ps
+=======  =================  ==============================  =================  ==========================
+
+The counts take the model and the hold view together, which failed alike. me_opa_data[13] rising at 10 fF, model
+against block:
+
+=======  ====================  ====================  ==========
+Corner   model, before         model, after          block
+=======  ====================  ====================  ==========
+SS       146.12 ps             196.32 ps             196.32 ps
+TT       90.53 ps              146.00 ps             146.00 ps
+FF       61.90 ps              123.19 ps             123.19 ps
+=======  ====================  ====================  ==========
+
+The largest difference left is at s_axi_bresp[0] and s_axi_rresp[0], which are tied off and have no arc in the
+model. The model gives them no slew against the tie cell's 2.2 ps. The port slacks were as before (largest 0.01 ps),
+and the LEF read-back and the trial top passed.
+
+As for the delay tables, the FF views were also read back at 20 fF on every output with a copy of the check's port
+constraints, which was not kept. The fixed views stay within 2.45 ps of the block (me_opa_data[13] fall), and the
+tied outputs read 4.46 ps. The unchanged writer's views had 7,872 slews over 5 ps there, largest 115.60 ps.
+
+Bad input
+~~~~~~~~~
+
+Beyond the unchanged writer's views above, ``tests/cases/views_slew_fast.tcl`` copies one corner's views and halves
+the model's rise_transition table of me_opa_data[13], about the last buffer's own slew. On the fixed FF views::
+
+    tclsh tests/cases/views_slew_fast.tcl build/views FF build/views_slew_fast
+    VIEWS=build/views_slew_fast CORNER=FF openroad -exit -no_init -threads 2 scripts/check_views.tcl
+
+    FAIL: me_opa_data[13] rise slew: model 61.6 ps, block 123.19 ps
+    check_views: FF, 1 failure(s)
+
+The same copy failed with "cannot read" once its block_slews_FF.txt was removed, and with "unread line" once a short
+line was added to it. ``tests/cases/views_hold_late.tcl`` now copies the block's slews too, and it and
+``tests/cases/views_damaged.tcl`` still fail at FF on their own ports.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The bad inputs were run at FF only, and loads other than 10 fF at 20 fF and FF only.
+- Slews between 0 and 10 fF and beyond 20 fF were not compared. Beyond 10 fF the tables follow the slope measured
+  between 0 and 10 fF.
+- The tied outputs s_axi_bresp[0] and s_axi_rresp[0] have no arc and no slew in the model. They pass by 2.25 ps at
+  10 fF and would fail from about 23 fF.
+- The placement branch of the writer (PLACEMENT_PARASITICS=1) was not run.
+- Only r42n's database without the ECO was used, and the views were read by OpenROAD only.

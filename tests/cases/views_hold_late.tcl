@@ -4,7 +4,8 @@
 lassign $argv views corner damaged
 set design kewanee_trf
 file mkdir $damaged/work
-foreach path [list $design.lef ${design}_$corner.lib work/block_pins.txt work/block_ports_$corner.txt] {
+foreach path [list $design.lef ${design}_$corner.lib work/block_pins.txt work/block_ports_$corner.txt \
+    work/block_slews_$corner.txt] {
   file copy -force $views/$path $damaged/$path
 }
 
