@@ -20,9 +20,11 @@ set_global_routing_layer_adjustment M4 0.20
 # The tree and its hold repair are judged with clock wires at M5's 19 ohm/um, but in run r29 the global route put
 # clock nets on M2 and M3 (46 and 36 ohm/um) and on detours. A result port register was clocked 210 ps later at FF
 # on the global route's parasitics than on the placement estimate, and hold failed on 5,472 endpoints at FF (2 on the
-# estimate). The global router keeps the tree's upper nets on M4 to M7 with this setting. Leaf nets, which drive
-# registers, keep the signal range.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# estimate). The global router keeps the tree's upper nets on M6 and M7 with this setting. On M4 to M7 the
+# congestion iterations sent a few of them on detours (clknet_4_2_0_clk_core over 290 um), and operand port B's
+# branch lagged the mean by +89.9 ps on r42's global route, against +44.7 ps on M6 and M7 with the same tree (runs
+# r44B and r44C1). Leaf nets, which drive registers, keep the signal range.
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # INCREMENTAL ROUTES
 # After the first route the stage opens and closes an incremental route around its power recovery. With recovery
@@ -41,11 +43,6 @@ if {[info commands ::orfs_global_route] eq ""} {
   }
 }
 
-# HOLD AT GLOBAL ROUTE
-# Repair at global route fixes slew, capacitance and setup only. Its hold repair found 6,339 endpoints (WNS -188.6
-# ps, TNS -294.5 ns at global-route parasitics) and mended about 13 endpoints a minute, since every buffer routed
-# its nets again (run r29), so it would have taken hours. Hold is repaired by the routed ECO on extracted parasitics.
-#
 # SETUP MARGIN AT GLOBAL ROUTE
 # Extraction after the detailed route reads the worst paths slower than the global route's parasitics: r39's repair
 # left -15.2 ps at global route on one clock-gate enable and no other endpoint under +10 ps, and the extraction
@@ -56,6 +53,44 @@ if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
   proc ::repair_timing_helper {args} {
     set ::env(SETUP_SLACK_MARGIN) 50
-    return [uplevel 1 [list ::orfs_repair_timing_helper -setup {*}$args]]
+    uplevel 1 [list ::orfs_repair_timing_helper -setup {*}$args]
+    grt_repair_hold
   }
 }
+
+# HOLD AT GLOBAL ROUTE
+# The stage's own hold repair times each new buffer on global-route parasitics, so every insertion routed its nets
+# again: in run r29 it mended about 13 of 6,339 endpoints a minute. The routed ECO then carried the hold work instead,
+# and on r42's route its 2,706 hold buffers left a reroute that did not converge (run r43). Here the global route's
+# parasitics are written per corner and read back over the placement estimate, as the ECO does with its extraction,
+# so that only the nets that the repair changes are estimated, and the incremental route takes them at its end.
+# The detailed route then routes the hold buffers with every other net.
+proc ::grt_repair_hold {} {
+  set spef $::env(RESULTS_DIR)/5_1_grt_hold.spef
+  estimate_parasitics -global_routing -spef_file $spef
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+  report_worst_slack -min -digits 1
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+
+  estimate_parasitics -global_routing
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+  foreach corner $::env(CORNERS) {
+    file delete -force [file rootname $spef]_$corner.spef
+  }
+}
+
+# SLEW MARGIN AT GLOBAL ROUTE
+# Slew and capacitance repaired to the limit at global route came out over it after the detailed route: 313 pins at
+# SS, worst 0.413 ns against 0.32 ns (place20718/A, run r42n), and the routed ECO then inserted 834 buffers, whose
+# reroute did not converge (run r43). Repair here keeps a fifth of each limit back for the detailed route's detours,
+# as the tree stage's repair does.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
