@@ -502,6 +502,24 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - 0 (38.64% and 38.60% of the resources)
      - n/a
      - before the balance, the latest large branch +89.9 ps (M4 to M7) and +44.7 ps (M6 to M7) after clk_core's mean at SS; the balance's target rose every round (to 1,044.0 and 776.5 ps); no database
+   * - r45a, r45b
+     - b20e0ab clones on r42's tree (stage cache), upper clock nets on M6 to M7 (r45a), with slew and capacitance margins of 20% (r45b), 7 threads
+     - global route
+     - +31.7 at global route (50 ps margin)
+     - 0.00
+     - 365 and 368 hold violations on the global route (r42: 1,098)
+     - 0 (38.60%)
+     - n/a
+     - clock check on the global route: 566 port registers outside 30 ps at SS, 820 at FF (r42: 696 and 741); me_opb_data +43.2 ps at SS (r42: +85.8), pt_out_data +50.8 ps at FF
+   * - r45c
+     - 1ff7cb1's global-route stage (b20e0ab clone) on r42's tree; 4 threads at global route, 14 from the detailed route
+     - global route, detailed route, routed ECO
+     - -2.4 at global route; -63.2 extracted before the ECO (me_opa_data[305], launch clock +105 ps over capture)
+     - -0.74 (SS, before the ECO)
+     - +5.3 at global route after 1,354 hold buffers; -7.5 SS and -7.0 FF extracted before the ECO (r42: -82.2)
+     - 0
+     - 0 after 7 iterations (58 min); ECO route: see records/r45_grt_hold.rst
+     - the ECO repaired 837 hold endpoints (807 buffers) and 606 slew nets (663 buffers) in place of r42's 2,706 and 834
 
 Records
 -------
@@ -544,4 +562,6 @@ Records
   by class, and sign-off's layout and timing checks on r42's routed database without the ECO (r42n).
 - ``records/r44_clock_global_route.rst``: where the routed tree parts from the estimate (detours of upper clock
   nets), and three attempts at a tree balanced on the global route (r44, r44b, r44B, r44C1).
+- ``records/r45_grt_hold.rst``: upper clock nets on M6 and M7, hold repaired on the global route, and the routed ECO
+  that follows (r45a, r45b, r45c).
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.
