@@ -44,7 +44,10 @@ branches on the placement estimate, and the global route and the extraction read
 spread makes most of the routed ECO's hold buffers, and the ECO's size is what keeps its route from converging within
 a session. The spread comes from detours that the global route gives a few upper clock nets. Runs r44 to r44C1 tried
 three fixes at the global route without success, and found that the tree's upper nets on M6 to M7 halve the latest
-branch's lag there (``runs/records/r44_clock_global_route.rst``).
+branch's lag there (``runs/records/r44_clock_global_route.rst``). Run r45c took that setting, with hold repaired on
+the global route, from r42's tree to a final database: the flow's route and the routed ECO's route both converged,
+and sign-off's slack group read -45.5 ps of setup at SS and -3.6 ps of hold at FF, from the same late branches
+(``runs/records/r45_grt_hold.rst``). r45c started from r42's tree in a clone, so it is no release run.
 
 What a release run must show
 ----------------------------

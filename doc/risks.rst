@@ -29,19 +29,18 @@ from 70,705 violations to 1,252 after iteration 13 without ending (``runs/record
 final database of either commit exists, and 1.0 is not tagged. r42's routed database finished without the ECO (r42n)
 served as a probe of sign-off's layout and timing checks and of the views.
 
-- clock tree on routed parasitics: on r42n's extraction clk_core's registers spread from 393.5 to 551.6 ps at SS,
-  against 397.9 to 443.5 ps on the tree stage's estimate, and 1,163 port registers lie outside 30 ps of the mean.
-  Operand port B's registers arrive up to 88.5 ps late, behind a balance buffer at the far end of a 114 um branch
-  wire that the tree timed on its M5 estimate. This spread makes most of the routed ECO's 2,706 hold buffers, and
-  through them the ECO's slow route. The fix belongs in the tree stage.
-- slack: setup -66.9 ps at SS (130 endpoints) behind u_array3.issue_index[0]'s select tree, which the routed ECO sized
-  up on placement estimates; commit 4fe0620 repairs setup at global route to 50 ps of margin (r40: -10.5 ps before
-  its ECO) and keeps the ECO to threshold and pin swaps. Hold passes at every corner.
+- clock tree on routed parasitics: on r45c's final database (commit 1ff7cb1's global route on r42's tree) clk_core's
+  registers spread from 388.8 to 512.8 ps at SS, and 1,002 port registers lie outside 30 ps of the mean (r42n: 1,163).
+  In every run the late branches sit behind a balance buffer of drive 4 at the far end of a long net of the tree,
+  which the tree stage timed on its M5 estimate. The fix belongs in the tree stage's balance.
+- slack: setup -45.5 ps at SS on 7 endpoints in r45c (operand port A's output registers, launched from
+  u_read_control's array stages 105 ps after the capture, the clock tree above), and hold -3.6 ps at FF on one
+  result port input; hold passes at SS and TT.
 - clocks: clk_core's port skew 65.2 ps at SS against 50 ps (u_array3.read_data[259]), all eight registers over the
   limit being scan chain heads; commit 8f631e1 starts each chain at its flop nearest the mean, not yet through
   sign-off. Clock slew at TT passes.
-- electrical: 86 pins over the slew limit at SS after the ECO's route (0.423 ns at worst); commit 68cd343 keeps 20%
-  of the limit back in the ECO's repair, without a run yet.
+- electrical: 8 pins over the slew limit at SS in r45c (0.418 ns at worst; r39: 86), with a fifth of the limit kept
+  back at the global route and in the ECO.
 - placed_instances: 79,130 placed cells in r39's final database against the corrected plan of about 75,000, 8,548
   hold buffers at the tree (5,344 on the 512-bit input buses' minimum input delay of 0) and 2,381 in the ECO.
 - clock_arrival: passes on r42's tree database at SS and FF, fails on r42n's extraction (1,163 port registers
@@ -49,9 +48,8 @@ served as a probe of sign-off's layout and timing checks and of the views.
   reached sign-off.
 - views: the read-back fails on the outputs by up to 8.68, 10.67 and 12.39 ps at SS, TT and FF on r42n's routed
   database (the output wire that the model leaves out): output setup in the model is optimistic by that much.
-- The routed ECO is the stage that keeps the block from a final database: with r42's 2,706 hold buffers and 834 slew
-  buffers its route of the changed nets stopped on pins without an access point, and its whole-block route did not
-  converge within the session (r43).
+- The routed ECO converges since hold is repaired on the global route (r45c: 807 hold and 663 slew buffers, its
+  whole-block route at 0 violations after 35 iterations). No run from a clean checkout has used it yet.
 
 Routing, DRC, the GDS's connectivity and the static drop (VDD 1.96%, VSS 1.94% against 2.4%, r39; the same on r42n) pass.
 

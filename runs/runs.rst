@@ -513,13 +513,13 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - clock check on the global route: 566 port registers outside 30 ps at SS, 820 at FF (r42: 696 and 741); me_opb_data +43.2 ps at SS (r42: +85.8), pt_out_data +50.8 ps at FF
    * - r45c
      - 1ff7cb1's global-route stage (b20e0ab clone) on r42's tree; 4 threads at global route, 14 from the detailed route
-     - global route, detailed route, routed ECO
-     - -2.4 at global route; -63.2 extracted before the ECO (me_opa_data[305], launch clock +105 ps over capture)
+     - final database; sign-off's slack, electrical and clocks groups as a probe (--only, -j 12)
+     - -2.4 at global route; -63.2 extracted before the ECO (me_opa_data[305], launch clock +105 ps over capture); -45.5 at SS in sign-off (7 endpoints)
      - -0.74 (SS, before the ECO)
-     - +5.3 at global route after 1,354 hold buffers; -7.5 SS and -7.0 FF extracted before the ECO (r42: -82.2)
+     - +5.3 at global route after 1,354 hold buffers; -7.5 SS and -7.0 FF extracted before the ECO (r42: -82.2); -3.6 FF in sign-off (1 endpoint, me_res_data[193])
      - 0
-     - 0 after 7 iterations (58 min); ECO route: see records/r45_grt_hold.rst
-     - the ECO repaired 837 hold endpoints (807 buffers) and 606 slew nets (663 buffers) in place of r42's 2,706 and 834
+     - 0 after 7 iterations (58 min); ECO's whole-block route 0 after 35 iterations (83 min)
+     - the ECO repaired 837 hold endpoints (807 buffers) and 606 slew nets (663 buffers) in place of r42's 2,706 and 834; 8 slew pins at SS in sign-off; own clock check on the final extraction fails (1,002 port registers outside 30 ps at SS, 1,035 at FF)
 
 Records
 -------

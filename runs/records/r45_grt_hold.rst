@@ -123,3 +123,68 @@ only), so this miss passes through it. The cause is the same as that of the port
 that takes a long wire at its input. The fix belongs in the tree stage's balance, with the delay put at the driver's
 end and a strong buffer driving the long wire to the branch, so that the branch's delay no longer rests on a route
 that the estimate cannot foresee.
+
+Routed ECO
+----------
+
+The ECO's whole-block route from the guides converged, in 35 iterations and 1 h 23 min (14 threads, 25.6 GB at its
+peak), where r43's with 11,060 changed nets still had 1,252 violations after 13 iterations::
+
+    51223. 10739. 8692. 817. 291. 103. 76. 69. 36. 29. 14. 11. 11. 1. ... 1. 0.
+
+One metal-spacing violation on M3 stayed from iteration 13 to iteration 34. The extraction after the ECO reads::
+
+    [INFO FLW-0990] ECO after SS: setup -45.5 ps (TNS -181.9 ps), hold 17.9 ps (TNS 0.0 ps)
+    [INFO FLW-0990] ECO after FF: setup 165.3 ps (TNS 0.0 ps), hold 0.6 ps (TNS 0.0 ps)
+    [INFO FLW-0991] ECO after: 8 slew and 0 capacitance violations
+
+Hold is met at both corners and the slew misses fell from 68 to 8. Setup at SS stays short by 45.5 ps, from the late
+launch clock above. The flow's finish then wrote r45c's final database and GDS (17 minutes, 14 threads).
+
+Sign-off checks on r45c's final database
+----------------------------------------
+
+r45c's build was moved into the repository's build folder after the clone's flow files were brought to commit
+6557a2d, whose ``flow/`` differs from the run's only in the comment on the clock layers in ``flow/grt_layers.tcl``.
+The stage cache's records of the global route and the later stages were saved again for that comment, and every
+stage was then kept. There was no time left in the session for the whole sign-off, so three groups ran as a probe::
+
+    signoff run signoff/kewanee_trf.toml -j 12 --only slack,electrical,clocks --out build/signoff/r45c
+
+    OPEN  electrical   7 of 13 items passed, 277 s
+    OPEN  slack        45 of 48 items passed, 279 s
+    fail setup/func/SS: -0.045508 ns (at least 0), u_read_control.g_stage[3].a_array_stage[1]$_DFF_P_/QN to u_operand_ports.me_opa_data[295]$_DFF_P_/D; 7 of 36712 endpoints miss, by 0.1819 ns in all
+    fail hold/func/FF: -0.003595 ns (at least 0), me_res_data[193] to u_result_port.in_data[193]$_DFF_P_/D; 1 of 36712 endpoints miss, by 0.003595 ns in all
+    fail slew/func/SS: 8 pins over; worst place21058/A 0.4184 ns (at most 0.32), _61186_/A 0.3988 ns (at most 0.32)
+
+The shift mode fails the same items. Against r42n, sign-off's timing before any ECO, and r39, the last whole sign-off:
+
+==========================  ======================  ======================  ======================
+Sign-off item               r39                     r42n (no ECO)           r45c
+==========================  ======================  ======================  ======================
+setup at SS                 -66.9 ps (130)          -30.0 ps (17)           -45.5 ps (7)
+hold at FF                  met                     -81.2 ps (1,163)        -3.6 ps (1)
+hold at SS                  met                     -82.2 ps (87)           met
+slew pins over at SS        86                      313                     8
+==========================  ======================  ======================  ======================
+
+The one hold miss is a result port input, whose budget sign-off counts from the port register nearest the mean on
+its own extraction. The project's clock arrival check on the final database with the flow's final extraction
+(``scripts/check_clock_arrival.tcl`` with SPEF, 1 thread each) fails as on the global route::
+
+    clk_core  SS         17159    388.8    426.8    512.8    124.0
+    check_clock_arrival: SS, 1002 failure(s), window +-30 ps
+    clk_core  FF         17159    240.3    275.5    335.4     95.2
+    check_clock_arrival: FF, 1035 failure(s), window +-30 ps
+
+Not run: the rest of sign-off (function, logic, layout, deck, IR and record groups), the scan shift simulation and
+the cell check on this final database, the views, and the layout picture. The clocks group's figure is given in
+``signoff/pending`` where it ended before the work landed.
+
+What comes next
+---------------
+
+- The tree stage's balance puts a buffer of drive 4 beside each branch, at the far end of a long net of a level-4
+  tree buffer. Put the delay at the driver's end and let a strong buffer drive the long wire, so that a detour of
+  the route changes the branch's delay little. This closes setup (the late launch clock) and the port skew together.
+- Then the release run from a clean checkout, now that the flow's route and the routed ECO converge.

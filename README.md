@@ -50,14 +50,14 @@ Closed:
 
 Open:
 
-- setup at SS (r39: -66.9 ps, 130 endpoints): commit 4fe0620 repairs setup at global route to 50 ps of margin and keeps the ECO to threshold and pin swaps; r40 reads -10.5 ps before its ECO, but has not reached sign-off;
+- setup at SS: -45.5 ps on 7 endpoints in run r45c (sign-off slack group on its final database), operand port A's output registers launched from u_read_control's array stages, whose clock comes 105 ps after the capture behind a balance buffer of drive 4 at the far end of a long net of the tree (`runs/records/r45_grt_hold.rst`); hold there fails on one result port input at FF (-3.6 ps) and passes at SS and TT;
 - clk_core's port skew after routing (r39: 65.2 ps at SS against 50 ps): the eight port registers over the limit at SS are all scan chain heads, which scan_in reaches in the func mode and which the scan order put at the latest flop of each chain; the own window check left them out. Commit 8f631e1 starts each chain at its flop nearest the mean (-3.1 to +5.7 ps at SS at the tree stage, run r41t) and counts the heads in the own check; not yet through sign-off (`runs/records/r41_scan_chain_heads.rst`);
-- slew on 86 pins at SS after the ECO's route (0.423 ns at worst against 0.32 ns): commit 68cd343 repairs slew in the ECO with 20% kept back, not yet through a run;
+- slew on 8 pins at SS in run r45c (0.418 ns at worst against 0.32 ns; r39 had 86), with slew repaired at the global route and in the ECO with a fifth of the limit kept back;
 - the own checks of `make signoff` (scan shift, four-state reset, clock arrival, cells) did not run on r39's build, since its scan-sim step restored the stages on flow files edited meanwhile and began to rebuild them; on r42's stages the four-state reset simulation and the clock arrival check at SS and FF pass on the tree database, the clock arrival check fails on r42n's extraction (above), and the scan shift and cell checks wait for a final database;
 - hand-off views: the read-back passes at SS, TT and FF on r42n's routed database (every port slack within 0.01 ps of the block's) since each output's delay tables are moved to the block's arrival without a port load and at the constraints' load, and each output with an arc has the block's slew at the pin within 0.2 ps since its transition tables are moved in the same way (`runs/records/views.rst`); it waits for a signed-off final database;
-- the clock tree on routed parasitics: on r42n's extraction clk_core's registers spread from 393.5 to 551.6 ps at SS (mean 443.0; the tree stage's estimate was 397.9 to 443.5), and 1,163 port registers lie outside 30 ps; me_opb_data's registers arrive up to 88.5 ps late behind a balance buffer at the far end of a 114 um branch wire, whose stage reads 182.2 ps extracted. The branch balance times such wires on the M5 estimate, while the global route's parasitics already read the branch +85.8 ps late, so the balance can move after the global route. This spread makes most of the routed ECO's hold work (`runs/records/r43_release_run.rst`); three attempts at a tree balanced on the global route (runs r44, r44b, r44B, r44C1) did not pass, and with the tree's upper nets on M6 to M7 the latest large branch came in +44.7 ps after the mean on the global route against +89.9 ps on M4 to M7, not yet through a detailed route (`runs/records/r44_clock_global_route.rst`);
-- the routed ECO's route: with r42's 11,060 changed nets (2,706 hold buffers and 834 slew buffers), the route of the changed nets among kept wires stopped twice on a pin without an access point (r42), and the whole-block route from the guides of commit ba374f5 fell from 70,705 violations to 1,252 after iteration 13, slowing as it went, without ending (r43);
-- release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38; the release runs r42 and r43 were stopped in the ECO's route (`doc/release.rst`).
+- the clock tree on routed parasitics: with the tree's upper nets on M6 and M7 (commit 1ff7cb1, run r45c) operand port B's lag on the global route halved (+43.2 against +85.8 ps at SS), but on r45c's final database 1,002 port registers lie outside 30 ps at SS and 1,035 at FF (clk_core 388.8 to 512.8 ps at SS). In every run the late branches sit behind a balance buffer of drive 4 at the far end of a long net of the tree, timed on the placement estimate; four attempts are recorded (`runs/records/r44_clock_global_route.rst`, `runs/records/r45_grt_hold.rst`), and the next moves the balance delay to the driver's end;
+- the routed ECO's route converges since hold is repaired on the global route (commit 1ff7cb1): in run r45c the flow's route with 1,354 hold buffers ended at 0 violations after 7 iterations, the ECO repaired 807 hold and 663 slew buffers in place of r42's 2,706 and 834, and its whole-block route ended at 0 after 35 iterations (r43's was at 1,252 after 13);
+- release 1.0 is not tagged: no run from a clean checkout of one commit has reached sign-off since r38; the release runs r42 and r43 were stopped in the ECO's route, and r45c reached a final database from r42's tree in a clone, not from a clean checkout (`doc/release.rst`).
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
 
