@@ -178,8 +178,8 @@ its own extraction. The project's clock arrival check on the final database with
     check_clock_arrival: FF, 1035 failure(s), window +-30 ps
 
 Not run: the rest of sign-off (function, logic, layout, deck, IR and record groups), the scan shift simulation and
-the cell check on this final database, the views, and the layout picture. The clocks group's figure is given in
-``signoff/pending`` where it ended before the work landed.
+the cell check on this final database, the views, and the layout picture. The clocks group (port skew and clock
+slew) was still running after 37 minutes when the work landed, so its figures are not known.
 
 What comes next
 ---------------
