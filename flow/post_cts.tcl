@@ -117,6 +117,57 @@ if {$far_moved > 0} {
   estimate_parasitics -placement
 }
 
+# FAR BRANCH ROOTS
+# A clock gate or branch buffer far from its level-4 tree buffer takes the nearest level-4 net instead.
+set far_root_um 60.0
+set level4 {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_4_\d+_0_clk_core$} [$inst getName]]} {
+    lappend level4 $inst
+  }
+}
+proc inst_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set retapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {!([string match ICG* $master] || [string match *_ungated_buffer [$inst getName]])} continue
+  set pin [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+  set net [$pin getNet]
+  set source ""
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {[regexp {^clkbuf_4_\d+_0_clk_core$} [$cell getName]]} {
+      set source $cell
+      break
+    }
+    if {![string match wire* [$cell getName]]} break
+    set net [[lindex [lmap term [$cell getITerms] {expr {[$term isInputSignal] && [$term getSigType] eq "SIGNAL" ? $term : [continue]}}] 0] getNet]
+  }
+  if {$source eq ""} continue
+  set distance [inst_distance $inst $source]
+  if {$distance <= $far_root_um} continue
+  set nearest $source
+  foreach candidate $level4 {
+    if {[inst_distance $inst $candidate] < [inst_distance $inst $nearest]} {
+      set nearest $candidate
+    }
+  }
+  if {[inst_distance $inst $nearest] > $distance - 30.0} continue
+  $pin disconnect
+  $pin connect [[$nearest findITerm Y] getNet]
+  incr retapped
+  utl::info FLW 969 [format "Branch root %s %.1f um from %s taken to %s, %.1f um away." [$inst getName] $distance \
+    [$source getName] [$nearest getName] [inst_distance $inst $nearest]]
+}
+utl::info FLW 970 "$retapped branch roots taken to a nearer level-4 net."
+estimate_parasitics -placement
+
 # PORTS UNDER CASE ANALYSIS
 # buffer_ports leaves out the inputs that the constraints hold constant, and repair_design does not buffer a net that
 # a port drives. test_mode enters at the north-west corner and reaches the reset synchronizers' bypass gates 45 um and
