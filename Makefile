@@ -81,23 +81,38 @@ route: grt
 	$(ORFS) route
 	python3 scripts/stage_cache.py save route
 
+# With ECO=0 the stamps of eco and finish are removed and not saved, and the copy leaves a mark, so that a later run
+# with the ECO starts the variant over rather than taking the copy by its date.
 eco: route
+	$(if $(filter 0,$(ECO)),rm -f build/flow/stamps/eco.sha256 build/flow/stamps/finish.sha256,\
+	  if [ -e $(FINAL)/5_route.no_eco ]; then rm -rf $(FINAL) $(FINAL_LOGS); fi)
 	$(MAKE) --no-print-directory $(FINAL)/5_route.odb
-	python3 scripts/stage_cache.py save eco
+	$(if $(filter 0,$(ECO)),,python3 scripts/stage_cache.py save eco)
 
 finish: eco
 	$(MAKE) --no-print-directory $(FINAL_LOGS)/6_report.log
-	python3 scripts/stage_cache.py save finish
+	$(if $(filter 0,$(ECO)),,python3 scripts/stage_cache.py save finish)
 
 # ROUTED ECO
 # Extraction before and after the ECO runs in sessions of its own (see flow/eco_extract.tcl).
+# ECO=0 takes the flow's routed database to finish as it is, without the routed ECO (run r46e: the ECO's whole-block
+# route was at 16,430 violations after nine iterations of about ten minutes each and was stopped).
+ECO ?= 1
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+ifeq ($(ECO),0)
+$(FINAL)/5_route.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/5_route.sdc $(FINAL)/5_route.sdc
+	cp $(RESULTS)/5_route.odb $(FINAL)/5_route.odb
+	touch $(FINAL)/5_route.no_eco
+else
 $(FINAL)/5_route.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl flow/eco_extract.tcl flow/eco_load.tcl
 	mkdir -p $(FINAL)
 	$(call ECO_RUN,eco_extract,5_4_eco_before) ECO_TAG=before ECO_SPEF=$(CURDIR)/$(FINAL)/5_4_eco_before.spef
 	$(call ECO_RUN,eco,5_4_eco) ECO_SPEF=$(CURDIR)/$(FINAL)/5_4_eco_before.spef ECO_RESULTS_DIR=$(CURDIR)/$(FINAL)
 	$(call ECO_RUN,eco_extract,5_4_eco_after) FLOW_VARIANT=eco ECO_TAG=after \
 	  ECO_SPEF=$(CURDIR)/$(FINAL)/5_4_eco_after.spef
+endif
 
 # The variant holds no earlier stage, so finish's steps are called by name rather than through its target.
 $(FINAL_LOGS)/6_report.log: $(FINAL)/5_route.odb
