@@ -81,17 +81,16 @@ route: grt
 	$(ORFS) route
 	python3 scripts/stage_cache.py save route
 
-# With ECO=0 the stamps of eco and finish are removed and not saved, and the copy leaves a mark, so that a later run
-# with the ECO starts the variant over rather than taking the copy by its date.
+# A copy made with ECO=0 leaves a mark in the variant. A run with the ECO removes a variant that holds the mark, and a
+# run with ECO=0 one that lacks it, so neither takes the other's results by their dates or stamps.
 eco: route
-	$(if $(filter 0,$(ECO)),rm -f build/flow/stamps/eco.sha256 build/flow/stamps/finish.sha256,\
-	  if [ -e $(FINAL)/5_route.no_eco ]; then rm -rf $(FINAL) $(FINAL_LOGS); fi)
+	if [ $(if $(filter 0,$(ECO)),!) -e $(FINAL)/5_route.no_eco ]; then rm -rf $(FINAL) $(FINAL_LOGS); fi
 	$(MAKE) --no-print-directory $(FINAL)/5_route.odb
-	$(if $(filter 0,$(ECO)),,python3 scripts/stage_cache.py save eco)
+	python3 scripts/stage_cache.py save eco
 
 finish: eco
 	$(MAKE) --no-print-directory $(FINAL_LOGS)/6_report.log
-	$(if $(filter 0,$(ECO)),,python3 scripts/stage_cache.py save finish)
+	python3 scripts/stage_cache.py save finish
 
 # ROUTED ECO
 # Extraction before and after the ECO runs in sessions of its own (see flow/eco_extract.tcl).
