@@ -557,14 +557,23 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - n/a
      - legalization moves up to 44.2 um at the global route; the balance did not settle (34 branches in round 6)
    * - r46e
-     - r46b with far branch roots taken to the nearest level-4 net (``records/r46e_far_roots.patch``, not in the flow), 14 threads
-     - global route
-     - -221.5 at the global route's end
-     - n/a
-     - 9,551 hold buffers at the tree stage, 5,244 at global route; -14.4 at its end
+     - r46b with far branch roots taken to the nearest level-4 net (in the flow since 66043eb, with equal files), 14 threads to the global route, 12 for the detailed route, 14 from the routed ECO
+     - routed ECO, stopped in its whole-block route (16,430 violations after 9 iterations, 100 minutes)
+     - -221.5 at the global route's end (-165.1 with the constraints read on its parasitics, own probe); -175.6 extracted before the ECO
+     - -0.89 (SS, before the ECO)
+     - 9,551 hold buffers at the tree stage, 5,244 at global route; -14.4 at its end (-35.2 at FF read again); -44.3 FF extracted before the ECO (891 endpoints)
      - 0 (39.25%)
-     - n/a
+     - 0 after 7 iterations (44 min 39 s)
      - clock check on the global route: 1,613 port registers outside 30 ps at SS, 535 at FF (the moved ungated branch -95.8 ps); result port inputs -3.8 to +20.1 ps on the tree stage's estimate
+   * - r46en
+     - r46e's routed database finished without the ECO (``make signoff ECO=0``, c4d5a05), 14 threads
+     - final database; whole sign-off (2,430 s at -j 14) and the own checks
+     - -174.0 at SS in sign-off (22 endpoints); TT +69.6, FF +142.7
+     - -0.85 (SS)
+     - -7.5 SS (5), -29.2 TT (255), -42.9 FF (485 endpoints, result port inputs)
+     - 0
+     - 0; DRC, LVS and routing pass in sign-off
+     - SIGNOFF FAIL: ir (VDD 3.46%, VSS 2.68%), slack, clocks (port skew 97.8 ps at SS), electrical (129 slew pins at SS) open; 83,799 placed cells, 53.63%; scan shift, reset, cells and crossings pass; clock check 1,517 port registers outside 30 ps at SS
 
 Records
 -------
@@ -610,5 +619,6 @@ Records
 - ``records/r45_grt_hold.rst``: upper clock nets on M6 and M7, hold repaired on the global route, and the routed ECO
   that follows (r45a, r45b, r45c).
 - ``records/r46_rtl_repairs_run.rst``: the RTL and constraint repairs from an empty build, the legalizer's reach, and
-  five variants of the tree on one placement (r46 to r46e).
+  five variants of the tree on one placement (r46 to r46e), r46e's
+  route and stopped ECO, and the whole sign-off of its routed database without the ECO (r46en).
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.

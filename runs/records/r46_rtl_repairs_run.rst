@@ -16,7 +16,8 @@ variants, r46 and r46b side by side at 7 threads each, r46c to r46e at 14:
   the root (commit c72dc71);
 - r46c: r46b with the balance target raised to the latest branch of 256 registers or more, less 15 ps;
 - r46d: r46b with the tree stage's clock wires estimated at M6's resistance in place of M5's (not committed), stopped in the global route;
-- r46e: r46b with far branch roots taken to the nearest level-4 net (not committed).
+- r46e: r46b with far branch roots taken to the nearest level-4 net (taken into the flow after the run as commit
+  66043eb), the variant that went on to the detailed route, the routed ECO, finish and the whole sign-off.
 
 Legalizer reach
 ---------------
@@ -89,8 +90,8 @@ legalization move of 27.7 um, and the global route still moved cells 41.1 um aft
 hold at -156.5 ps, repaired 4,360 endpoints with 6,010 buffers (44.2 um moves), and its incremental route after
 that repair had not ended 27 minutes later, so the run was stopped. The estimate alone does not empty the rows.
 
-r46e (r46b with far branch roots taken to a nearer level-4 net; ``runs/records/r46e_far_roots.patch``, which applies
-to commit e5e56f2 and is not in the flow) moved 44 roots more than 60 um from their level-4 buffer to the nearest
+r46e (r46b with far branch roots taken to a nearer level-4 net; the FAR BRANCH ROOTS step of flow/post_cts.tcl since
+commit 66043eb) moved 44 roots more than 60 um from their level-4 buffer to the nearest
 one where that was at least 30 um nearer (u_result_port.u_gate_input.u_icg 183.9
 to 143.3 um, u_rename's history gates about 80 to 20 um). Its tree stage inserted 9,551 hold buffers for 5,457
 endpoints, with a largest legalization move of 27.4 um, and on the placement estimate the result port's input
@@ -125,8 +126,84 @@ These rest on a database whose setup elsewhere is broken, so they are not the bl
 on r46's global placement with the new constraints passed lock, placement, exceptions (3), constrained (19) and sdc
 (21), with scan_en timed in the shift mode.
 
-Not run
--------
+r46e to a final database
+------------------------
 
-No variant was routed: detailed route, the routed ECO, finish and the whole sign-off did not run on the mended RTL,
-so no pending row carries a figure of it.
+r46e went on from its global route. An own probe on its 5_1_grt.odb, with one corner loaded and the project's
+constraints read after the global-route parasitics (as sign-off reads them after its extraction), gave:
+
+- SS setup -165.1 ps on 16 endpoints (TNS -0.57 ns); only u_result_port.in_data[282] below -60 ps, a hold chain whose
+  two tree-stage buffers the legalizer had put at x = 203.2 um, 40 um east of the other stages and of the register;
+- FF hold -35.2 ps on 498 endpoints, 474 of them result port inputs; the result port's input registers had their
+  SS setup above 50 ps but for that one chain, so the hold repair had room.
+
+The stage itself reported -221.5 ps setup and -14.4 ps hold because it times against the reference register of
+4_cts.sdc, which the tree stage chose on its placement estimate; with both corners loaded and the constraints read
+again on the global route the probe read -35.5 ps at FF, the new reference lying within 0.1 ps of each corner's mean.
+The global-route stage's hold repair therefore works against a stale reference; reading the constraints again after
+its parasitics is the next change to that stage.
+
+The detailed route (commit 66043eb's files, 12 threads) took 44 min 39 s and ended at 0 violations after 7
+iterations (peak 21.6 GB). The routed ECO's extraction before the repair read::
+
+    ECO before SS: setup -175.6 ps (TNS -890.6 ps), hold -8.6 ps (TNS -28.5 ps)
+    ECO before FF: setup 142.6 ps (TNS 0.0 ps), hold -44.3 ps (TNS -11457.8 ps)
+    ECO before: 129 slew and 2 capacitance violations
+
+The ECO then repaired 630 slew violations (651 buffers, 23 cells resized), hold on 891 endpoints to its 10 ps margin
+(the repair's table counts about 1,900 buffers; its summary line says 97), and setup by threshold swaps of 12 cells,
+from -175.6 to -11.7 ps on 6 endpoints at its estimate. Legalization moved cells up to 43.3 um; 2,912 cells were new,
+moved or resized and 5,706 nets were to be routed again. Its whole-block route from the guides began at 101,484
+violations and stood at 44,171, 40,486, 24,630, 21,030, 19,009, 18,138, 17,346 and 16,430 after the following
+iterations, about ten minutes each, so it was stopped after 100 minutes: at that pace it would not have ended in the
+session. r45c's ECO, with 807 hold and 663 slew buffers, had routed clean after 35 iterations in 83 minutes; here the
+hold buffers are more than twice as many and sit in the full rows around the result port's inputs.
+
+The flow's routed database therefore went to finish without the ECO (``make signoff ECO=0``, commit c4d5a05), as
+r46en, and through the whole sign-off and the own checks of ``make signoff``.
+
+r46en: whole sign-off
+---------------------
+
+``make signoff ECO=0 NUM_CORES=14`` on r46e's stages took finish, then the whole sign-off with ``--record`` (2,430 s
+at -j 14; the timing audits of the two modes took most of it) and the own checks. Sign-off ended::
+
+    SIGNOFF FAIL kewanee_trf (not signed off): 24 passed; failed: ir; open: slack, clocks, electrical
+
+with the pending list of the time, whose rows were keyed on whole checks. Its failing items:
+
+    slack       setup/func/SS            -174.0 ps, 22 of 36,792 endpoints, me_res_data[282]
+                output_setup/func/SS     -26.2 ps, 2 endpoints, scan_out[14]
+                hold/func/SS, TT, FF     -7.5 ps (5), -29.2 ps (255), -42.9 ps (485), me_res_data[245] at TT and FF
+                hold/shift/SS, TT, FF    the same
+    clocks      port_skew/func/SS, TT, FF/clk_core   97.8, 76.8, 65.1 ps against 50 (580, 113, 65 of 3,822)
+    electrical  slew/func and shift, SS, TT, FF      129, 19, 9 pins over 0.32 ns (_68101_/B 0.780 ns at SS)
+                capacitance/func and shift, every corner   2 pins (u_array0.issue_data[253]/QN 52.45 fF)
+    ir          drop/VDD, drop/VSS       3.46% (24.2 mV), 2.68% (18.7 mV) against 2.4%
+
+Everything else passed: bench, coverage, mutants, gatesim (24 of 24 on the synthesized and final netlists), size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, power (136.7 mW), drc, lvs, corners, parasitics,
+sdc, constrained, exceptions and goals. Shift setup is met (+6.03 ns at SS), clock slew 52.2 ps at TT, aclk's port
+skew 9.4 ps. Sign-off counts 83,799 placed cells (14,795 hold buffers in the layout picture's classes) and 53.63%
+utilization.
+
+The drop peaks at (156.8, 153.5), by clk_core's pin at the north edge. An own probe of the final database found in a
+patch of 6 by 3 um there the tree's level-2 to level-4 buffers clkbuf_2_2_0, clkbuf_2_3_0, clkbuf_3_5_0,
+clkbuf_4_10_0, clkbuf_4_11_0, clkbuf_4_14_0 and clkbuf_4_15_0 (BUFx24, stacked in one column at x = 155.95 um), and
+the driver-end balance's 5 BUFx12f wire drivers and 9 BUFx4 delay buffers, which commit c72dc71 places at the
+driver of each branch root's net, here these level-4 buffers. By class (``make ir-map``): die 3.46%, clock leaf
+clusters 2.83% (u_array0's write-clock leaves beside them), macro pin rows 1.41%, crossbar 1.04%. The balance
+buffers need to stand apart from the tree's upper buffers, or along the wire.
+
+The own checks of ``make signoff``: the scan shift through all 40 chains of the final netlist passes, the four-state
+reset simulation passes, the cell check passes (0% SLVT, 53.63% utilization), the crossings between aclk and
+clk_core pass at SS and FF (worst hold +3.5 ps at FF from clk_core to aclk), and the clock arrival check fails on the
+tree database (42 port registers outside 30 ps at SS, 15 at FF) and on the final one (1,517 and 535).
+
+The old Makefile remade the ECO=0 copy and finish whenever a later target depended on finish (four times in this
+make signoff); the finish is deterministic (the same database and GDS sizes), and commit d9b574d's mark keeps the
+stamps since. A second whole sign-off, with the pending rows keyed by item, is recorded below.
+
+Next steps: read the constraints again at the global-route stage after its parasitics; keep the balance's buffers
+away from the tree's upper buffers; settle the balance after the far-root move; and give the routed ECO a layout
+whose hold chains fit the rows, so that its route converges.
