@@ -46,7 +46,7 @@ VSS   75, 175, 275         25, 75, 125
 
 The block owns M8 and M9 over its whole outline. M8 carries horizontal straps of both rails, 1.6 um wide at a 5.2 um pitch, and M9 carries vertical straps 1.6 um wide at a 2.6 um pitch, in 50 um bands that belong to one rail each (VDD in the bands of the VDD bump columns). The level above may not route, place its own grid or drop vias on M8 or M9 inside the outline, and joins the block's supply only through the bumps on the landing areas. No signal of the block uses M8 or M9.
 
-The block was signed off for static drop with its bumps as ideal sources (sign-off's feed points on the landing areas). Under the power virus at sign-off power it drops 1.96% on VDD (13.75 mV) and 1.94% on VSS (13.58 mV) in run r39 (r38: 1.96% and 1.94%), against 2.4% (16.8 mV at 0.70 V), which is the specification's 3% at 1.25 times the power (r23: 2.07% and 1.88%). The whole 2.4% is taken by the block, so any drop between the bumps and the landing areas must come out of the remaining margin of 0.44 points on VDD (3.1 mV) and 0.46 points on VSS (3.2 mV), or the levels must share the limit again. The power-virus power is 132.7 mW in r39 (79.0 mW in the macros); in r38 it was 132.9 mW; in r23 it was 134.9 mW, of which 79.3 mW is in the macros (7.0 mW of it for each as the specification counts them) and 10.6 mW in the clock. These figures rest on the typical-only macro views and are estimates.
+Static drop is judged with the block's bumps as ideal sources (sign-off's feed points on the landing areas). On run r46en, the final database of the mended RTL, it drops 3.46% on VDD (24.2 mV) and 2.68% on VSS (18.7 mV) at clk_core's pin, where the top of the clock tree and its balance buffers stand close together, which fails the 2.4% limit and is open at the block (``signoff/pending``); the power-virus power there is 136.7 mW (79.1 mW in the macros). The margins below hold for run r39's layout. Under the power virus at sign-off power r39 drops 1.96% on VDD (13.75 mV) and 1.94% on VSS (13.58 mV) in run r39 (r38: 1.96% and 1.94%), against 2.4% (16.8 mV at 0.70 V), which is the specification's 3% at 1.25 times the power (r23: 2.07% and 1.88%). The whole 2.4% is taken by the block, so any drop between the bumps and the landing areas must come out of the remaining margin of 0.44 points on VDD (3.1 mV) and 0.46 points on VSS (3.2 mV), or the levels must share the limit again. The power-virus power is 132.7 mW in r39 (79.0 mW in the macros); in r38 it was 132.9 mW; in r23 it was 134.9 mW, of which 79.3 mW is in the macros (7.0 mW of it for each as the specification counts them) and 10.6 mW in the clock. These figures rest on the typical-only macro views and are estimates.
 
 Pass-through
 ------------
@@ -56,26 +56,25 @@ The vector unit's 512-bit store-data bus enters on the west edge and leaves on t
 Clocks
 ------
 
-aclk must be clk_core divided by two outside the block, with their rising edges aligned at the block's pins. The block times the two as related clocks, with no clock groups. The rising edges may reach the two pins up to 50 ps apart, either clock first, and the paths that cross between them are timed with that skew added to the clock uncertainty: 80 ps for setup and 58 ps for hold in both directions. ``make check-crossings`` reports the worst slack of these paths at SS and FF on the final database. No final database of the current RTL exists yet. On the global route of run r46b, whose setup elsewhere is broken, the worst slacks were +55.2 ps setup and +55.0 ps hold at SS and +150.0 ps setup and +11.5 ps hold at FF from clk_core to aclk (33 endpoints), and +152.3, +146.4, +315.0 and +15.9 ps from aclk to clk_core (277 endpoints).
+aclk must be clk_core divided by two outside the block, with their rising edges aligned at the block's pins. The block times the two as related clocks, with no clock groups. The rising edges may reach the two pins up to 50 ps apart, either clock first, and the paths that cross between them are timed with that skew added to the clock uncertainty: 80 ps for setup and 58 ps for hold in both directions. ``make check-crossings`` reports the worst slack of these paths at SS and FF on the final database. On run r46en's final database with its extraction (the mended RTL, finished without the routed ECO) all of them meet setup and hold: from clk_core to aclk (33 endpoints) +59.3 ps setup and +63.1 ps hold at SS, +181.0 ps setup and +3.5 ps hold at FF; from aclk to clk_core (277 endpoints) +142.3 ps setup and +118.0 ps hold at SS, +270.9 ps setup and +12.9 ps hold at FF. The FF hold margins of 3.5 and 12.9 ps are what the level above has left beyond the 50 ps of skew.
 
 Port budgets count from the mean clock arrival at the block's port registers, not from the clock pin. The level above balances its own registers at these ports to the block's clock pin arrival plus the block's insertion delay. The insertion delay is the mean arrival of the rising edge at the registers, counted from the clock pin.
 
 =========  ======  ==========================  ==========================  ==========================================
-Clock      Corner  r42 tree stage (estimate)   r42n extracted (estimate)   Spread of the arrivals, r42n extracted
+Clock      Corner  r46e tree stage (estimate)  r46en extracted (estimate)  Spread of the port registers, r46en extracted
 =========  ======  ==========================  ==========================  ==========================================
-clk_core   SS      414.5 ps                    443.0 ps                    393.5 to 551.6 ps over 17,159 registers
-aclk       SS      420.6 ps                    413.7 ps                    411.2 to 415.3 ps over 67 registers
-clk_core   FF      268.2 ps                    291.2 ps                    245.3 to 382.9 ps
-aclk       FF      251.9 ps                    247.2 ps                    245.1 to 250.5 ps
+clk_core   SS      447.1 ps                    453.1 ps                    355.3 to 516.5 ps over 3,822 port registers
+aclk       SS      465.6 ps                    459.4 ps                    within 9.4 ps of the mean (58 port registers)
+clk_core   FF      287.4 ps                    290.6 ps                    225.4 to 349.1 ps
+aclk       FF      278.4 ps                    273.5 ps                    within 8.6 ps of the mean
 =========  ======  ==========================  ==========================  ==========================================
 
-The tree stage's figures are the mean arrivals on r42's tree database with placement parasitics (clock wires on M5),
-written by ``make check-clock`` (``runs/records/r42_release_run.rst``). The extracted ones are the same check on r42's
-routed database finished without the routed ECO (run r42n), with the flow's final extraction read in place of the
-estimate (``runs/records/r43_release_run.rst``); they count the clock port's driving cell, and the views, written
-without it, give 407.8 ps for clk_core at SS. The extraction spreads clk_core's registers over 158 ps at SS: operand
-port B's registers arrive up to 88.5 ps after the mean, behind a long branch wire that the tree timed on its estimate.
-This is open at the block (``signoff/pending``, clock_arrival). Until it is closed, the level above must take the
+The tree stage's figures are the mean arrivals on r46e's tree database with placement parasitics (clock wires on M5),
+written by ``make check-clock``. The extracted ones are the same check on r46en's final database with its extraction
+read in place of the estimate (``make check-clock-final``), and equal sign-off's mean arrivals; they count the clock
+port's driving cell. The extraction spreads clk_core's port registers over 161 ps at SS: an ungated branch
+(u_store_port.read_pointer[4], u_counters.event_pending[7]) arrives about 98 ps before the mean and the result port's
+input registers up to 63 ps after it (``runs/records/r46_rtl_repairs_run.rst``). This is open at the block (``signoff/pending``, clock_arrival). Until it is closed, the level above must take the
 insertion delay from the views of the delivered database, port group by port group, not from this table. No
 database of the present commit has been signed off. The timing models carry the insertion delay at every corner in
 their arcs, and ``make views`` prints it for each corner in the log of each model. TT lies between the two corners.

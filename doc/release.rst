@@ -9,7 +9,7 @@ State
 -----
 
 Release 1.0 is not made, and no commit carries the tag. No run of a commit after run r39 has reached a signed-off
-final database, and r39 itself ended SIGNOFF OPEN.
+final database; r39 ended SIGNOFF OPEN, and r46en, the latest whole sign-off, SIGNOFF FAIL on IR drop.
 
 The latest release runs, both stopped in the routed ECO's detailed route:
 
@@ -27,27 +27,17 @@ Records: ``runs/records/r42_release_run.rst`` and ``runs/records/r43_release_run
 Open items
 ----------
 
-The rows of ``signoff/pending`` stand open, each with its best figure, its run and its cause:
+``signoff/pending`` names each failing item of run r46en's whole sign-off (the mended RTL's final database, finished
+without the routed ECO, whose route did not converge), with its figure and cause; ``doc/risks.rst`` sums them up:
+hold at every corner and setup at SS, clk_core's port skew, static IR drop at clk_core's pin, slew and capacitance, and
+the own rows placed_instances, clock_arrival and views.
 
-- ``kewanee_trf:slack``: setup at SS (r39: -66.9 ps; r42n, before any ECO: -30.0 ps) and, before the ECO, hold at
-  every corner (r42n: -82.2 ps at SS);
-- ``kewanee_trf:clocks``: clk_core's port skew after routing (r39: 65.2 ps at SS against 50 ps; r42n: 88.5 ps, operand
-  port B's 512 registers);
-- ``kewanee_trf:electrical``: slew at SS (r39: 86 pins, 0.423 ns at worst; r42n before the ECO: 313 pins);
-- ``placed_instances``: 79,130 placed cells in r39's final database against the corrected plan of about 75,000;
-- ``clock_arrival``: port registers outside 30 ps of the mean on the extraction (r42n: 1,163 at SS);
-- ``views``: the read-back passes on r42n's routed database since the output tables carry the wire to the pin, and
-  waits for a signed-off final database.
-
-Their common cause, as far as r42n shows, is the clock tree on routed parasitics: the tree stage balances its
-branches on the placement estimate, and the global route and the extraction read one branch 86 to 88 ps late. That
-spread makes most of the routed ECO's hold buffers, and the ECO's size is what keeps its route from converging within
-a session. The spread comes from detours that the global route gives a few upper clock nets. Runs r44 to r44C1 tried
-three fixes at the global route without success, and found that the tree's upper nets on M6 to M7 halve the latest
-branch's lag there (``runs/records/r44_clock_global_route.rst``). Run r45c took that setting, with hold repaired on
-the global route, from r42's tree to a final database: the flow's route and the routed ECO's route both converged,
-and sign-off's slack group read -45.5 ps of setup at SS and -3.6 ps of hold at FF, from the same late branches
-(``runs/records/r45_grt_hold.rst``). r45c started from r42's tree in a clone, so it is no release run.
+The common cause, as far as r46e and r46en show, is the top of the clock tree. The tree stage balances its branches
+on the placement estimate, which reads the long wires from the level-4 buffers to far branch roots differently from
+the routed ones; moving far roots to a nearer level-4 net (commit 66043eb) cut the hold chains on me_res_data but
+left an ungated branch about 97 ps early, and the hold chains that remain fill the rows at the south edge, so that
+the routed ECO's route does not converge within a session. The balance buffers stand with the tree's upper buffers
+at clk_core's pin, which is where the drop fails (``runs/records/r46_rtl_repairs_run.rst``).
 
 What a release run must show
 ----------------------------

@@ -21,45 +21,33 @@ Estimates
 Open at the block
 -----------------
 
-The rows of ``signoff/pending`` come from run r39, the latest whole sign-off
-(``runs/records/r39_tree_constraints_eco.rst``), with later figures where a row names them. The release runs r42
-(commit 89eb72b) and r43 (commit ba374f5, on r42's stages) were stopped in the routed ECO's route: r42's route of the
-changed nets among the kept wires restarted twice on pins without an access point, and r43's whole-block route fell
-from 70,705 violations to 1,252 after iteration 13 without ending (``runs/records/r43_release_run.rst``). No
-final database of either commit exists, and 1.0 is not tagged. r42's routed database finished without the ECO (r42n)
-served as a probe of sign-off's layout and timing checks and of the views.
+The rows of ``signoff/pending`` come from run r46en, the whole sign-off of the mended RTL's final database: run
+r46e's stages (commit 66043eb's flow, from an empty build) to the detailed route, finished without the routed ECO
+(``runs/records/r46_rtl_repairs_run.rst``). Each row names the items that fail. 1.0 is not tagged.
 
-- layout of the mended RTL: commit 0b16ee3 changed the RTL after the frozen layouts, so every layout figure in
-  ``signoff/pending`` rests on the RTL before it. Run r46 took the mended RTL to the global route in five variants of
-  the tree, and none was routed (``runs/records/r46_rtl_repairs_run.rst``). The tree stage times the long wires
-  from the top tree's level-4 buffers to the branch roots (up to 230 um) at M5's resistance, clocked the result
-  port's input registers up to +48.0 ps late on that estimate, and padded me_res_data's inputs with hold chains that
-  filled the rows at the south edge. The global route, with those wires on M6 and M7, saw 8 port registers outside
-  30 ps at SS with the driver-end balance of commit c72dc71, and its legalization spread the hold chains far enough
-  to break setup by over a nanosecond.
-- clock tree on routed parasitics: on r45c's final database (commit 1ff7cb1's global route on r42's tree) clk_core's
-  registers spread from 388.8 to 512.8 ps at SS, and 1,002 port registers lie outside 30 ps of the mean (r42n: 1,163).
-  In every run the late branches sit behind a balance buffer of drive 4 at the far end of a long net of the tree,
-  which the tree stage timed on its M5 estimate. The fix belongs in the tree stage's balance.
-- slack: setup -45.5 ps at SS on 7 endpoints in r45c (operand port A's output registers, launched from
-  u_read_control's array stages 105 ps after the capture, the clock tree above), and hold -3.6 ps at FF on one
-  result port input; hold passes at SS and TT.
-- clocks: clk_core's port skew 65.2 ps at SS against 50 ps (u_array3.read_data[259]), all eight registers over the
-  limit being scan chain heads; commit 8f631e1 starts each chain at its flop nearest the mean, not yet through
-  sign-off. Clock slew at TT passes.
-- electrical: 8 pins over the slew limit at SS in r45c (0.418 ns at worst; r39: 86), with a fifth of the limit kept
-  back at the global route and in the ECO.
-- placed_instances: 79,130 placed cells in r39's final database against the corrected plan of about 75,000, 8,548
-  hold buffers at the tree (5,344 on the 512-bit input buses' minimum input delay of 0) and 2,381 in the ECO.
-- clock_arrival: passes on r42's tree database at SS and FF, fails on r42n's extraction (1,163 port registers
-  outside 30 ps at SS, 1,150 at FF; see the clock tree above); not yet run by ``make signoff`` on a design that
-  reached sign-off.
-- views: the read-back fails on the outputs by up to 8.68, 10.67 and 12.39 ps at SS, TT and FF on r42n's routed
-  database (the output wire that the model leaves out): output setup in the model is optimistic by that much.
-- The routed ECO converges since hold is repaired on the global route (r45c: 807 hold and 663 slew buffers, its
-  whole-block route at 0 violations after 35 iterations). No run from a clean checkout has used it yet.
+- routed ECO: on r46e's routed database the ECO repaired hold on 891 endpoints, slew on 630 nets and setup by
+  threshold swaps on its extraction, but its whole-block route fell only from 101,484 to 16,430 violations in nine
+  iterations of about ten minutes and was stopped; r45c's, with 807 hold buffers, routed clean in 83 minutes. The
+  hold buffers sit in the full rows around the result port's inputs at the south edge.
+- slack: hold -42.9 ps at FF (485 endpoints), -29.2 ps at TT and -7.5 ps at SS, mostly the result port's inputs,
+  which the ECO was to repair; setup -174.0 ps at SS on 22 endpoints, led by a hold chain of me_res_data[282] that
+  the legalizer spread over 40 um, and -26.2 ps at scan_out[14]. The global-route stage repairs hold against the
+  tree stage's reference register and read the result port's input hold 20 ps better than the constraints read
+  again on its own parasitics.
+- clocks: clk_core's port skew 97.8 ps at SS against 50 ps. The far-root move made an ungated branch about 97 ps
+  early, and the six balance rounds did not bring it back; the result port's input registers come up to +63 ps late
+  on the extraction. Clock slew (52.2 ps at TT) and aclk's port skew pass.
+- ir: VDD 3.46% and VSS 2.68% against 2.4%, at clk_core's pin, where the tree's level-2 to level-4 buffers and the
+  driver-end balance's wire drivers and delay buffers stand in a patch of 6 by 3 um (r39: 1.96% and 1.94%).
+- electrical: slew on 129 pins at SS (0.780 ns at worst) and capacitance on 2 register outputs, without the ECO.
+- placed_instances: 83,799 placed cells against the corrected plan of about 75,000, 14,795 of them hold buffers.
+- clock_arrival: fails on r46e's tree database (42 port registers outside 30 ps at SS) and on r46en's extraction
+  (1,517 at SS, 535 at FF).
+- views: not written from r46en; the read-back passed on r42n's routed database (above) and waits for a signed-off
+  final database.
 
-Routing, DRC, the GDS's connectivity and the static drop (VDD 1.96%, VSS 1.94% against 2.4%, r39; the same on r42n) pass.
+Routing, DRC, LVS, the GDS's connectivity, equivalence, gate-level simulation, the crossings between aclk and
+clk_core (worst hold +3.5 ps at FF) and the scan shift through all 40 chains pass on r46en.
 
 What the level above must do
 ----------------------------
