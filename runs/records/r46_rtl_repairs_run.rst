@@ -202,7 +202,13 @@ tree database (42 port registers outside 30 ps at SS, 15 at FF) and on the final
 
 The old Makefile remade the ECO=0 copy and finish whenever a later target depended on finish (four times in this
 make signoff); the finish is deterministic (the same database and GDS sizes), and commit d9b574d's mark keeps the
-stamps since. A second whole sign-off, with the pending rows keyed by item, is recorded below.
+stamps since. A second whole sign-off of the same database (``signoff run ... -j 14 --out build/signoff/pending_check``, 2,465 s),
+with the pending rows keyed by the items above, ended::
+
+    SIGNOFF OPEN kewanee_trf (not signed off): 25 passed; open: ir, slack, clocks, electrical
+
+Every failing item lay under a row, the figures were those of the first run, and the record check passed against
+``runs/signoff.csv``.
 
 Next steps: read the constraints again at the global-route stage after its parasitics; keep the balance's buffers
 away from the tree's upper buffers; settle the balance after the far-root move; and give the routed ECO a layout
