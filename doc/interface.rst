@@ -242,7 +242,7 @@ Offset   Register            Access  Reset          Meaning
 0x11C    RESULT_ROWS         RO      0              result rows offered on me_res_valid, rows dropped at a flush included
 =======  ==================  ======  =============  ====================================================
 
-The credit registers hold four bits. A value of 0, or above the largest count, is taken as the largest count. The counters are 32 bits wide, kept in clk_core and wrap. A clear command in the COMMAND register is sent to clk_core as a toggle and clears the counters exactly once, in the clk_core cycle after the edge on which the aclk register toggles. The COMMAND register toggles at the aclk edge at which s_axi_bvalid rises for the write. An event in the cycle of a clear is not counted. The counters count events from cycle r+3.
+The credit registers hold four bits. A value of 0, or above the largest count, is taken as the largest count. The counters are 32 bits wide, kept in clk_core and wrap. A clear command in the COMMAND register is sent to clk_core as a toggle and clears the counters exactly once. The COMMAND register toggles at the aclk edge at which s_axi_bvalid rises for the write. Where edge e is that edge, the counters then count every event from cycle e+1 and none before cycle e, and whether an event of cycle e is counted is free. The counters count events from cycle r+3.
 
 Resets
 ------
