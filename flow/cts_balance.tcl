@@ -14,16 +14,23 @@
 # mean in the same way, so that the macros' input hold needs no buffer chains and the read path keeps the time. Late
 # branches and macros are left as they are.
 #
-# A branch's buffers sit at the driver of the root's clock net, not at the root, and the last of them is a strong
+# A branch's buffers sit near the driver of the root's clock net, not at the root, and the last of them is a strong
 # buffer that drives the wire to the root. With BUFx4 buffers at the root, the tree buffer drove the long wire alone,
 # and its stage read 118 ps extracted where the placement estimate had judged the branch on time, so u_read_control's
-# registers came 105 ps late (run r45c).
+# registers came 105 ps late (run r45c). They stand balance_offset along the way to the root, at most halfway, so
+# that each branch's buffers keep apart from the tree buffer and from the other branches' buffers: placed on the
+# driver itself, five BUFx12f and nine BUFx4 stood with seven BUFx24 of the tree in a patch of 6 by 3 um by
+# clk_core's pin, where the static drop failed (3.46% on VDD, run r46en).
+#
+# The rounds go on until no branch is more than the tolerance early, up to balance_rounds: after the far-root move
+# six rounds left seven branches still taking buffers and an ungated branch 86 ps early (run r46e).
 set balance_cell BUFx4_ASAP7_75t_L
 set wire_driver_cell BUFx12f_ASAP7_75t_L
 set balance_tolerance 10.0
 set macro_lead 50.0
 set buffer_step 30.0
-set balance_rounds 6
+set balance_rounds 12
+set balance_offset 10.0
 
 # branch_root, the branch root of a register, is defined in post_cts.tcl, which sources this file.
 set block [ord::get_db_block]
@@ -104,7 +111,11 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     if {![dict exists $wire_drivers $root]} {
       set input [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]
       lassign [[pin_driver [$root findITerm $input]] getLocation] x y
-      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      lassign [$root getLocation] root_x root_y
+      set span [expr {abs($root_x - $x) + abs($root_y - $y)}]
+      set shift [expr {$span > 0 ? min(0.5, $balance_offset * $dbu / double($span)) : 0.0}]
+      set location [list [expr {($x + $shift * ($root_x - $x)) / double($dbu)}] \
+        [expr {($y + $shift * ($root_y - $y)) / double($dbu)}]]
       incr balance_count
       insert_buffer -buffer_cell $wire_driver_cell -load_pins [get_pins [$root getName]/$input] \
         -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count -location $location
