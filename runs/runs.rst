@@ -574,6 +574,42 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - 0
      - 0; DRC, LVS and routing pass in sign-off
      - SIGNOFF FAIL: ir (VDD 3.46%, VSS 2.68%), slack, clocks (port skew 97.8 ps at SS), electrical (129 slew pins at SS) open; 83,799 placed cells, 53.63%; scan shift, reset, cells and crossings pass; clock check 1,517 port registers outside 30 ps at SS
+   * - r47a
+     - 44ae41e's global-route stage with the upper tree moved to its loads only (not committed), on r46e's placement, 7 threads
+     - global route
+     - -1150.4 at the global route's end (me_res_data[268]'s chain between the pocket and a channel)
+     - n/a
+     - 9,369 hold buffers at the tree stage, 2,510 at global route; -43.7 before its repair, +5.2 after
+     - 0 (38.96%)
+     - n/a
+     - balance settled in 10 rounds; clkbuf_4_8_0's loads spread over 150 um, the result port's input gate 94.8 um from it
+   * - r47b
+     - r47a with level-4 loads taken to the nearest level-4 buffer and the tree builder's upper repeaters removed (not committed), 7 threads
+     - tree stage; stopped in the global route
+     - n/a
+     - n/a
+     - 8,906 hold buffers at the tree stage
+     - n/a
+     - n/a
+     - result port's input registers +13.9 to +37.8 ps after the mean at SS on the tree stage's estimate
+   * - r47c
+     - r47b with branch roots moved to the middle of their own loads (not committed), 4 threads at the tree stage, 10 at global route
+     - global route; detailed route stopped for r47d
+     - -23.5 at SS on the global route (one endpoint, l2_ld_ready; constraints read on its parasitics, own probe)
+     - -0.02
+     - 8,287 hold buffers at the tree stage, 2,158 at global route; -29.8 before its repair, +14.7 at SS after
+     - 0
+     - n/a
+     - own clock check on the global route: 14 port registers outside 30 ps at SS, 1 at FF (u_store_port.l2_st_tag[4] on an inner clock net, -45.0 ps)
+   * - r47d
+     - 44ae41e on r46e's placement (stages to placement of commit 66043eb, equal files), 4 threads at the tree stage, 5 at global route, 12 for the detailed route, 14 from the routed ECO
+     - final database, whole sign-off with --record (SIGNOFF FAIL with the earlier pending list; see record), own checks and views
+     - -162.3 at SS on the global route (10 endpoints, one placement buffer of 383 ps slew); -177.3 extracted before the ECO, -119.7 after it and in sign-off (14 endpoints)
+     - -0.85 (SS, sign-off)
+     - 8,304 hold buffers at the tree stage, 1,408 at global route, 693 in the ECO; sign-off +13.2 SS, +12.1 TT, +2.3 FF
+     - 0 (38.76%)
+     - 0 after 7 iterations (36 min); ECO's whole-block route 0 after 12 iterations (38 min); sign-off's routing check 2 rule items at one M4 spot
+     - IR VDD 1.95%, VSS 1.94%; port skew and clock slew (51.8 ps) pass; 3 slew pins at SS; 79,532 placed cells, 53.05%; own clock check passes on the tree database, fails at SS on the final one (51 port registers, up to -31.6 ps); views read back at SS, TT and FF
 
 Records
 -------
@@ -621,4 +657,6 @@ Records
 - ``records/r46_rtl_repairs_run.rst``: the RTL and constraint repairs from an empty build, the legalizer's reach, and
   five variants of the tree on one placement (r46 to r46e), r46e's
   route and stopped ECO, and the whole sign-off of its routed database without the ECO (r46en).
+- ``records/r47_tree_top_run.rst``: the top of clk_core's tree at its loads, branch roots beside their own trees,
+  the constraints read again on the global route (r47a to r47d), and r47d from the tree stage to its whole sign-off.
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.
