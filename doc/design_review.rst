@@ -54,12 +54,12 @@ First review
      - The IR split gave 0.6% from bumps to M7, but the lateral drop on M8 alone is about 0.8%.
      - minor
      - Split of 1.0% bumps to M8, 0.6% M7 to M2, 0.5% rails, 0.3% margin, checked on the first grid.
-     - first grid analysis at floorplan (runs/), and the first power-virus IR map of r19: VDD 4.17% and VSS 1.90% against 2.4%, the VDD drop in the cell row along each macro, where the core grid had no M2-M5 stacks inside the macro grid's halo (``runs/images/r19_VDD_ir.png``). The grid without the halo gave 2.43% against 5.19% in the project's own analysis of the regridded database, and run r23 routed it: sign-off's IR check passes with VDD 2.07% and VSS 1.88% (``runs/images/r23_VDD_ir.png``; an estimate, since the macros' power rests on their typical-only views); closed for the grid. Run r35 moves the core grid's M5 pairs by 2.73 um off the macros' pin edges, and r38 leaves six macro-grid pairs over each macro in place of seven: sign-off's ir check passes on r38's final database, VDD 1.96% and VSS 1.94% against 2.4%, every hot-spot class within the grid's 2.1% share (``runs/images/r38_VDD_ir.png``). On r42's routed database finished without the ECO (run r42n, a probe of sign-off's layout checks), the ir check passes with VDD 1.96% and VSS 1.94%; by class, VDD die 1.96%, macro pin rows 1.17%, clock leaf clusters 1.80%, crossbar 1.01% (r19: 4.17, 2.38, 3.43, 4.17), all within the grid's 2.1% (``runs/records/r43_release_run.rst``, ``runs/images/r42n_VDD_ir.png``; estimates) On run r46en, the mended RTL's final database, sign-off's ir check fails: VDD 3.46% and VSS 2.68% at clk_core's pin, where the clock tree's level-2 to level-4 buffers and the driver-end balance buffers stand in a patch of 6 by 3 um (``runs/images/r46en_VDD_ir.png``, ``signoff/pending``); a local current density of the clock, not the grid's share elsewhere (macro pin rows 1.41%).
+     - first grid analysis at floorplan (runs/), and the first power-virus IR map of r19: VDD 4.17% and VSS 1.90% against 2.4%, the VDD drop in the cell row along each macro, where the core grid had no M2-M5 stacks inside the macro grid's halo (``runs/images/r19_VDD_ir.png``). The grid without the halo gave 2.43% against 5.19% in the project's own analysis of the regridded database, and run r23 routed it: sign-off's IR check passes with VDD 2.07% and VSS 1.88% (``runs/images/r23_VDD_ir.png``; an estimate, since the macros' power rests on their typical-only views); closed for the grid. Run r35 moves the core grid's M5 pairs by 2.73 um off the macros' pin edges, and r38 leaves six macro-grid pairs over each macro in place of seven: sign-off's ir check passes on r38's final database, VDD 1.96% and VSS 1.94% against 2.4%, every hot-spot class within the grid's 2.1% share (``runs/images/r38_VDD_ir.png``). On r42's routed database finished without the ECO (run r42n, a probe of sign-off's layout checks), the ir check passes with VDD 1.96% and VSS 1.94%; by class, VDD die 1.96%, macro pin rows 1.17%, clock leaf clusters 1.80%, crossbar 1.01% (r19: 4.17, 2.38, 3.43, 4.17), all within the grid's 2.1% (``runs/records/r43_release_run.rst``, ``runs/images/r42n_VDD_ir.png``; estimates) On run r46en, the mended RTL's final database, sign-off's ir check fails: VDD 3.46% and VSS 2.68% at clk_core's pin, where the clock tree's level-2 to level-4 buffers and the driver-end balance buffers stand in a patch of 6 by 3 um (``runs/images/r46en_VDD_ir.png``, ``signoff/pending``); a local current density of the clock, not the grid's share elsewhere (macro pin rows 1.41%). Run r47d puts the tree's upper buffers at the middle of their loads and the balance buffers 10 um from their drivers (commit 44ae41e): sign-off's ir check passes on its final database with VDD 1.95% and VSS 1.94%; by class on VDD die 1.95%, clock leaf clusters 1.82%, macro pin rows 1.13%, crossbar 1.01%, all within the grid's 2.1% (``runs/images/r47d_VDD_ir.png``, ``runs/records/r47_tree_top_run.rst``; estimates).
    * - DR9
      - The size target left out hold buffers.
      - minor
      - Placed instances are counted in the placed database, and hold buffers added later are reported beside that figure.
-     - runs r09 (64,075 placed instances), r11 (81,788 after the tree and 14,894 hold buffers) r17 (86,828 after the tree and 14,439 hold buffers) r19 (85,505 in the final database, 9,638 of them hold buffers) r23 (80,197 in the final database, with 11,787 hold buffers inserted at the tree) and r29 (10,672 hold buffers at the tree, by class in ``runs/records/r29_r32_closure.rst``) and r35 (8,438 hold buffers at the tree, 5,383 of them on port inputs; 76,465 placed instances after global route) and r38 (7,559 hold buffers at the tree, 75,694 placed instances after global route, 79,859 in the final database with the routed ECO's 4,165 buffers) and r42 and r43 (8,609 hold buffers at the tree; the routed ECO adds 2,706 hold and 834 slew buffers, most of the hold work from clock branches that arrive up to 88 ps apart on the extraction, ``runs/records/r43_release_run.rst``); the planned count is corrected in the specification's Size section Run r46en: 83,799 placed cells in its final database, 9,551 hold buffers from r46e's tree stage and 5,244 from its global route (``runs/records/r46_rtl_repairs_run.rst``).
+     - runs r09 (64,075 placed instances), r11 (81,788 after the tree and 14,894 hold buffers) r17 (86,828 after the tree and 14,439 hold buffers) r19 (85,505 in the final database, 9,638 of them hold buffers) r23 (80,197 in the final database, with 11,787 hold buffers inserted at the tree) and r29 (10,672 hold buffers at the tree, by class in ``runs/records/r29_r32_closure.rst``) and r35 (8,438 hold buffers at the tree, 5,383 of them on port inputs; 76,465 placed instances after global route) and r38 (7,559 hold buffers at the tree, 75,694 placed instances after global route, 79,859 in the final database with the routed ECO's 4,165 buffers) and r42 and r43 (8,609 hold buffers at the tree; the routed ECO adds 2,706 hold and 834 slew buffers, most of the hold work from clock branches that arrive up to 88 ps apart on the extraction, ``runs/records/r43_release_run.rst``); the planned count is corrected in the specification's Size section Run r46en: 83,799 placed cells in its final database, 9,551 hold buffers from r46e's tree stage and 5,244 from its global route (``runs/records/r46_rtl_repairs_run.rst``). Run r47d: 79,532 placed cells in its final database, 10,405 of them hold buffers (8,304 from the tree stage, 1,408 from the global route, 693 from the routed ECO; ``runs/records/r47_tree_top_run.rst``).
    * - DR10
      - A history record of (destination, old tile) cannot update the retirement map after a move.
      - minor

@@ -2,64 +2,60 @@
 
 Kewanee-TRF is the renamed tile register file of a server core's matrix extension. It holds 16 physical tiles of 16 rows by 64 bytes behind the core's eight architectural tiles, renames tiles at dispatch, wakes tile operations on per-row ready bits and reads their operands at issue for the matrix engine. It also carries the vector unit's 512-bit store-data bus across the block in two pipeline stages. It is one flat block, `kewanee_trf`, in ASAP7 at 1.0 GHz, with eight fakeram7_64x256 macros in four single-port arrays.
 
-![Layout (run r46en, the final database of commit c4d5a05, finished without the routed ECO): macro rows north and south, the crossbar and port cells in the central channel, cells coloured by unit, 14,795 hold buffers in grey; the routed picture of r38 is runs/images/r38_routed_cells.png](runs/images/layout_small.png)
+![Layout (run r47d, the final database of commit 44ae41e's flow): macro rows north and south, the crossbar and port cells in the central channel, cells coloured by unit, 10,405 hold buffers in grey](runs/images/layout_small.png)
 
-The RTL was frozen at commit 3e599b4, with the outline and bump landing points in `runs/rtl_freeze.rst`. Commit 0b16ee3 mends three faults found after the freeze, each with a test of commit d68541d that fails on the frozen RTL: pass-through beats offered in cycles r to r+2 after rst_core_n were lost, a store streamed six rows in seven cycles, and the A reads stopped four beats ahead of held B reads. The function figures come from commit d68541d. The layout figures come from run r46en, the mended RTL laid out from an empty build and finished without the routed ECO, whose route did not converge (`runs/records/r46_rtl_repairs_run.rst`). The design is not signed off: r46en's whole sign-off fails static IR drop, hold, setup, clk_core's port skew, slew and capacitance, and `signoff/pending` names each of those items with its figure; with that list sign-off ends SIGNOFF OPEN.
+The RTL is that of commit d68541d (the RTL frozen at commit 3e599b4, with the outline and bump landing points in `runs/rtl_freeze.rst`, and the three repairs of commit 0b16ee3). The layout figures come from run r47d: that RTL laid out with the flow of commit 44ae41e, through the routed ECO, finish and the whole sign-off (`runs/records/r47_tree_top_run.rst`). The design is not signed off: r47d's whole sign-off leaves setup at SS, slew on three pins and one routing rule violation open, and `signoff/pending` names each of those items with its figure.
 
 ## Targets and results
 
-The layout figures below come from run r46en unless a row names another: the stages of run r46e (commit 0b16ee3's RTL with the flow of commit 66043eb, from an empty build; far branch roots taken to the nearest level-4 net of the tree) to the detailed route, then finish without the routed ECO (`make signoff ECO=0`, commit c4d5a05) and the whole sign-off. The routed ECO of r46e repaired hold, slew and setup on its extraction, but its whole-block route stood at 16,430 violations after nine iterations of about ten minutes and was stopped. r46en's whole sign-off (2,430 s at -j 14) ended SIGNOFF FAIL: 24 checks passed, IR drop failed, slack, clocks and electrical were open. No commit after r39 has a signed-off final database, so release 1.0 is not tagged.
+The layout figures below come from run r47d unless a row names another. r47d took the stages of run r46e through placement (their inputs equal commit 44ae41e's), then the tree stage, global route, detailed route, routed ECO and finish of commit 44ae41e, and the whole sign-off with `--record` (`make signoff`, 14 threads from the routed ECO, 12 for the sign-off). Its whole sign-off ended SIGNOFF FAIL with the pending list of the run before: 23 checks passed, and routing, slack and electrical failed on the items below; ir and clocks failed only on pending rows that no longer had anything failing under them. With this commit's pending list a second whole sign-off of the same database ends as the record says (`runs/records/r47_tree_top_run.rst`, section "Whole sign-off").
 
 | target | required | measured | run |
 |---|---|---|---|
-| function: bench | all runs pass | 16 of 16 items on the RTL of d68541d; the twelve runs pass on r46en's synthesized and final netlists from three random starts and from all ones (gatesim, 24 of 24) | `make bench` on d68541d; sign-off, r46en |
+| function: bench | all runs pass | 16 of 16 items on the RTL of d68541d; the twelve runs pass on r47d's synthesized and final netlists from three random starts and from all ones (gatesim, 24 of 24) | `make bench` on d68541d; sign-off, r47d |
 | peak throughput | 4.0 row accesses per cycle | 4.00 | bench +test=power_virus |
 | pass-through latency | exactly 2 cycles | 2 | bench +test=power_virus |
 | operand read | at most 4 cycles | 4, held by an RTL assertion | bench, all runs |
-| coverage | 90% lines and branches | 100% lines, 99.58% branches | `make coverage` on d68541d |
-| mutants | 85% of 30, 70% of 20 control | 93.3%, 95% (the three survivors change no port, `doc/verification.rst`) | `make mutants` on d68541d |
+| coverage | 90% lines and branches | 100% lines, 99.58% branches | sign-off, r47d |
+| mutants | 85% of 30, 70% of 20 control | 93.3%, 95% (the three survivors change no port, `doc/verification.rst`) | sign-off, r47d |
 | outline | 2:1 at 48% starting utilization | 312.12 x 156.06 um die, core inset 1.08 um, 46.9% at floorplan | r09, `runs/rtl_freeze.rst` |
-| size | about 48,000 placed instances (first estimate); about 75,000 as corrected in the specification from the measured synthesis and the buses' buffering | 56,519 cells synthesized (52,821 logic cells and 17,264 registers in sign-off's count); 83,799 placed cells in r46en's final database, 14,795 of them hold buffers (9,551 from the tree stage, 5,244 from the global route); r39: 79,130 | sign-off, r46en |
-| final netlist | equal to the RTL | equivalence with the synthesized netlist proved for all 2,159 outputs and 17,264 registers, and the RTL check passes | sign-off, r46en |
-| routing | signals M2 to M7, no overflow | global route after the tree without overflow (39.25% of the resources) | r46e |
-| detailed routing | no violation | 0 after 7 iterations (44 minutes 39 seconds at 12 threads); routing, DRC, LVS and the GDS's connectivity pass in sign-off; the routed ECO's whole-block route was stopped at 16,430 violations after 9 iterations | r46e, r46en |
-| clk_core after the tree | port registers within 30 ps of the mean | 42 port registers outside 30 ps at SS and 15 at FF on r46e's tree database (own check), 1,517 and 535 on r46en's extraction (u_store_port.read_pointer[4] -97.8 ps, the result port's input registers up to +63.4 ps at SS); sign-off's port skew 97.8 ps at SS, 76.8 ps at TT and 65.1 ps at FF against 50 ps (580, 113 and 65 of 3,822 port registers); aclk's 9.4 ps against 100 ps passes | r46e, r46en |
-| clock slew | at most 60 ps at TT | 52.2 ps | sign-off, r46en |
-| setup at SS | no negative slack | -174.0 ps in sign-off (22 endpoints, -0.85 ns in all), me_res_data[282] through a hold chain spread by the legalizer, and -26.2 ps at scan_out[14]; TT +69.6 ps, FF +142.7 ps; the routed ECO's threshold swaps had taken the worst to -11.7 ps on its estimate before its route was stopped | sign-off, r46en |
-| hold at SS, TT and FF | no negative slack | -7.5 ps at SS (5 endpoints, scan inputs), -29.2 ps at TT (255) and -42.9 ps at FF (485, -10.79 ns in all), the result port's inputs, which the routed ECO was to repair; r39 met hold at every corner after its ECO | sign-off, r46en |
-| power | under the power virus | 136.7 mW, 79.1 mW of it in the macros with the specification's 7.0 mW for each; estimate: typical-only macro views | sign-off, r46en |
-| static IR drop | 2.4% per rail at sign-off power (3% at 1.25 times the power-virus power) | VDD 3.46% (24.2 mV at clkbuf_4_14_0_clk_core) and VSS 2.68% (18.7 mV): both fail, at clk_core's pin, where the tree's level-2 to level-4 buffers and the driver-end balance's buffers stand in a patch of 6 by 3 um; by class VDD die 3.46, clock leaf clusters 2.83, macro pin rows 1.41, crossbar 1.04 (estimate: typical-only macro views); r39: VDD 1.96%, VSS 1.94% | sign-off, r46en, `runs/images/r46en_VDD_ir.png` |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `make signoff`'s cell check, r46en |
-| utilization | 48% at the start | 46.9% at floorplan, 53.63% in the final database | r09, r46en |
-| scan | chains of at most 500 flops | 40 chains of at most 440 flops, 17,260 scan flops; shifted through on r46en's final netlist (`make scan-sim`) | r46en |
-| sign-off | SIGNOFF PASS | not signed off: r46en's whole sign-off ended SIGNOFF FAIL (IR drop failed; slack, clocks and electrical open under the pending list of the time); a second whole sign-off of the same database with the pending list of this commit, whose rows name the failing items, ended SIGNOFF OPEN with 25 checks passed and nothing failing outside the named items (ir, slack, clocks and electrical open; the record within 2% of `runs/signoff.csv`) | r46en |
+| size | about 48,000 placed instances (first estimate); about 75,000 as corrected in the specification from the measured synthesis and the buses' buffering | 56,519 cells synthesized (52,821 logic cells and 17,264 registers in sign-off's count); 79,532 placed cells in the final database, 10,405 of them hold buffers (8,304 from the tree stage, 1,408 from the global route, 693 from the routed ECO) | sign-off, r47d |
+| final netlist | equal to the RTL | equivalence with the synthesized netlist proved, and the RTL check passes | sign-off, r47d |
+| routing | signals M2 to M7, no overflow | global route after the tree without overflow (38.76% of the resources) | r47d |
+| detailed routing | no violation | the flow's route 0 after 7 iterations (36 minutes at 12 threads), the routed ECO's whole-block route 0 after 12 iterations (38 minutes at 14 threads); DRC, LVS and the GDS's connectivity pass in sign-off; sign-off's routing check finds one spot on M4 (VDD and net20790 at (230.858, 26.205) um, an end-of-line keep-out and a spacing rule), open | r47d |
+| clk_core after the tree | port registers within 30 ps of the mean | all 3,872 port registers within 30 ps at SS and FF on the tree database and at FF on the final one (own check); 51 at SS on the final database's extraction, -30.7 to -31.6 ps (u_passthrough.stage1_data, u_store_port.g_entry[0].stored_data); sign-off's port skew at every corner within its 50 ps; aclk passes | r47d |
+| clock slew | at most 60 ps at TT | 51.8 ps | sign-off, r47d |
+| setup at SS | no negative slack | -119.7 ps on 14 endpoints (-0.85 ns in all): the six store entries' bit 43 behind one placement buffer (place21624, 46.7 fF), me_opb_data[43] -68.8 ps, the store port's slot registers -68.0 to -47.4 ps; output setup met; TT +97.6 ps, FF +143.3 ps | sign-off, r47d |
+| hold at SS, TT and FF | no negative slack | met: +13.2 ps at SS, +12.1 ps at TT, +2.3 ps at FF in both modes | sign-off, r47d |
+| power | under the power virus | 134.0 mW, 79.1 mW of it in the macros with the specification's 7.0 mW for each; estimate: typical-only macro views | sign-off, r47d |
+| static IR drop | 2.4% per rail at sign-off power (3% at 1.25 times the power-virus power) | VDD 1.95% (13.67 mV, over u_array0.u_sram0) and VSS 1.94% (13.60 mV): pass; by class on VDD die 1.95, clock leaf clusters 1.82, macro pin rows 1.13, crossbar 1.01 (estimate: typical-only macro views) | sign-off, r47d, `runs/images/r47d_VDD_ir.png` |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `make signoff`'s cell check, r47d |
+| utilization | 48% at the start | 46.9% at floorplan, 53.05% in the final database | r09, r47d |
+| scan | chains of at most 500 flops | 40 chains of at most 441 flops, 17,260 scan flops; shifted through on the final netlist (`make scan-sim`) | r47d |
+| hand-off views | read back against the database | LEF, timing model and hold view agree with the database at SS, TT and FF (every port slack within 0.01 ps) | `make views`, r47d |
+| sign-off | SIGNOFF PASS | not signed off: setup at SS, slew and the routing spot above are open under `signoff/pending` | r47d |
 
 ## Status
 
 Closed:
 
 - the specification (`doc/spec.rst`), the interface note (`doc/interface.rst`) and the design review table (`doc/design_review.rst`);
-- the full-size RTL, frozen, with the self-checking bench, its reference model and the two Murphi models;
-- constraints for the func and shift modes, the ORFS flow with the project's hooks, and CI with coverage, mutants and the scan shift simulation of the placed netlist (1,129 s in CI for commit 884dfdc; 12 minutes 11 seconds for `.ci/run` on a fresh clone of commit 8c89fc0 with an empty HOME, `NUM_CORES=4` and `FUNCTION_CORES=1`, on the machine of run r46 beside two flow runs);
-- the floorplan: the crossbar merged by macro column (r14), port registers on the macro rows' inner edges (r17), pair channels of 34 um and a blocked gap of 14 um (r29), and the grid's M5 pairs off the macro pin edges (r35, r38);
-- global route without overflow and detailed route without violations at full size, also after the routed ECO, which routes the whole block again from its guides (r35 to r40);
-- routing, DRC, LVS, the GDS's connectivity, the final netlist's equivalence and gate-level simulation pass in sign-off (r38, r39, r46en), and the static drop did in r38 and r39;
-- on r46en's final database the scan shift through all 40 chains, the four-state reset simulation, the cell check and the crossings between aclk and clk_core (worst hold +3.5 ps at FF, clk_core to aclk) pass (`make signoff`);
-- hold at SS, TT and FF in sign-off (r39): the routed ECO reads the project's constraints on its own extraction, so that its port budgets count from the register at the routed mean, as sign-off's do;
-- the clock tree: port registers within 30 ps of the mean at the tree stage (r39, own check), clock slew at TT within 60 ps (far clock pins moved to a nearer leaf of their branch or buffered), the constraints read after the branch balance, and test_mode buffered at its pin;
-- `make views` and its read-back (passing on r42n's routed database), the integration note (`doc/integration.rst`) and the open risks note (`doc/risks.rst`).
+- the full-size RTL with the self-checking bench, its reference model and the two Murphi models;
+- constraints for the func and shift modes, the ORFS flow with the project's hooks, and CI with coverage, mutants and the scan shift simulation of the placed netlist (16 minutes 53 seconds for `.ci/run` on a fresh clone of commit 44ae41e with an empty HOME, `NUM_CORES=2` and `FUNCTION_CORES=1`, beside run r47d's routed ECO);
+- the floorplan: the crossbar merged by macro column, port registers on the macro rows' inner edges, pair channels of 34 um with a blocked gap of 14 um, and the grid's M5 pairs off the macro pin edges;
+- the clock tree: the upper buffers of clk_core's tree at the middle of their loads, each branch root beside its own tree, registers on leaf nets only, the branches balanced to the mean, and the constraints read again on the global route's parasitics; on r47d every port register lies within 30 ps of the mean on the tree database and the global route;
+- global and detailed route without overflow or router violations, also after the routed ECO;
+- hold at SS, TT and FF, output setup, capacitance, clocks, static IR drop, power, DRC, LVS, equivalence and gate-level simulation in r47d's sign-off;
+- on r47d's final database the scan shift through all 40 chains, the four-state reset simulation and the cell check pass (`make signoff`), and `make views` writes the views and reads them back at SS, TT and FF.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- the routed ECO on the mended RTL: on r46e's routed database it repaired 891 hold endpoints, 630 slew violations and setup by threshold swaps on its extraction, with 2,912 cells new, moved or resized around the result port's inputs, and its whole-block route from the guides fell only from 101,484 to 16,430 violations in nine iterations of about ten minutes, so it was stopped and r46en was finished without it (`runs/records/r46_rtl_repairs_run.rst`). r45c's ECO, with 807 hold buffers, had routed clean in 83 minutes;
-- hold: -42.9 ps at FF on 485 endpoints, -29.2 ps at TT on 255 (the result port's inputs) and -7.5 ps at SS on 5 scan inputs, in r46en's sign-off, left to the routed ECO above. The global-route stage repairs hold against the reference register of the tree stage's constraints: on r46e's global route that read the result port's input hold at FF as -14.4 ps where the constraints read again on the same parasitics give -35.5 ps (own probe);
-- setup at SS: -174.0 ps on 22 endpoints in r46en's sign-off, led by me_res_data[282], whose hold chain the legalizer spread over 40 um, and -26.2 ps at scan_out[14];
-- clk_core's port skew: 97.8 ps at SS, 76.8 ps at TT and 65.1 ps at FF against 50 ps in r46en's sign-off. The ungated branch that the far-root move of commit 66043eb made early (u_store_port.read_pointer[4] and u_counters.event_pending[7] about -97 ps) was not brought back by the six balance rounds, and the result port's input registers come up to +63.4 ps late on the extraction; the own clock check fails on the tree database (42 port registers outside 30 ps at SS) and on the final one (1,517);
-- static IR drop: VDD 3.46% and VSS 2.68% against 2.4% in r46en's sign-off, at clk_core's pin, where the tree's level-2 to level-4 buffers (7 BUFx24) and the driver-end balance of commit c72dc71 (5 BUFx12f and 9 BUFx4 at the drivers of the branch roots' nets) stand in a patch of 6 by 3 um; r39 dropped 1.96% and 1.94%;
-- slew on 129 pins at SS (0.780 ns at worst against 0.32 ns) and capacitance on 2 register outputs (52.45 fF against 46.08 fF) in r46en, without the ECO's repair;
-- placed cells: 83,799 in r46en's final database against the corrected plan of about 75,000, 14,795 of them hold buffers;
-- hand-off views: the read-back passes at SS, TT and FF on r42n's routed database (every port slack within 0.01 ps of the block's) since each output's delay tables are moved to the block's arrival without a port load and at the constraints' load, and each output with an arc has the block's slew at the pin within 0.2 ps since its transition tables are moved in the same way (`runs/records/views.rst`); it was not run on r46en and waits for a signed-off final database;
-- release 1.0 is not tagged: no run from a clean checkout of one commit has reached a signed-off final database; r46en's stages were built from an empty build in a clone whose flow files equal those of commit 66043eb.
+- setup at SS: -119.7 ps on 14 endpoints. The routed ECO mends setup by threshold and pin swaps only; the worst six go through one placement buffer with a 46.7 fF wire, and the store port's slot registers behind l2_st_ready miss by up to 68.0 ps;
+- slew on 3 pins at SS (1 at TT and FF), the OR2 behind that buffer at 0.534 ns against 0.32 ns;
+- routing: one spot on M4 where a signal wire meets a VDD shape (two rules), which the detailed router did not count;
+- placed cells: 79,532 against the corrected plan of about 75,000;
+- the own clock check on the final database at SS (51 port registers 0.7 to 1.6 ps outside the 30 ps window) and the own crossing check at SS on a scan input (-8.3 ps, timed with scan_en free);
+- release 1.0 is not tagged (`doc/release.rst`).
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
 
@@ -91,3 +87,11 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review, verification plan, integration note, open risks, release note (`doc/release.rst`) |
 | runs/ | table of runs and a record of each run that decided something |
+
+## Scripts outside the build
+
+These scripts are kept in the tree but no make target or CI lane calls them:
+
+| script | what it does | runs at |
+|---|---|---|
+| `scripts/eco_port_net_names.tcl` | renames internal nets that carry the name of a port they are not connected to, on a routed database | commit 042f13b, on run r19's routed database; the flow's scan restitch renames those nets itself since then |
