@@ -90,7 +90,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 
 ## Scripts outside the build
 
-These scripts are kept in the tree but no make target or CI lane calls them:
+ECO scripts that the present layout does not need are kept in the tree; no make target or CI lane calls them:
 
 | script | what it does | runs at |
 |---|---|---|
