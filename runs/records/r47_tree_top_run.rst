@@ -156,6 +156,14 @@ port skew passes its 50 ps at every corner (r42n: 88.5 ps at SS); slew has 3 pin
 is worse, -119.7 ps on 14 endpoints against -45.5 ps on 7 (r45c), and placed cells are 79,532 against 79,130 (r39).
 The routing spot is new: r39 and r46en passed sign-off's routing check.
 
+A second whole sign-off of the same database with the pending rows of the commit after 44ae41e
+(``signoff run ... -j 14 --out build/signoff/pending_check``, 2,389 s) ended::
+
+    SIGNOFF OPEN kewanee_trf (not signed off): 26 passed; open: routing, slack, electrical
+
+Every failing item lay under a row, no row was left without a failing item, and the record check passed against
+``runs/signoff.csv`` (18 of 18 items).
+
 Next steps: a setup repair on the routed database that may size and buffer the few cells on the failing paths
 (place21624's net, the slot registers' path from l2_st_ready), with slew repaired to the limit on sign-off's
 extraction; the M4 spot rerouted; then a release run from an empty build of one commit.

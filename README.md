@@ -8,7 +8,7 @@ The RTL is that of commit d68541d (the RTL frozen at commit 3e599b4, with the ou
 
 ## Targets and results
 
-The layout figures below come from run r47d unless a row names another. r47d took the stages of run r46e through placement (their inputs equal commit 44ae41e's), then the tree stage, global route, detailed route, routed ECO and finish of commit 44ae41e, and the whole sign-off with `--record` (`make signoff`, 14 threads from the routed ECO, 12 for the sign-off). Its whole sign-off ended SIGNOFF FAIL with the pending list of the run before: 23 checks passed, and routing, slack and electrical failed on the items below; ir and clocks failed only on pending rows that no longer had anything failing under them. With this commit's pending list a second whole sign-off of the same database ends as the record says (`runs/records/r47_tree_top_run.rst`, section "Whole sign-off").
+The layout figures below come from run r47d unless a row names another. r47d took the stages of run r46e through placement (their inputs equal commit 44ae41e's), then the tree stage, global route, detailed route, routed ECO and finish of commit 44ae41e, and the whole sign-off with `--record` (`make signoff`, 14 threads from the routed ECO, 12 for the sign-off). Its whole sign-off ended SIGNOFF FAIL with the pending list of the run before: 23 checks passed, and routing, slack and electrical failed on the items below; ir and clocks failed only on pending rows that no longer had anything failing under them. With this commit's pending list a second whole sign-off of the same database ended SIGNOFF OPEN: 26 checks passed, routing, slack and electrical open, every failing item under its row, and the record within `runs/signoff.csv` (`runs/records/r47_tree_top_run.rst`, section "Whole sign-off").
 
 | target | required | measured | run |
 |---|---|---|---|
