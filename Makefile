@@ -9,14 +9,17 @@ PYTHON_EXE ?= python3
 CONFIG := signoff/kewanee_trf.toml
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 RESULTS := build/flow/results/asap7/kewanee_trf/base
-# The routed ECO writes its database as 5_route.odb of the flow variant eco, and finish runs in that variant.
-FINAL := build/flow/results/asap7/kewanee_trf/eco
-FINAL_LOGS := build/flow/logs/asap7/kewanee_trf/eco
+# The routed ECO writes its database as 5_route.odb of the flow variant eco, the timing ECO on it as 5_route.odb of
+# the flow variant final, and finish runs in that variant.
+ECO_FIRST := build/flow/results/asap7/kewanee_trf/eco
+ECO_FIRST_LOGS := build/flow/logs/asap7/kewanee_trf/eco
+FINAL := build/flow/results/asap7/kewanee_trf/final
+FINAL_LOGS := build/flow/logs/asap7/kewanee_trf/final
 
 # A recipe that fails leaves no target behind, so a half-written ECO database is never taken as done.
 .DELETE_ON_ERROR:
 
-.PHONY: all help ci test bench mutants coverage model synth floorplan place place_gp grt cts route eco finish \
+.PHONY: all help ci test bench mutants coverage model synth floorplan place place_gp grt cts route eco timing_eco finish \
         early check-floorplan check-placed check-cells check-clock check-clock-grt check-clock-final check-crossings bump-sources scan-placed scan-sim reset-x ir-map signoff \
         views view-files check-views clean-flow restore
 
@@ -28,7 +31,7 @@ help:
 	@echo "                 scan shift simulation of the placed netlist on NUM_CORES; logs and verdicts in build/ci"
 	@echo "make bench       signoff --only lock,design,bench"
 	@echo "make model       Murphi protocol models (rumur)"
-	@echo "make synth | floorplan | place_gp | place | grt | cts | route | eco | finish"
+	@echo "make synth | floorplan | place_gp | place | grt | cts | route | eco | timing_eco | finish"
 	@echo "make scan-sim    scan shift simulation through every chain of the final netlist"
 	@echo "make reset-x     four-state simulation of the control outputs after reset (Icarus, synthesized netlist)"
 	@echo "make ir-map      IR maps and hot spots of each rail from the last sign-off run's voltage files"
@@ -84,17 +87,25 @@ route: grt
 # A copy made with ECO=0 leaves a mark in the variant. A run with the ECO removes a variant that holds the mark, and a
 # run with ECO=0 one that lacks it, so neither takes the other's results by their dates or stamps.
 eco: route
-	if [ $(if $(filter 0,$(ECO)),!) -e $(FINAL)/5_route.no_eco ]; then rm -rf $(FINAL) $(FINAL_LOGS); fi
-	$(MAKE) --no-print-directory $(FINAL)/5_route.odb
+	if [ $(if $(filter 0,$(ECO)),!) -e $(FINAL)/5_route.no_eco ]; then \
+	  rm -rf $(ECO_FIRST) $(ECO_FIRST_LOGS) $(FINAL) $(FINAL_LOGS); fi
+ifneq ($(ECO),0)
+	$(MAKE) --no-print-directory $(ECO_FIRST)/5_route.odb
+endif
 	python3 scripts/stage_cache.py save eco
 
-finish: eco
+timing_eco: eco
+	$(MAKE) --no-print-directory $(FINAL)/5_route.odb
+	python3 scripts/stage_cache.py save timing_eco
+
+finish: timing_eco
 	$(MAKE) --no-print-directory $(FINAL_LOGS)/6_report.log
 	python3 scripts/stage_cache.py save finish
 
-# ROUTED ECO
-# Extraction before and after the ECO runs in sessions of its own (see flow/eco_extract.tcl).
-# ECO=0 takes the flow's routed database to finish as it is, without the routed ECO (run r46e: the ECO's whole-block
+# ROUTED ECO AND TIMING ECO
+# Extraction before and after each round runs in sessions of its own (see flow/eco_extract.tcl). The timing ECO
+# (flow/timing_eco.tcl) swaps threshold flavours on the extraction of the routed ECO's database, without routing.
+# ECO=0 takes the flow's routed database to finish as it is, without either round (run r46e: the ECO's whole-block
 # route was at 16,430 violations after nine iterations of about ten minutes each and was stopped).
 ECO ?= 1
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
@@ -105,17 +116,33 @@ $(FINAL)/5_route.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_route.odb $(FINAL)/5_route.odb
 	touch $(FINAL)/5_route.no_eco
 else
-$(FINAL)/5_route.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl flow/eco_extract.tcl flow/eco_load.tcl
-	mkdir -p $(FINAL)
-	$(call ECO_RUN,eco_extract,5_4_eco_before) ECO_TAG=before ECO_SPEF=$(CURDIR)/$(FINAL)/5_4_eco_before.spef
-	$(call ECO_RUN,eco,5_4_eco) ECO_SPEF=$(CURDIR)/$(FINAL)/5_4_eco_before.spef ECO_RESULTS_DIR=$(CURDIR)/$(FINAL)
+$(ECO_FIRST)/5_route.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl flow/eco_extract.tcl \
+  flow/eco_load.tcl
+	mkdir -p $(ECO_FIRST)
+	$(call ECO_RUN,eco_extract,5_4_eco_before) ECO_TAG=before ECO_SPEF=$(CURDIR)/$(ECO_FIRST)/5_4_eco_before.spef
+	$(call ECO_RUN,eco,5_4_eco) ECO_SPEF=$(CURDIR)/$(ECO_FIRST)/5_4_eco_before.spef \
+	  ECO_RESULTS_DIR=$(CURDIR)/$(ECO_FIRST)
 	$(call ECO_RUN,eco_extract,5_4_eco_after) FLOW_VARIANT=eco ECO_TAG=after \
-	  ECO_SPEF=$(CURDIR)/$(FINAL)/5_4_eco_after.spef
+	  ECO_SPEF=$(CURDIR)/$(ECO_FIRST)/5_4_eco_after.spef
+
+# The clock arrival check on the routed ECO's database gives the timing ECO each port register's offset; it fails
+# where registers lie outside its window, and the timing ECO stops on a missing or unread report.
+$(FINAL)/5_route.odb: $(ECO_FIRST)/5_route.odb flow/timing_eco.tcl flow/eco_extract.tcl flow/eco_load.tcl \
+  scripts/check_clock_arrival.tcl
+	mkdir -p $(FINAL)
+	rm -f $(FINAL)/5_5_clock_arrival_SS.txt
+	-CTS_ODB=$(ECO_FIRST)/5_route.odb SPEF=$(ECO_FIRST)/5_4_eco_after.spef CORNER=SS \
+	  REPORT=$(FINAL)/5_5_clock_arrival_SS.txt openroad -exit -no_init -threads $(NUM_CORES) \
+	  scripts/check_clock_arrival.tcl > $(FINAL)/5_5_clock_arrival_SS.log 2>&1
+	$(call ECO_RUN,timing_eco,5_5_timing_eco) FLOW_VARIANT=eco ECO_SPEF=$(CURDIR)/$(ECO_FIRST)/5_4_eco_after.spef \
+	  ECO_RESULTS_DIR=$(CURDIR)/$(FINAL) CLOCK_ARRIVAL_REPORT=$(CURDIR)/$(FINAL)/5_5_clock_arrival_SS.txt
+	$(call ECO_RUN,eco_extract,5_5_timing_eco_after) FLOW_VARIANT=final ECO_TAG=after_timing \
+	  ECO_SPEF=$(CURDIR)/$(FINAL)/5_5_timing_eco_after.spef
 endif
 
 # The variant holds no earlier stage, so finish's steps are called by name rather than through its target.
 $(FINAL_LOGS)/6_report.log: $(FINAL)/5_route.odb
-	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+	$(ORFS) FLOW_VARIANT=final do-finish do-gds
 
 clean-flow:
 	rm -rf build/flow
@@ -187,7 +214,7 @@ bump-sources: floorplan
 scan-placed: $(PLACED_STAGE)
 	ODB=$(RESULTS)/3_3_place_gp.odb scripts/scan_shift_sim.sh
 
-# The final netlist is in the flow variant eco, and the list of reset synchronizers stays with synthesis in base.
+# The final netlist is in the flow variant final, and the list of reset synchronizers stays with synthesis in base.
 scan-sim: finish
 	NETLIST=$(FINAL)/6_final.v STITCH_REPORT=build/flow/reports/asap7/kewanee_trf/base/scan_chains_ordered.txt \
 	  SYNC_LIST=$(RESULTS)/reset_sync_instances.txt scripts/scan_shift_sim.sh

@@ -1,9 +1,9 @@
 # Usage: klayout -zz -r scripts/draw_cells.py -rd def=FILE.def -rd out=FILE.png [-rd width=800] [-rd routes=1]
 #        [-rd title="run r23"] [-rd spread=3] [-rd covered=0.25]
 # The flow writes the final DEF next to the final database. For the README picture and the routed picture of a run:
-#   klayout -zz -r scripts/draw_cells.py -rd def=build/flow/results/asap7/kewanee_trf/eco/6_final.def \
+#   klayout -zz -r scripts/draw_cells.py -rd def=build/flow/results/asap7/kewanee_trf/final/6_final.def \
 #     -rd out=runs/images/layout_small.png -rd title="run rNN, final database"
-#   klayout -zz -r scripts/draw_cells.py -rd def=build/flow/results/asap7/kewanee_trf/eco/6_final.def \
+#   klayout -zz -r scripts/draw_cells.py -rd def=build/flow/results/asap7/kewanee_trf/final/6_final.def \
 #     -rd out=runs/images/rNN_routed_cells.png -rd width=1600 -rd routes=1 -rd title="run rNN, signal routes M2 to M7"
 # Another database gives its DEF through scripts/write_def.tcl. The power grid is never drawn.
 import os

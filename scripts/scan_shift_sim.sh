@@ -24,7 +24,7 @@ if [[ -n ${ODB:-} ]]; then
     exit 1
   fi
 else
-  input=${NETLIST:-$root/build/flow/results/asap7/kewanee_trf/eco/6_final.v}
+  input=${NETLIST:-$root/build/flow/results/asap7/kewanee_trf/final/6_final.v}
   netlist=$input
   if [[ ! -f $netlist ]]; then
     echo "SCAN SHIFT FAIL: no netlist $netlist"
