@@ -19,8 +19,7 @@ set block [ord::get_db_block]
 set eco_results $::env(ECO_RESULTS_DIR)
 
 # PARASITICS
-# The extraction alone, with no estimate beneath it: the resizer then keeps each net's extracted parasitics through
-# a flavour swap.
+# The extraction alone, with no estimate beneath it, so that no net's parasitics are ever estimated again here.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }

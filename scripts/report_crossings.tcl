@@ -37,6 +37,12 @@ if {$global_route} {
 } else {
   read_spef $::env(SPEF)
 }
+# Port budgets count from the register nearest clk_core's mean arrival, which the constraints choose when they are
+# read, so they are read again on the parasitics. Read only before them, they chose a register on wireless arrivals,
+# and scan_in[39]'s path to u_axi.s_axi_rdata[9]'s scan input read -8.3 ps at SS on run r48's final database, where
+# sign-off reads +37.5 ps; read again, +37.4 ps.
+read_sdc constraints/kewanee_trf_func.sdc
+set_propagated_clock [all_clocks]
 
 # CROSSING PATHS
 set failures 0
