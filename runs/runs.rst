@@ -610,6 +610,24 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - 0 (38.76%)
      - 0 after 7 iterations (36 min); ECO's whole-block route 0 after 12 iterations (38 min); sign-off's routing check 2 rule items at one M4 spot
      - IR VDD 1.95%, VSS 1.94%; port skew and clock slew (51.8 ps) pass; 3 slew pins at SS; 79,532 placed cells, 53.05%; own clock check passes on the tree database, fails at SS on the final one (51 port registers, up to -31.6 ps); views read back at SS, TT and FF
+   * - r48a
+     - a timing ECO on r47d's routed ECO database that sized and buffered on a fresh global route and routed the whole block again (not committed), 12 threads
+     - routed; stopped before finish
+     - -21.7 in its session; -82.3 at SS on its extraction read as sign-off reads it (u_store_port.slots[2])
+     - n/a
+     - 98 hold buffers; -27.0 at FF on its extraction (-8,430.6 in all; the new route slowed the upper clock nets, 63.4 ps in clkbuf_2_3_0_clk_core's stage at FF)
+     - 0 (38.99%)
+     - 0 (whole-block route)
+     - 65 slew pins at SS (0.619 ns at _69145_/A2): the fresh route's new detours
+   * - r48
+     - 52ea7a9's timing ECO on r47d's routed ECO database (``make finish``, 12 threads), then ``make signoff`` (-j 12) and ``make views`` (3 threads)
+     - final database, whole sign-off with --record, own checks and views
+     - -22.3 at SS in sign-off (3 endpoints, l2_st_ready to the store port's slots); TT +97.3, FF +143.9; 23 cells to LVT, 10 clock leaf drivers to RVT
+     - -0.03 (SS, sign-off)
+     - +13.5 SS, +12.1 TT, +2.3 FF (sign-off)
+     - as r47d
+     - as r47d (no routing in the timing ECO); sign-off's routing check 2 rule items at the same M4 spot
+     - SIGNOFF OPEN (25 passed; routing, slack, electrical open, each under a row); IR VDD 1.95%, VSS 1.94%; port skew 27.2 ps at SS; clock slew 51.8 ps; 3 slew pins at SS; 79,532 placed cells; own clock check passes on the tree and final databases at SS and FF; own crossing check passes at SS and FF with the constraints read again on the parasitics; views read back at SS, TT and FF
 
 Records
 -------
@@ -659,4 +677,6 @@ Records
   route and stopped ECO, and the whole sign-off of its routed database without the ECO (r46en).
 - ``records/r47_tree_top_run.rst``: the top of clk_core's tree at its loads, branch roots beside their own trees,
   the constraints read again on the global route (r47a to r47d), and r47d from the tree stage to its whole sign-off.
+- ``records/r48_timing_eco_run.rst``: why the routed ECO missed setup at SS, a timing ECO that routed again (r48a),
+  and the timing ECO of threshold swaps on the extraction, through r48's whole sign-off.
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.

@@ -10,8 +10,8 @@ kewanee_trf,excepted_endpoints,0
 kewanee_trf,exceptions,3
 kewanee_trf,hold_slack_ns,0.002254
 kewanee_trf,period_ns,1
-kewanee_trf,power_mw,133.988
-kewanee_trf,setup_slack_ns,-0.119708
+kewanee_trf,power_mw,133.982
+kewanee_trf,setup_slack_ns,-0.022331
 kewanee_trf,synth_cells,56519
 kewanee_trf,timed_endpoints,95404
 kewanee_trf,wire_length_um,1.50387e+06
