@@ -9,17 +9,18 @@ State
 -----
 
 Release 1.0 is not made, and no commit carries the tag. No run has reached a signed-off final database. The latest
-whole sign-off, run r47d (the RTL of commit d68541d with the flow of commit 44ae41e, from r46e's placement, through the
-routed ECO), leaves setup at SS, slew on three pins and one routing spot open; r47d did not start from an empty build
-of one commit, since its stages through placement were r46e's, whose inputs equal that commit's.
+whole sign-off, run r48 (run r47d's routed ECO database, the RTL of commit d68541d laid out by the flow of commit
+44ae41e from r46e's placement, through the timing ECO of commit 52ea7a9), ends SIGNOFF OPEN with setup at SS on three
+endpoints, slew on three pins and one routing spot open; r48 did not start from an empty build of one commit, since
+its stages through the routed ECO were r47d's, whose inputs equal commit 52ea7a9's.
 
 Open items
 ----------
 
-``signoff/pending`` names each failing item of run r47d's whole sign-off with its figure and cause, and
-``doc/risks.rst`` sums them up: setup at SS (-119.7 ps on 14 endpoints), slew (3 pins at SS), one routing rule spot
-on M4, and the own rows placed_instances, clock_arrival and crossings_own. Hold, clocks, static IR drop and the views'
-read-back pass on r47d (``runs/records/r47_tree_top_run.rst``).
+``signoff/pending`` names each failing item of run r48's whole sign-off with its figure and cause, and
+``doc/risks.rst`` sums them up: setup at SS (-22.3 ps on 3 endpoints), slew (3 pins at SS), one routing rule spot
+on M4, and the own row placed_instances. Hold, clocks, static IR drop, the own clock arrival and crossing checks and
+the views' read-back pass on r48 (``runs/records/r48_timing_eco_run.rst``).
 
 What a release run must show
 ----------------------------

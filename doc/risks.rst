@@ -15,34 +15,32 @@ Estimates
   static drop scales linearly with it, so 2.4% at sign-off power is the 3% limit at 1.25 times that power.
 - The hand-off timing models are written at one corner per session, with a hold view beside each, and their output
   arcs carry the block's late and early arrivals without a port load and at the constraints' 10 fF. Read back on
-  r47d's final database they agree with the block within 0.01 ps at SS, TT and FF, and give each output's slew
+  r48's final database they agree with the block within 0.01 ps at SS, TT and FF, and give each output's slew
   within 2.34 ps.
 
 Open at the block
 -----------------
 
-The rows of ``signoff/pending`` come from run r47d, the whole sign-off of the final database that commit 44ae41e's
-flow made from r46e's placement of the RTL of commit d68541d, through the routed ECO
-(``runs/records/r47_tree_top_run.rst``). Each row names the items that fail. 1.0 is not tagged.
+The rows of ``signoff/pending`` come from run r48, the whole sign-off of the final database that commit 52ea7a9's
+timing ECO made from run r47d's routed ECO database (the RTL of commit d68541d, laid out by commit 44ae41e's flow
+from r46e's placement; ``runs/records/r48_timing_eco_run.rst``). Each row names the items that fail. 1.0 is not
+tagged.
 
-- slack: setup -119.7 ps at SS on 14 endpoints. The six store entries' bit 43 go through one placement buffer
-  (place21624, a BUFx3 on a 46.7 fF wire) into an OR2; me_opb_data[43] misses by 68.8 ps, the store port's slot
-  registers behind l2_st_ready by 47.4 to 68.0 ps and its output gate's enable by 44.2 ps. The routed ECO mends setup
-  by threshold and pin swaps only.
-- electrical: slew on 3 pins at SS and 1 at TT and FF, worst the OR2 above at 0.534 ns against 0.32 ns; the ECO's
-  own extraction read that pin inside its 20% margin.
-- routing: one spot on M4 at (230.858, 26.205) um, where net20790 meets a VDD shape (end-of-line keep-out and
-  spacing), 4 um west of u_array3.u_sram1's pin edge; the detailed router counted no violation and the DRC deck
-  passes.
+- slack: setup -22.3 ps at SS on 3 endpoints, all from the input l2_st_ready to the store port's slot registers
+  (slots[2] -22.3 ps, slots[1] -7.8 ps, slots[0] -1.7 ps). Every cell on the path is LVT; the slot registers are
+  clocked 65.9 ps before the port budget's reference register. The timing ECO changes threshold flavours only.
+- electrical: slew on 3 pins at SS and 1 at TT and FF, worst _54364_/A at 0.506 ns against 0.32 ns, at the end of
+  net21623, which the route takes over 220.8 um for 91.6 um between its pins; the routed ECO judged it on the
+  placement estimate.
+- routing: one spot on M4 at (230.858, 26.205) um, where a patch of net20790's wire ends 4 nm from the M4 pad of a
+  VDD via stack (end-of-line keep-out and spacing), 4 um west of u_array3.u_sram1's pin edge; the detailed router
+  counted no violation and the DRC deck passes.
 - placed_instances: 79,532 placed cells against the corrected plan of about 75,000, 10,405 of them hold buffers.
-- clock_arrival: the own check passes on the tree database at SS and FF and on the final database at FF; at SS on
-  the final database 51 port registers lie 0.7 to 1.6 ps outside its 30 ps window (sign-off's 50 ps passes).
-- crossings_own: the own crossing check times a scan input from clk_core to aclk at -8.3 ps at SS with scan_en
-  free; sign-off's crossings check, with scan_en held low, passes.
 
-Hold at every corner, output setup, capacitance, clock slew (51.8 ps at TT) and port skew, static IR drop (VDD 1.95%,
-VSS 1.94%), routing by the detailed router, DRC, LVS, the GDS's connectivity, equivalence, gate-level simulation, the
-scan shift through all 40 chains and the views' read-back pass on r47d.
+Hold at every corner, output setup, capacitance, clock slew (51.8 ps at TT) and port skew (27.2 ps at SS), static IR
+drop (VDD 1.95%, VSS 1.94%), routing by the detailed router, DRC, LVS, the GDS's connectivity, equivalence,
+gate-level simulation, the scan shift through all 40 chains, the own clock arrival and crossing checks and the
+views' read-back pass on r48.
 
 What the level above must do
 ----------------------------

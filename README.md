@@ -2,38 +2,38 @@
 
 Kewanee-TRF is the renamed tile register file of a server core's matrix extension. It holds 16 physical tiles of 16 rows by 64 bytes behind the core's eight architectural tiles, renames tiles at dispatch, wakes tile operations on per-row ready bits and reads their operands at issue for the matrix engine. It also carries the vector unit's 512-bit store-data bus across the block in two pipeline stages. It is one flat block, `kewanee_trf`, in ASAP7 at 1.0 GHz, with eight fakeram7_64x256 macros in four single-port arrays.
 
-![Layout (run r47d, the final database of commit 44ae41e's flow): macro rows north and south, the crossbar and port cells in the central channel, cells coloured by unit, 10,405 hold buffers in grey](runs/images/layout_small.png)
+![Layout (run r47d, whose placement and routing run r48's final database keeps): macro rows north and south, the crossbar and port cells in the central channel, cells coloured by unit, 10,405 hold buffers in grey](runs/images/layout_small.png)
 
-The RTL is that of commit d68541d (the RTL frozen at commit 3e599b4, with the outline and bump landing points in `runs/rtl_freeze.rst`, and the three repairs of commit 0b16ee3). The layout figures come from run r47d: that RTL laid out with the flow of commit 44ae41e, through the routed ECO, finish and the whole sign-off (`runs/records/r47_tree_top_run.rst`). The design is not signed off: r47d's whole sign-off leaves setup at SS, slew on three pins and one routing rule violation open, and `signoff/pending` names each of those items with its figure.
+The RTL is that of commit d68541d (the RTL frozen at commit 3e599b4, with the outline and bump landing points in `runs/rtl_freeze.rst`, and the three repairs of commit 0b16ee3). The layout figures come from run r48: that RTL laid out with the flow of commit 44ae41e through the routed ECO (run r47d, `runs/records/r47_tree_top_run.rst`), then the timing ECO of commit 52ea7a9, finish and the whole sign-off (`runs/records/r48_timing_eco_run.rst`). The design is not signed off: r48's whole sign-off leaves setup at SS on three endpoints, slew on three pins and one routing rule spot open, and `signoff/pending` names each of those items with its figure.
 
 ## Targets and results
 
-The layout figures below come from run r47d unless a row names another. r47d took the stages of run r46e through placement (their inputs equal commit 44ae41e's), then the tree stage, global route, detailed route, routed ECO and finish of commit 44ae41e, and the whole sign-off with `--record` (`make signoff`, 14 threads from the routed ECO, 12 for the sign-off). Its whole sign-off ended SIGNOFF FAIL with the pending list of the run before: 23 checks passed, and routing, slack and electrical failed on the items below; ir and clocks failed only on pending rows that no longer had anything failing under them. With this commit's pending list a second whole sign-off of the same database ended SIGNOFF OPEN: 26 checks passed, routing, slack and electrical open, every failing item under its row, and the record within `runs/signoff.csv` (`runs/records/r47_tree_top_run.rst`, section "Whole sign-off").
+The layout figures below come from run r48 unless a row names another. r48 took run r47d's routed ECO database (the stages of run r46e through placement, whose inputs equal commit 44ae41e's, then the tree stage, global route, detailed route and routed ECO of commit 44ae41e), then the timing ECO and finish of commit 52ea7a9 at 12 threads, and the whole sign-off with `--record` (`make signoff`, -j 12). It ended SIGNOFF OPEN: 25 checks passed, routing, slack and electrical open, every failing item under its row in `signoff/pending`, and `runs/signoff.csv` is its record. The timing ECO adds no cell and routes nothing, so placement, routing and cell counts are r47d's.
 
 | target | required | measured | run |
 |---|---|---|---|
-| function: bench | all runs pass | 16 of 16 items on the RTL of d68541d; the twelve runs pass on r47d's synthesized and final netlists from three random starts and from all ones (gatesim, 24 of 24) | `make bench` on d68541d; sign-off, r47d |
+| function: bench | all runs pass | 16 of 16 items on the RTL of d68541d; the twelve runs pass on r48's synthesized and final netlists from three random starts and from all ones (gatesim, 24 of 24) | `make bench` on d68541d; sign-off, r48 |
 | peak throughput | 4.0 row accesses per cycle | 4.00 | bench +test=power_virus |
 | pass-through latency | exactly 2 cycles | 2 | bench +test=power_virus |
 | operand read | at most 4 cycles | 4, held by an RTL assertion | bench, all runs |
-| coverage | 90% lines and branches | 100% lines, 99.58% branches | sign-off, r47d |
-| mutants | 85% of 30, 70% of 20 control | 93.3%, 95% (the three survivors change no port, `doc/verification.rst`) | sign-off, r47d |
+| coverage | 90% lines and branches | 100% lines, 99.58% branches | sign-off, r48 |
+| mutants | 85% of 30, 70% of 20 control | 93.3%, 95% (the three survivors change no port, `doc/verification.rst`) | sign-off, r48 |
 | outline | 2:1 at 48% starting utilization | 312.12 x 156.06 um die, core inset 1.08 um, 46.9% at floorplan | r09, `runs/rtl_freeze.rst` |
-| size | about 48,000 placed instances (first estimate); about 75,000 as corrected in the specification from the measured synthesis and the buses' buffering | 56,519 cells synthesized (52,821 logic cells and 17,264 registers in sign-off's count); 79,532 placed cells in the final database, 10,405 of them hold buffers (8,304 from the tree stage, 1,408 from the global route, 693 from the routed ECO) | sign-off, r47d |
-| final netlist | equal to the RTL | equivalence with the synthesized netlist proved, and the RTL check passes | sign-off, r47d |
+| size | about 48,000 placed instances (first estimate); about 75,000 as corrected in the specification from the measured synthesis and the buses' buffering | 56,519 cells synthesized (52,821 logic cells and 17,264 registers in sign-off's count); 79,532 placed cells in the final database, 10,405 of them hold buffers (8,304 from the tree stage, 1,408 from the global route, 693 from the routed ECO); the timing ECO adds none | sign-off, r48 |
+| final netlist | equal to the RTL | equivalence with the synthesized netlist proved, and the RTL check passes | sign-off, r48 |
 | routing | signals M2 to M7, no overflow | global route after the tree without overflow (38.76% of the resources) | r47d |
-| detailed routing | no violation | the flow's route 0 after 7 iterations (36 minutes at 12 threads), the routed ECO's whole-block route 0 after 12 iterations (38 minutes at 14 threads); DRC, LVS and the GDS's connectivity pass in sign-off; sign-off's routing check finds one spot on M4 (VDD and net20790 at (230.858, 26.205) um, an end-of-line keep-out and a spacing rule), open | r47d |
-| clk_core after the tree | port registers within 30 ps of the mean | all 3,872 port registers within 30 ps at SS and FF on the tree database and at FF on the final one (own check); 51 at SS on the final database's extraction, -30.7 to -31.6 ps (u_passthrough.stage1_data, u_store_port.g_entry[0].stored_data); sign-off's port skew at every corner within its 50 ps; aclk passes | r47d |
-| clock slew | at most 60 ps at TT | 51.8 ps | sign-off, r47d |
-| setup at SS | no negative slack | -119.7 ps on 14 endpoints (-0.85 ns in all): the six store entries' bit 43 behind one placement buffer (place21624, 46.7 fF), me_opb_data[43] -68.8 ps, the store port's slot registers -68.0 to -47.4 ps; output setup met; TT +97.6 ps, FF +143.3 ps | sign-off, r47d |
-| hold at SS, TT and FF | no negative slack | met: +13.2 ps at SS, +12.1 ps at TT, +2.3 ps at FF in both modes | sign-off, r47d |
-| power | under the power virus | 134.0 mW, 79.1 mW of it in the macros with the specification's 7.0 mW for each; estimate: typical-only macro views | sign-off, r47d |
-| static IR drop | 2.4% per rail at sign-off power (3% at 1.25 times the power-virus power) | VDD 1.95% (13.67 mV, over u_array0.u_sram0) and VSS 1.94% (13.60 mV): pass; by class on VDD die 1.95, clock leaf clusters 1.82, macro pin rows 1.13, crossbar 1.01 (estimate: typical-only macro views) | sign-off, r47d, `runs/images/r47d_VDD_ir.png` |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `make signoff`'s cell check, r47d |
-| utilization | 48% at the start | 46.9% at floorplan, 53.05% in the final database | r09, r47d |
-| scan | chains of at most 500 flops | 40 chains of at most 441 flops, 17,260 scan flops; shifted through on the final netlist (`make scan-sim`) | r47d |
-| hand-off views | read back against the database | LEF, timing model and hold view agree with the database at SS, TT and FF (every port slack within 0.01 ps) | `make views`, r47d |
-| sign-off | SIGNOFF PASS | not signed off: setup at SS, slew and the routing spot above are open under `signoff/pending` | r47d |
+| detailed routing | no violation | the flow's route 0 after 7 iterations (36 minutes at 12 threads), the routed ECO's whole-block route 0 after 12 iterations (38 minutes at 14 threads); DRC, LVS and the GDS's connectivity pass in sign-off; sign-off's routing check finds one spot on M4 (VDD and net20790 at (230.858, 26.205) um, an end-of-line keep-out and a spacing rule), open; the timing ECO routes nothing | r47d, sign-off r48 |
+| clk_core after the tree | port registers within 30 ps of the mean | all 3,872 port registers within 30 ps at SS and FF on the tree database and on the final database's extraction (own check; at SS on the final database -27.2 to +23.3 ps of the mean of 422.0 ps, after the timing ECO moved ten leaf drivers of early port registers to RVT); sign-off's port skew 27.2 ps at SS against 50 ps; aclk passes | tree r47d, final r48 |
+| clock slew | at most 60 ps at TT | 51.8 ps | sign-off, r48 |
+| setup at SS | no negative slack | -22.3 ps on 3 endpoints (-31.8 ps in all), all from the input l2_st_ready to the store port's slot registers, whose clock comes 65.9 ps before the port budget's reference register; output setup met (+37.1 ps); TT +97.3 ps, FF +143.9 ps | sign-off, r48 |
+| hold at SS, TT and FF | no negative slack | met: +13.5 ps at SS, +12.1 ps at TT, +2.3 ps at FF in both modes | sign-off, r48 |
+| power | under the power virus | 134.0 mW, 79.1 mW of it in the macros with the specification's 7.0 mW for each; estimate: typical-only macro views | sign-off, r48 |
+| static IR drop | 2.4% per rail at sign-off power (3% at 1.25 times the power-virus power) | VDD 1.95% (13.67 mV, over u_array0.u_sram0) and VSS 1.94% (13.60 mV): pass; by class on VDD die 1.95, clock leaf clusters 1.82, macro pin rows 1.13, crossbar 1.01 (estimate: typical-only macro views) | sign-off, r48, `runs/images/r48_VDD_ir.png` |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `make signoff`'s cell check, r48 |
+| utilization | 48% at the start | 46.9% at floorplan, 53.05% in the final database | r09, r48 |
+| scan | chains of at most 500 flops | 40 chains of at most 441 flops, 17,260 scan flops; shifted through on the final netlist (`make scan-sim`) | r48 |
+| hand-off views | read back against the database | LEF, timing model and hold view agree with the database at SS, TT and FF (every port slack within 0.01 ps) | `make views`, r48 |
+| sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, with setup at SS, slew and the routing spot above under `signoff/pending` | r48 |
 
 ## Status
 
@@ -41,20 +41,20 @@ Closed:
 
 - the specification (`doc/spec.rst`), the interface note (`doc/interface.rst`) and the design review table (`doc/design_review.rst`);
 - the full-size RTL with the self-checking bench, its reference model and the two Murphi models;
-- constraints for the func and shift modes, the ORFS flow with the project's hooks, and CI with coverage, mutants and the scan shift simulation of the placed netlist (16 minutes 53 seconds for `.ci/run` on a fresh clone of commit 44ae41e with an empty HOME, `NUM_CORES=2` and `FUNCTION_CORES=1`, beside run r47d's routed ECO);
+- constraints for the func and shift modes, the ORFS flow with the project's hooks, and CI with coverage, mutants and the scan shift simulation of the placed netlist (18 minutes 46 seconds for `.ci/run` on a fresh clone of commit 52ea7a9 with an empty HOME, `NUM_CORES=2` and `FUNCTION_CORES=1`, beside run r48's sign-off);
 - the floorplan: the crossbar merged by macro column, port registers on the macro rows' inner edges, pair channels of 34 um with a blocked gap of 14 um, and the grid's M5 pairs off the macro pin edges;
-- the clock tree: the upper buffers of clk_core's tree at the middle of their loads, each branch root beside its own tree, registers on leaf nets only, the branches balanced to the mean, and the constraints read again on the global route's parasitics; on r47d every port register lies within 30 ps of the mean on the tree database and the global route;
+- the clock tree: the upper buffers of clk_core's tree at the middle of their loads, each branch root beside its own tree, registers on leaf nets only, the branches balanced to the mean, the constraints read again on the global route's parasitics, and the leaf drivers of early port registers in RVT after the route; every port register lies within 30 ps of the mean on the tree database (r47d) and on the final database (r48);
 - global and detailed route without overflow or router violations, also after the routed ECO;
-- hold at SS, TT and FF, output setup, capacitance, clocks, static IR drop, power, DRC, LVS, equivalence and gate-level simulation in r47d's sign-off;
-- on r47d's final database the scan shift through all 40 chains, the four-state reset simulation and the cell check pass (`make signoff`), and `make views` writes the views and reads them back at SS, TT and FF.
+- the timing ECO: threshold swaps judged on the routed ECO's own extraction, with no estimate beneath it, and nothing routed again (`flow/timing_eco.tcl`); setup at SS from -119.7 ps on 14 endpoints to -22.3 ps on 3;
+- hold at SS, TT and FF, output setup, capacitance, clocks, static IR drop, power, DRC, LVS, equivalence and gate-level simulation in r48's sign-off;
+- on r48's final database the scan shift through all 40 chains, the four-state reset simulation, the clock arrival check, the crossing check (since commit c762e14, which reads the constraints again on the parasitics) and the cell check pass, and `make views` writes the views and reads them back at SS, TT and FF.
 
 Open (each in `signoff/pending` with its figure):
 
-- setup at SS: -119.7 ps on 14 endpoints. The routed ECO mends setup by threshold and pin swaps only; the worst six go through one placement buffer with a 46.7 fF wire, and the store port's slot registers behind l2_st_ready miss by up to 68.0 ps;
-- slew on 3 pins at SS (1 at TT and FF), the OR2 behind that buffer at 0.534 ns against 0.32 ns;
-- routing: one spot on M4 where a signal wire meets a VDD shape (two rules), which the detailed router did not count;
-- placed cells: 79,532 against the corrected plan of about 75,000;
-- the own clock check on the final database at SS (51 port registers 0.7 to 1.6 ps outside the 30 ps window) and the own crossing check at SS on a scan input (-8.3 ps, timed with scan_en free);
+- setup at SS: -22.3 ps on 3 endpoints, all from the input l2_st_ready to the store port's slot registers; every cell on the path is LVT already, and the slot registers are clocked 65.9 ps before the port budget's reference register;
+- slew on 3 pins at SS (1 at TT and FF), at the ends of two nets that the route takes on detours (net21623 over 220.8 um for 91.6 um between its pins); the routed ECO judged them on placement estimates;
+- routing: one spot on M4 where a signal wire's patch meets a VDD via pad (two rules), which the detailed router did not count;
+- placed cells: 79,532 against the corrected plan of about 75,000 (79,130 before the RTL repairs);
 - release 1.0 is not tagged (`doc/release.rst`).
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
@@ -82,7 +82,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | tb/ | the self-checking top-level testbench |
 | model/ | the SystemVerilog reference model used by the bench, and the Murphi models |
 | constraints/ | SDC for the functional and the scan-shift mode |
-| flow/ | ORFS configuration and the project's Tcl hooks (synthesis, floorplan, pins, grid, taps, scan, clock tree, routed ECO) |
+| flow/ | ORFS configuration and the project's Tcl hooks (synthesis, floorplan, pins, grid, taps, scan, clock tree, routed ECO, timing ECO) |
 | scripts/ | the project's own checks and helpers |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review, verification plan, integration note, open risks, release note (`doc/release.rst`) |
