@@ -10,16 +10,18 @@ CONFIG := signoff/kewanee_trf.toml
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 RESULTS := build/flow/results/asap7/kewanee_trf/base
 # The routed ECO writes its database as 5_route.odb of the flow variant eco, the timing ECO on it as 5_route.odb of
-# the flow variant final, and finish runs in that variant.
+# the flow variant teco, the patch ECO on that as 5_route.odb of the flow variant final, and finish runs in final.
 ECO_FIRST := build/flow/results/asap7/kewanee_trf/eco
 ECO_FIRST_LOGS := build/flow/logs/asap7/kewanee_trf/eco
+TECO := build/flow/results/asap7/kewanee_trf/teco
+TECO_LOGS := build/flow/logs/asap7/kewanee_trf/teco
 FINAL := build/flow/results/asap7/kewanee_trf/final
 FINAL_LOGS := build/flow/logs/asap7/kewanee_trf/final
 
 # A recipe that fails leaves no target behind, so a half-written ECO database is never taken as done.
 .DELETE_ON_ERROR:
 
-.PHONY: all help ci test bench mutants coverage model synth floorplan place place_gp grt cts route eco timing_eco finish \
+.PHONY: all help ci test bench mutants coverage model synth floorplan place place_gp grt cts route eco timing_eco patch_eco finish \
         early check-floorplan check-placed check-cells check-clock check-clock-grt check-clock-final check-crossings bump-sources scan-placed scan-sim reset-x ir-map signoff \
         views view-files check-views clean-flow restore
 
@@ -31,7 +33,7 @@ help:
 	@echo "                 scan shift simulation of the placed netlist on NUM_CORES; logs and verdicts in build/ci"
 	@echo "make bench       signoff --only lock,design,bench"
 	@echo "make model       Murphi protocol models (rumur)"
-	@echo "make synth | floorplan | place_gp | place | grt | cts | route | eco | timing_eco | finish"
+	@echo "make synth | floorplan | place_gp | place | grt | cts | route | eco | timing_eco | patch_eco | finish"
 	@echo "make scan-sim    scan shift simulation through every chain of the final netlist"
 	@echo "make reset-x     four-state simulation of the control outputs after reset (Icarus, synthesized netlist)"
 	@echo "make ir-map      IR maps and hot spots of each rail from the last sign-off run's voltage files"
@@ -88,24 +90,33 @@ route: grt
 # run with ECO=0 one that lacks it, so neither takes the other's results by their dates or stamps.
 eco: route
 	if [ $(if $(filter 0,$(ECO)),!) -e $(FINAL)/5_route.no_eco ]; then \
-	  rm -rf $(ECO_FIRST) $(ECO_FIRST_LOGS) $(FINAL) $(FINAL_LOGS); fi
+	  rm -rf $(ECO_FIRST) $(ECO_FIRST_LOGS) $(TECO) $(TECO_LOGS) $(FINAL) $(FINAL_LOGS); fi
 ifneq ($(ECO),0)
 	$(MAKE) --no-print-directory $(ECO_FIRST)/5_route.odb
 endif
 	python3 scripts/stage_cache.py save eco
 
 timing_eco: eco
-	$(MAKE) --no-print-directory $(FINAL)/5_route.odb
+ifneq ($(ECO),0)
+	$(MAKE) --no-print-directory $(TECO)/5_route.odb
+endif
 	python3 scripts/stage_cache.py save timing_eco
 
-finish: timing_eco
+patch_eco: timing_eco
+	$(MAKE) --no-print-directory -j 6 $(FINAL)/5_route.odb
+	python3 scripts/stage_cache.py save patch_eco
+
+finish: patch_eco
 	$(MAKE) --no-print-directory $(FINAL_LOGS)/6_report.log
 	python3 scripts/stage_cache.py save finish
 
-# ROUTED ECO AND TIMING ECO
+# ROUTED ECO, TIMING ECO AND PATCH ECO
 # Extraction before and after each round runs in sessions of its own (see flow/eco_extract.tcl). The timing ECO
-# (flow/timing_eco.tcl) swaps threshold flavours on the extraction of the routed ECO's database, without routing.
-# ECO=0 takes the flow's routed database to finish as it is, without either round (run r46e: the ECO's whole-block
+# (flow/timing_eco.tcl) swaps threshold flavours on the extraction of the routed ECO's database, without routing. The
+# patch ECO (flow/patch_eco.tcl) removes the hold buffers that the timing ECO's extraction shows unneeded at every
+# corner and mode, splits the wires over the slew limit, clocks registers that miss setup later where they have room,
+# and routes the nets that it changed among the wires of the rest.
+# ECO=0 takes the flow's routed database to finish as it is, without any round (run r46e: the ECO's whole-block
 # route was at 16,430 violations after nine iterations of about ten minutes each and was stopped).
 ECO ?= 1
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
@@ -127,17 +138,36 @@ $(ECO_FIRST)/5_route.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco
 
 # The clock arrival check on the routed ECO's database gives the timing ECO each port register's offset; it fails
 # where registers lie outside its window, and the timing ECO stops on a missing or unread report.
-$(FINAL)/5_route.odb: $(ECO_FIRST)/5_route.odb flow/timing_eco.tcl flow/eco_extract.tcl flow/eco_load.tcl \
+$(TECO)/5_route.odb: $(ECO_FIRST)/5_route.odb flow/timing_eco.tcl flow/eco_extract.tcl flow/eco_load.tcl \
   scripts/check_clock_arrival.tcl
-	mkdir -p $(FINAL)
-	rm -f $(FINAL)/5_5_clock_arrival_SS.txt
+	mkdir -p $(TECO)
+	rm -f $(TECO)/5_5_clock_arrival_SS.txt
 	-CTS_ODB=$(ECO_FIRST)/5_route.odb SPEF=$(ECO_FIRST)/5_4_eco_after.spef CORNER=SS \
-	  REPORT=$(FINAL)/5_5_clock_arrival_SS.txt openroad -exit -no_init -threads $(NUM_CORES) \
-	  scripts/check_clock_arrival.tcl > $(FINAL)/5_5_clock_arrival_SS.log 2>&1
+	  REPORT=$(TECO)/5_5_clock_arrival_SS.txt openroad -exit -no_init -threads $(NUM_CORES) \
+	  scripts/check_clock_arrival.tcl > $(TECO)/5_5_clock_arrival_SS.log 2>&1
 	$(call ECO_RUN,timing_eco,5_5_timing_eco) FLOW_VARIANT=eco ECO_SPEF=$(CURDIR)/$(ECO_FIRST)/5_4_eco_after.spef \
-	  ECO_RESULTS_DIR=$(CURDIR)/$(FINAL) CLOCK_ARRIVAL_REPORT=$(CURDIR)/$(FINAL)/5_5_clock_arrival_SS.txt
-	$(call ECO_RUN,eco_extract,5_5_timing_eco_after) FLOW_VARIANT=final ECO_TAG=after_timing \
-	  ECO_SPEF=$(CURDIR)/$(FINAL)/5_5_timing_eco_after.spef
+	  ECO_RESULTS_DIR=$(CURDIR)/$(TECO) CLOCK_ARRIVAL_REPORT=$(CURDIR)/$(TECO)/5_5_clock_arrival_SS.txt
+	$(call ECO_RUN,eco_extract,5_5_timing_eco_after) FLOW_VARIANT=teco ECO_TAG=after_timing \
+	  ECO_SPEF=$(CURDIR)/$(TECO)/5_5_timing_eco_after.spef
+
+# The hold buffers' slack and delay are read in six sessions of two threads, one for each corner and mode, as sign-off
+# times them; the patch ECO chooses from these tables. patch_eco builds them six at a time.
+PATCH_HOLD_TABLES := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FINAL)/5_6_hold_$(mode)-$(corner).tsv))
+$(FINAL)/5_6_hold_%.tsv: $(TECO)/5_route.odb scripts/hold_buffer_slack.tcl scripts/corner_liberty.tcl
+	mkdir -p $(FINAL)
+	ODB=$(TECO)/5_route.odb SPEF=$(TECO)/5_5_timing_eco_after.spef MODE=$(word 1,$(subst -, ,$*)) \
+	  CORNER=$(word 2,$(subst -, ,$*)) REPORT=$@.part openroad -exit -no_init -threads 2 \
+	  scripts/hold_buffer_slack.tcl > $(FINAL)/5_6_hold_$*.log 2>&1
+	mv $@.part $@
+
+$(FINAL)/5_route.odb: $(TECO)/5_route.odb flow/patch_eco.tcl flow/patch_eco_nets.txt flow/eco_extract.tcl \
+  flow/eco_load.tcl scripts/select_hold_buffers.py $(PATCH_HOLD_TABLES)
+	mkdir -p $(FINAL)
+	$(call ECO_RUN,patch_eco,5_6_patch_eco) FLOW_VARIANT=teco ECO_SPEF=$(CURDIR)/$(TECO)/5_5_timing_eco_after.spef \
+	  ECO_RESULTS_DIR=$(CURDIR)/$(FINAL) HOLD_TABLES="$(addprefix $(CURDIR)/,$(PATCH_HOLD_TABLES))" \
+	  HOLD_SELECT=$(CURDIR)/scripts/select_hold_buffers.py PATCH_NETS=$(CURDIR)/flow/patch_eco_nets.txt
+	$(call ECO_RUN,eco_extract,5_6_patch_eco_after) FLOW_VARIANT=final ECO_TAG=after_patch \
+	  ECO_SPEF=$(CURDIR)/$(FINAL)/5_6_patch_eco_after.spef
 endif
 
 # The variant holds no earlier stage, so finish's steps are called by name rather than through its target.

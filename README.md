@@ -68,7 +68,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make ci` | the test command (CI runs it through `.ci/run`), in two lanes side by side: `signoff run` on lock, design and bench, on coverage and on mutants, then the four-state reset simulation of the synthesized netlist, on `FUNCTION_CORES` (2); the flow through global placement, `signoff run --early` on the placed database, the project's floorplan, placement and cell checks and the scan shift simulation of the placed netlist, on `NUM_CORES`. Each part's log and verdict go to `build/ci`, and the target fails if any part failed or could not run. With `NUM_CORES=5` on a shared machine it took 13 minutes 43 seconds, against 22 minutes 51 seconds for the serial order (`runs/records/ci_parallel.rst`) |
 | `make bench`, `make coverage`, `make mutants` | the function checks of `signoff run`, one group each, each in its own folder under `build/signoff` |
 | `make model` | the two Murphi models of the tile protocol and the pipeline (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `timing_eco`, `finish` | flow stages; each keeps its database under `build/flow` and is redone only when the content of its inputs changes; `eco` repairs hold and slew on the routed database (`flow/eco.tcl`) and writes it to the flow variant `eco`; `timing_eco` swaps threshold flavours on that database's extraction, for setup and for the leaf drivers of early port registers, without routing (`flow/timing_eco.tcl`), into the flow variant `final`, where `finish` makes the final database and GDS; with `ECO=0` the flow's routed database goes to `final` as it is, without either round |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `timing_eco`, `patch_eco`, `finish` | flow stages; each keeps its database under `build/flow` and is redone only when the content of its inputs changes; `eco` repairs hold and slew on the routed database (`flow/eco.tcl`) and writes it to the flow variant `eco`; `timing_eco` swaps threshold flavours on that database's extraction, for setup and for the leaf drivers of early port registers, without routing (`flow/timing_eco.tcl`), into the flow variant `teco`; `patch_eco` removes the hold buffers that the timing ECO's extraction shows unneeded at every corner and mode (tables of `scripts/hold_buffer_slack.tcl`, one session a corner and mode, chosen by `scripts/select_hold_buffers.py` and timed again one by one), splits the wires over the slew limit, clocks registers that miss setup later through a buffer of their own where hold and their launched paths leave room, routes again the nets that `flow/patch_eco_nets.txt` lists, and routes the nets that it changed among the wires of every other net (`flow/patch_eco.tcl`), into the flow variant `final`, where `finish` makes the final database and GDS; with `ECO=0` the flow's routed database goes to `final` as it is, without any round |
 | `make scan-sim`, `reset-x`, `check-clock`, `check-clock-final`, `check-crossings`, `check-cells`, `bump-sources`, `ir-map` | the project's own checks: scan shift through every chain, no unknown control output after reset, clock arrival at the port registers (on the tree database and on the final one with its extraction), setup and hold slack between aclk and clk_core at SS and FF, utilization and SLVT share, the bump points for `[power]`, and each rail's IR map with its hot spots from the sign-off run's voltage files |
 | `make views` | the hand-off views of the final database in `build/views` (GDS, LEF, a Liberty model at each of SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode), then read back against the database; the integration notes say how each is made |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off with `--record` and the project's own checks; r38 took 2 hours 32 minutes in all from an empty build (8 threads through placement, 14 from the tree stage), 26 minutes of it the sign-off at -j 14; r23 took 4 hours 49 minutes |
@@ -82,7 +82,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | tb/ | the self-checking top-level testbench |
 | model/ | the SystemVerilog reference model used by the bench, and the Murphi models |
 | constraints/ | SDC for the functional and the scan-shift mode |
-| flow/ | ORFS configuration and the project's Tcl hooks (synthesis, floorplan, pins, grid, taps, scan, clock tree, routed ECO, timing ECO) |
+| flow/ | ORFS configuration and the project's Tcl hooks (synthesis, floorplan, pins, grid, taps, scan, clock tree, routed ECO, timing ECO, patch ECO) |
 | scripts/ | the project's own checks and helpers |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review, verification plan, integration note, open risks, release note (`doc/release.rst`) |
