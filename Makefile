@@ -10,18 +10,21 @@ CONFIG := signoff/kewanee_trf.toml
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 RESULTS := build/flow/results/asap7/kewanee_trf/base
 # The routed ECO writes its database as 5_route.odb of the flow variant eco, the timing ECO on it as 5_route.odb of
-# the flow variant teco, the patch ECO on that as 5_route.odb of the flow variant final, and finish runs in final.
+# the flow variant teco, the patch ECO on that in the variant patch, the swap ECO on that in the variant final, and
+# finish runs in final.
 ECO_FIRST := build/flow/results/asap7/kewanee_trf/eco
 ECO_FIRST_LOGS := build/flow/logs/asap7/kewanee_trf/eco
 TECO := build/flow/results/asap7/kewanee_trf/teco
 TECO_LOGS := build/flow/logs/asap7/kewanee_trf/teco
+PATCH := build/flow/results/asap7/kewanee_trf/patch
+PATCH_LOGS := build/flow/logs/asap7/kewanee_trf/patch
 FINAL := build/flow/results/asap7/kewanee_trf/final
 FINAL_LOGS := build/flow/logs/asap7/kewanee_trf/final
 
 # A recipe that fails leaves no target behind, so a half-written ECO database is never taken as done.
 .DELETE_ON_ERROR:
 
-.PHONY: all help ci test bench mutants coverage model synth floorplan place place_gp grt cts route eco timing_eco patch_eco finish \
+.PHONY: all help ci test bench mutants coverage model synth floorplan place place_gp grt cts route eco timing_eco patch_eco swap_eco finish \
         early check-floorplan check-placed check-cells check-clock check-clock-grt check-clock-final check-crossings bump-sources scan-placed scan-sim reset-x ir-map signoff \
         views view-files check-views clean-flow restore
 
@@ -33,7 +36,7 @@ help:
 	@echo "                 scan shift simulation of the placed netlist on NUM_CORES; logs and verdicts in build/ci"
 	@echo "make bench       signoff --only lock,design,bench"
 	@echo "make model       Murphi protocol models (rumur)"
-	@echo "make synth | floorplan | place_gp | place | grt | cts | route | eco | timing_eco | patch_eco | finish"
+	@echo "make synth | floorplan | place_gp | place | grt | cts | route | eco | timing_eco | patch_eco | swap_eco | finish"
 	@echo "make scan-sim    scan shift simulation through every chain of the final netlist"
 	@echo "make reset-x     four-state simulation of the control outputs after reset (Icarus, synthesized netlist)"
 	@echo "make ir-map      IR maps and hot spots of each rail from the last sign-off run's voltage files"
@@ -90,7 +93,7 @@ route: grt
 # run with ECO=0 one that lacks it, so neither takes the other's results by their dates or stamps.
 eco: route
 	if [ $(if $(filter 0,$(ECO)),!) -e $(FINAL)/5_route.no_eco ]; then \
-	  rm -rf $(ECO_FIRST) $(ECO_FIRST_LOGS) $(TECO) $(TECO_LOGS) $(FINAL) $(FINAL_LOGS); fi
+	  rm -rf $(ECO_FIRST) $(ECO_FIRST_LOGS) $(TECO) $(TECO_LOGS) $(PATCH) $(PATCH_LOGS) $(FINAL) $(FINAL_LOGS); fi
 ifneq ($(ECO),0)
 	$(MAKE) --no-print-directory $(ECO_FIRST)/5_route.odb
 endif
@@ -103,10 +106,16 @@ endif
 	python3 scripts/stage_cache.py save timing_eco
 
 patch_eco: timing_eco
-	$(MAKE) --no-print-directory -j 6 $(FINAL)/5_route.odb
+ifneq ($(ECO),0)
+	$(MAKE) --no-print-directory -j 6 $(PATCH)/5_route.odb
+endif
 	python3 scripts/stage_cache.py save patch_eco
 
-finish: patch_eco
+swap_eco: patch_eco
+	$(MAKE) --no-print-directory $(FINAL)/5_route.odb
+	python3 scripts/stage_cache.py save swap_eco
+
+finish: swap_eco
 	$(MAKE) --no-print-directory $(FINAL_LOGS)/6_report.log
 	python3 scripts/stage_cache.py save finish
 
@@ -115,7 +124,8 @@ finish: patch_eco
 # (flow/timing_eco.tcl) swaps threshold flavours on the extraction of the routed ECO's database, without routing. The
 # patch ECO (flow/patch_eco.tcl) removes the hold buffers that the timing ECO's extraction shows unneeded at every
 # corner and mode, splits the wires over the slew limit, clocks registers that miss setup later where they have room,
-# and routes the nets that it changed among the wires of the rest.
+# and routes the whole block again from its guides. The swap ECO (flow/swap_eco.tcl) then swaps threshold flavours on
+# the patch ECO's extraction, for setup and slew, without routing.
 # ECO=0 takes the flow's routed database to finish as it is, without any round (run r46e: the ECO's whole-block
 # route was at 16,430 violations after nine iterations of about ten minutes each and was stopped).
 ECO ?= 1
@@ -152,22 +162,29 @@ $(TECO)/5_route.odb: $(ECO_FIRST)/5_route.odb flow/timing_eco.tcl flow/eco_extra
 
 # The hold buffers' slack and delay are read in six sessions of two threads, one for each corner and mode, as sign-off
 # times them; the patch ECO chooses from these tables. patch_eco builds them six at a time.
-PATCH_HOLD_TABLES := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FINAL)/5_6_hold_$(mode)-$(corner).tsv))
-$(FINAL)/5_6_hold_%.tsv: $(TECO)/5_route.odb scripts/hold_buffer_slack.tcl scripts/corner_liberty.tcl
-	mkdir -p $(FINAL)
+PATCH_HOLD_TABLES := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(PATCH)/5_6_hold_$(mode)-$(corner).tsv))
+$(PATCH)/5_6_hold_%.tsv: $(TECO)/5_route.odb scripts/hold_buffer_slack.tcl scripts/corner_liberty.tcl
+	mkdir -p $(PATCH)
 	ODB=$(TECO)/5_route.odb SPEF=$(TECO)/5_5_timing_eco_after.spef MODE=$(word 1,$(subst -, ,$*)) \
 	  CORNER=$(word 2,$(subst -, ,$*)) REPORT=$@.part openroad -exit -no_init -threads 2 \
-	  scripts/hold_buffer_slack.tcl > $(FINAL)/5_6_hold_$*.log 2>&1
+	  scripts/hold_buffer_slack.tcl > $(PATCH)/5_6_hold_$*.log 2>&1
 	mv $@.part $@
 
-$(FINAL)/5_route.odb: $(TECO)/5_route.odb flow/patch_eco.tcl flow/patch_eco_nets.txt flow/eco_extract.tcl \
+$(PATCH)/5_route.odb: $(TECO)/5_route.odb flow/patch_eco.tcl flow/patch_eco_nets.txt flow/eco_extract.tcl \
   flow/eco_load.tcl scripts/select_hold_buffers.py $(PATCH_HOLD_TABLES)
-	mkdir -p $(FINAL)
+	mkdir -p $(PATCH)
 	$(call ECO_RUN,patch_eco,5_6_patch_eco) FLOW_VARIANT=teco ECO_SPEF=$(CURDIR)/$(TECO)/5_5_timing_eco_after.spef \
-	  ECO_RESULTS_DIR=$(CURDIR)/$(FINAL) HOLD_TABLES="$(addprefix $(CURDIR)/,$(PATCH_HOLD_TABLES))" \
+	  ECO_RESULTS_DIR=$(CURDIR)/$(PATCH) HOLD_TABLES="$(addprefix $(CURDIR)/,$(PATCH_HOLD_TABLES))" \
 	  HOLD_SELECT=$(CURDIR)/scripts/select_hold_buffers.py PATCH_NETS=$(CURDIR)/flow/patch_eco_nets.txt
-	$(call ECO_RUN,eco_extract,5_6_patch_eco_after) FLOW_VARIANT=final ECO_TAG=after_patch \
-	  ECO_SPEF=$(CURDIR)/$(FINAL)/5_6_patch_eco_after.spef
+	$(call ECO_RUN,eco_extract,5_6_patch_eco_after) FLOW_VARIANT=patch ECO_TAG=after_patch \
+	  ECO_SPEF=$(CURDIR)/$(PATCH)/5_6_patch_eco_after.spef
+
+$(FINAL)/5_route.odb: $(PATCH)/5_route.odb flow/swap_eco.tcl flow/eco_extract.tcl flow/eco_load.tcl
+	mkdir -p $(FINAL)
+	$(call ECO_RUN,swap_eco,5_7_swap_eco) FLOW_VARIANT=patch ECO_SPEF=$(CURDIR)/$(PATCH)/5_6_patch_eco_after.spef \
+	  ECO_RESULTS_DIR=$(CURDIR)/$(FINAL)
+	$(call ECO_RUN,eco_extract,5_7_swap_eco_after) FLOW_VARIANT=final ECO_TAG=after_swap \
+	  ECO_SPEF=$(CURDIR)/$(FINAL)/5_7_swap_eco_after.spef
 endif
 
 # The variant holds no earlier stage, so finish's steps are called by name rather than through its target.

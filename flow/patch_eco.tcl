@@ -1,12 +1,13 @@
 # PATCH ECO ON THE TIMING ECO'S DATABASE
 # A third round, on the timing ECO's database (flow variant teco) and its extraction. It makes four kinds of change,
-# each judged on that extraction, and routes only the nets that they touch among the wires of every other net:
+# each judged on that extraction:
 #   - hold buffers that sign-off's timing no longer needs are removed (listed by scripts/select_hold_buffers.py from
 #     the tables of scripts/hold_buffer_slack.tcl at SS, TT and FF in both modes, and timed again here one by one);
 #   - a net whose load is over the slew limit at SS gets a buffer half-way between its driver and that load;
 #   - a register that misses setup at SS, where hold and the paths that it launches leave room, is clocked later
 #     through a buffer of its own on its leaf clock net;
 #   - the nets that PATCH_NETS lists are routed again (flow/patch_eco_nets.txt gives each one's reason).
+# The incremental global route makes guides for the changed nets, and the whole block is routed again from the guides.
 set eco_odb 5_route.odb
 source [file join [file dirname [info script]] eco_load.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -467,9 +468,9 @@ if {$failed} {
 check_placement -verbose
 patch_report "after legalization"
 
-# NETS TO ROUTE AGAIN
-# A net is routed again when its pins changed, when one of its cells moved or changed master, when it lost its wire,
-# or when it is listed above. Every other net keeps its wire.
+# CHANGED NETS
+# A net counts as changed when its pins changed, when one of its cells moved or changed master, when it lost its wire,
+# or when it is listed above. The list goes to the reports; the whole block is routed again below in any case.
 lassign [patch_snapshot] nets_after wired_after insts_after
 set wired_after [lsort $wired_after]
 set dirty {}
@@ -500,30 +501,31 @@ foreach name $listed {
 set handle [open $reports/5_6_patch_eco_nets.txt w]
 puts $handle [join [lsort [dict keys $dirty]] \n]
 close $handle
-utl::info FLW 957 "Patch ECO: $changed_cells cells new, moved or resized; [dict size $dirty] nets to route again."
+utl::info FLW 957 "Patch ECO: $changed_cells cells new, moved or resized; [dict size $dirty] nets changed."
 
-# The incremental global route makes guides for the changed nets with every wire still in place; the changed nets'
-# wires go after it (with them removed first, the flow's route sent nets of wide fan-out on detours, run r38e).
+# The incremental global route makes guides for the changed nets with every wire still in place (with the changed
+# nets' wires removed first, the flow's route sent nets of wide fan-out on detours, run r38e). Then every signal wire
+# goes and the whole block is routed again from its guides, as in the routed ECO: routed among the kept wires of the
+# other nets, r49's first attempt stalled at 1,793 violations from its fourth iteration to its 64th (819 shorts and
+# 580 end-of-line keep-outs against kept wires, which the router did not rip up).
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_6_patch_eco_congestion.rpt
 set removed 0
-dict for {name _} $dirty {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr removed
 }
 set guideless {}
-dict for {name _} $dirty {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    lappend guideless $name
+    lappend guideless [$net getName]
   }
 }
 if {[llength $guideless] > 0} {
   utl::error FLW 958 "Patch ECO: [llength $guideless] nets to route have no guide, such as [lrange $guideless 0 4]."
 }
-utl::info FLW 959 "Patch ECO: $removed wires removed; the other nets keep theirs."
+utl::info FLW 959 "Patch ECO: $removed signal wires removed; the whole block is routed again from its guides."
 
 # DETAILED ROUTE
 set arguments {}
@@ -536,8 +538,9 @@ foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -o
   }
 }
 # The router can stop with DRT-1231 on a pin without an access point, on a net that this round did not touch (r49's
-# first attempt: the scan enable pins of u_operand_ports.me_opa_info[53] and u_load_port.g_entry[2].stored_data[377],
-# 3.5 minutes in). The wires of those pins' nets are then removed too, and the route runs again, up to three times.
+# first attempt among the kept wires: the scan enable pins of u_operand_ports.me_opa_info[53] and
+# u_load_port.g_entry[2].stored_data[377], 3.5 minutes in). The wires of those pins' nets are then removed too, and the
+# route runs again, up to three times.
 set drc_report $reports/5_6_patch_eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   file delete -force $drc_report

@@ -15,8 +15,8 @@ import time
 RESULTS = "build/flow/results/asap7/kewanee_trf/{}"
 STAMPS = "build/flow/stamps"
 
-# The routed ECO runs in the flow variant eco, the timing ECO in teco, the patch ECO and finish in final, the stages
-# before them in base.
+# The routed ECO runs in the flow variant eco, the timing ECO in teco, the patch ECO in patch, the swap ECO and finish
+# in final, the stages before them in base.
 COMMON = ["flow/config.mk"]
 STAGES = [
     ("synth", ["rtl/*.sv", "rtl/files.f", "flow/synth*.tcl", "flow/*.v", "constraints/*.sdc"], "1_", "base"),
@@ -29,7 +29,8 @@ STAGES = [
     ("eco", ["flow/eco*.tcl"], "5_", "eco"),
     ("timing_eco", ["flow/timing_eco*.tcl", "scripts/check_clock_arrival.tcl"], "5_", "teco"),
     ("patch_eco", ["flow/patch_eco*", "scripts/hold_buffer_slack.tcl", "scripts/select_hold_buffers.py",
-                   "scripts/corner_liberty.tcl"], "5_", "final"),
+                   "scripts/corner_liberty.tcl"], "5_", "patch"),
+    ("swap_eco", ["flow/swap_eco*.tcl"], "5_", "final"),
     ("finish", ["flow/final*.tcl", "flow/fill*.tcl", "flow/layer_rc*.tcl"], "6_", "final"),
 ]
 
