@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-kewanee_trf is one flat ASAP7 block with eight fakeram7_64x256 macros, clocked by clk_core at 1.0 GHz and aclk at 500 MHz. These notes are for the owner of the level that places it. The ports and their protocols are in the interface note, and the floorplan and grid are derived in the specification (sections Floorplan and Power grid). The block is not signed off yet (see the README), so the views below are working views, and every figure here comes from run r23 unless another run is named.
+kewanee_trf is one flat ASAP7 block with eight fakeram7_64x256 macros, clocked by clk_core at 1.0 GHz and aclk at 500 MHz. These notes are for the owner of the level that places it. The ports and their protocols are in the interface note, and the floorplan and grid are derived in the specification (sections Floorplan and Power grid). Run r49's final database passes sign-off, but release 1.0 is not made (see the README), so the views below are working views until the release, and every figure here comes from run r23 unless another run is named.
 
 Outline and placement
 ---------------------
@@ -46,7 +46,7 @@ VSS   75, 175, 275         25, 75, 125
 
 The block owns M8 and M9 over its whole outline. M8 carries horizontal straps of both rails, 1.6 um wide at a 5.2 um pitch, and M9 carries vertical straps 1.6 um wide at a 2.6 um pitch, in 50 um bands that belong to one rail each (VDD in the bands of the VDD bump columns). The level above may not route, place its own grid or drop vias on M8 or M9 inside the outline, and joins the block's supply only through the bumps on the landing areas. No signal of the block uses M8 or M9.
 
-Static drop is judged with the block's bumps as ideal sources (sign-off's feed points on the landing areas). Under the power virus at sign-off power, run r48's final database drops 1.95% on VDD (13.67 mV) and 1.94% on VSS (13.60 mV), against 2.4% (16.8 mV at 0.70 V), which is the specification's 3% at 1.25 times the power. The whole 2.4% is taken by the block, so any drop between the bumps and the landing areas must come out of the remaining margin of 0.45 points on VDD (3.1 mV) and 0.46 points on VSS (3.2 mV), or the levels must share the limit again. The power-virus power is 134.0 mW, of which 79.1 mW is in the macros (7.0 mW of it for each as the specification counts them) and 10.6 mW in the clock. These figures rest on the typical-only macro views and are estimates.
+Static drop is judged with the block's bumps as ideal sources (sign-off's feed points on the landing areas). Under the power virus at sign-off power, run r49's final database drops 1.95% on VDD (13.7 mV) and 1.94% on VSS (13.6 mV), against 2.4% (16.8 mV at 0.70 V), which is the specification's 3% at 1.25 times the power. The whole 2.4% is taken by the block, so any drop between the bumps and the landing areas must come out of the remaining margin of 0.45 points on VDD (3.1 mV) and 0.46 points on VSS (3.2 mV), or the levels must share the limit again. The power-virus power is 133.7 mW, of which 79.1 mW is in the macros (7.0 mW of it for each as the specification counts them) and 10.6 mW in the clock. These figures rest on the typical-only macro views and are estimates.
 
 Pass-through
 ------------
@@ -56,20 +56,20 @@ The vector unit's 512-bit store-data bus enters on the west edge and leaves on t
 Clocks
 ------
 
-aclk must be clk_core divided by two outside the block, with their rising edges aligned at the block's pins. The block times the two as related clocks, with no clock groups. The rising edges may reach the two pins up to 50 ps apart, either clock first, and the paths that cross between them are timed with that skew added to the clock uncertainty: 80 ps for setup and 58 ps for hold in both directions. ``make check-crossings`` reports the worst slack of these paths at SS and FF on the final database, in the functional mode with scan_en and test_mode held low as sign-off holds them, and with the constraints read again on the extraction, so that the port budgets count from the register that they choose on it. On run r48's final database, from clk_core to aclk (33 endpoints) setup is +37.4 ps at SS (scan_in[39] to u_axi.s_axi_rdata[9]'s scan input) and hold +86.5 ps; at FF +143.9 ps setup and +20.0 ps hold. From aclk to clk_core (277 endpoints) +195.0 ps setup and +106.2 ps hold at SS, +332.5 ps setup and +8.0 ps hold at FF. The FF hold margins of 20.0 and 8.0 ps are what the level above has left beyond the 50 ps of skew.
+aclk must be clk_core divided by two outside the block, with their rising edges aligned at the block's pins. The block times the two as related clocks, with no clock groups. The rising edges may reach the two pins up to 50 ps apart, either clock first, and the paths that cross between them are timed with that skew added to the clock uncertainty: 80 ps for setup and 58 ps for hold in both directions. ``make check-crossings`` reports the worst slack of these paths at SS and FF on the final database, in the functional mode with scan_en and test_mode held low as sign-off holds them, and with the constraints read again on the extraction, so that the port budgets count from the register that they choose on it. On run r49's final database, from clk_core to aclk (33 endpoints) setup is +38.2 ps at SS (scan_in[39] to u_axi.s_axi_rdata[9]'s scan input) and hold +84.9 ps; at FF +144.3 ps setup and +19.7 ps hold. From aclk to clk_core (277 endpoints) +200.7 ps setup and +106.9 ps hold at SS, +335.2 ps setup and +9.2 ps hold at FF. The FF hold margins of 19.7 and 9.2 ps are what the level above has left beyond the 50 ps of skew.
 
 Port budgets count from the mean clock arrival at the block's port registers, not from the clock pin. The level above balances its own registers at these ports to the block's clock pin arrival plus the block's insertion delay. The insertion delay is the mean arrival of the rising edge at the registers, counted from the clock pin.
 
 =========  ======  ==========================  ==========================  ==========================================
-Clock      Corner  r47d tree stage (estimate)  r48 extracted (estimate)    Spread of the port registers, r48 extracted
+Clock      Corner  r47d tree stage (estimate)  r49 extracted (estimate)    Spread of the port registers, r49 extracted
 =========  ======  ==========================  ==========================  ==========================================
-clk_core   SS      407.6 ps                    422.0 ps                    394.8 to 445.3 ps over 3,815 port registers
-aclk       SS      414.9 ps                    401.6 ps                    395.7 to 410.0 ps (57 port registers)
-clk_core   FF      257.3 ps                    269.1 ps                    246.4 to 292.6 ps
-aclk       FF      249.0 ps                    238.4 ps                    233.7 to 246.8 ps
+clk_core   SS      407.6 ps                    420.7 ps                    392.1 to 443.5 ps over 3,815 port registers
+aclk       SS      414.9 ps                    401.7 ps                    395.9 to 409.8 ps (57 port registers)
+clk_core   FF      257.3 ps                    268.0 ps                    246.5 to 292.0 ps
+aclk       FF      249.0 ps                    238.5 ps                    233.8 to 246.6 ps
 =========  ======  ==========================  ==========================  ==========================================
 
-The tree stage's figures are the mean arrivals at all registers on r47d's tree database with placement parasitics (clock wires on M5), written by ``make check-clock``. The extracted ones are the same check on r48's final database with its extraction read in place of the estimate (``make check-clock-final``); they count the clock port's driving cell. r48's final database keeps r47d's tree with ten leaf drivers of early port registers in RVT. Sign-off's own clock arrival means on the same database are 422.0 ps at SS, 324.3 ps at TT and 269.1 ps at FF for clk_core, and 401.6, 297.0 and 238.4 ps for aclk. The timing models carry the insertion delay at every corner in their arcs, and ``make views`` prints it for each corner in the log of each model (r48: clk_core 390.8, 306.9 and 258.4 ps, aclk 351.1, 270.1 and 221.8 ps at SS, TT and FF, without the driving cell). The block is not signed off, so the level above takes the insertion delay from the views of the database it is given.
+The tree stage's figures are the mean arrivals at all registers on r47d's tree database with placement parasitics (clock wires on M5), written by ``make check-clock``. The extracted ones are the same check on r49's final database with its extraction read in place of the estimate (``make check-clock-final``); they count the clock port's driving cell. r49's final database keeps r47d's tree with ten leaf drivers of early port registers in RVT and one buffer of the store port's slot registers (patch_clock_0), routed again from the same guides. Sign-off's own clock arrival means on the same database are 420.7 ps at SS, 323.1 ps at TT and 268.0 ps at FF for clk_core, and 401.7, 297.1 and 238.5 ps for aclk. The timing models carry the insertion delay at every corner in their arcs, and ``make views`` prints it for each corner in the log of each model (r49: clk_core 389.5, 305.7 and 257.3 ps, aclk 351.1, 270.2 and 221.9 ps at SS, TT and FF, without the driving cell). Until release 1.0 the level above takes the insertion delay from the views of the database it is given.
 
 Resets
 ------
@@ -154,7 +154,7 @@ Notes on the timing models:
 
 The read-back compares the LEF's size and every pin's direction, layer and shape with the database, checks that each supply pin shape is M9 metal of its rail and that every sign-off feed point lies on one, and checks the obstructions on M1 to M9. A trial top then routes one net to the first pin of each edge and layer (scripts/check_lef_access.tcl). The read-back then times the block with its own SPEF and the wrapped timing model under the same plain constraints (zero external delays, 10 fF loads, no derate) and lists every port whose worst setup or hold slack differs between the two, in build/views/work/differences_CORNER.txt, and every output whose slew differs, in build/views/work/slew_differences_CORNER.txt. A slack or a slew that differs by more than 5 ps fails the target.
 
-The views of run r48's final database, each corner with its own extraction, read back at SS, TT and FF: the trial top routed its 8 nets without a violation, every one of 7,794 port slacks agrees with the block within 0.01 ps, and every output slew within 2.34 ps (s_axi_rresp[0] rising, model); these figures are estimates. Earlier read-backs ran on tree databases, with parasitics estimated from placement, and on a routed database with its extraction (run r42n, r42's routed database without the routed ECO). On run r29's tree database the LEF agreed with the database in every pin, and the trial top routed its eight nets without a violation. Every input agreed within 0.01 ps at every corner, and the resets within 6 ps. On run r42's tree database, with the hold views, the outputs compare as below (view slack less block slack):
+The views of run r49's final database, each corner with its own extraction, read back at SS, TT and FF: the trial top routed its 8 nets without a violation, every one of 7,794 port slacks agrees with the block within 0.01 ps, and every output slew within 2.33 ps (s_axi_bresp[0] rising, model); these figures are estimates. Earlier read-backs ran on tree databases, with parasitics estimated from placement, and on a routed database with its extraction (run r42n, r42's routed database without the routed ECO). On run r29's tree database the LEF agreed with the database in every pin, and the trial top routed its eight nets without a violation. Every input agreed within 0.01 ps at every corner, and the resets within 6 ps. On run r42's tree database, with the hold views, the outputs compare as below (view slack less block slack):
 
 ==========================================  ==================  ==================  ==================
 Outputs                                     SS                  TT                  FF

@@ -8,19 +8,19 @@ The commit then gets the annotated tag ``v1.0``, and this note names it.
 State
 -----
 
-Release 1.0 is not made, and no commit carries the tag. No run has reached a signed-off final database. The latest
-whole sign-off, run r48 (run r47d's routed ECO database, the RTL of commit d68541d laid out by the flow of commit
-44ae41e from r46e's placement, through the timing ECO of commit 52ea7a9), ends SIGNOFF OPEN with setup at SS on three
-endpoints, slew on three pins and one routing spot open; r48 did not start from an empty build of one commit, since
-its stages through the routed ECO were r47d's, whose inputs equal commit 52ea7a9's.
+Release 1.0 is not made, and no commit carries the tag. The latest whole sign-off, run r49 (run r48's timing ECO
+database, the RTL of commit d68541d laid out by the flow of commit 44ae41e from r46e's placement, through the timing
+ECO of commit 52ea7a9, then the patch ECO and swap ECO of commit 14439f0), ends SIGNOFF PASS, 28 checks passed; r49 did not start from
+an empty build of one commit, since its stages through the timing ECO were r47d's and r48's, whose inputs equal
+commit 14439f0's.
 
 Open items
 ----------
 
-``signoff/pending`` names each failing item of run r48's whole sign-off with its figure and cause, and
-``doc/risks.rst`` sums them up: setup at SS (-22.3 ps on 3 endpoints), slew (3 pins at SS), one routing rule spot
-on M4, and the own row placed_instances. Hold, clocks, static IR drop, the own clock arrival and crossing checks and
-the views' read-back pass on r48 (``runs/records/r48_timing_eco_run.rst``).
+``signoff/pending`` keeps one row, placed_instances (78,936 placed cells against the corrected plan of about
+75,000), and ``doc/risks.rst`` sums up the thin margins (setup +1.5 ps at SS, hold +1.0 ps at FF). Setup, hold,
+slew, clocks, static IR drop, routing, the own clock arrival and crossing checks and the views' read-back pass on
+r49 (``runs/records/r49_patch_eco_run.rst``).
 
 What a release run must show
 ----------------------------

@@ -628,6 +628,15 @@ Every run of the flow that decided something, failed ones too. WNS and TNS are s
      - as r47d
      - as r47d (no routing in the timing ECO); sign-off's routing check 2 rule items at the same M4 spot
      - SIGNOFF OPEN (25 passed; routing, slack, electrical open, each under a row); IR VDD 1.95%, VSS 1.94%; port skew 27.2 ps at SS; clock slew 51.8 ps; 3 slew pins at SS; 79,532 placed cells; own clock check passes on the tree and final databases at SS and FF; own crossing check passes at SS and FF with the constraints read again on the parasitics; views read back at SS, TT and FF
+   * - r49
+     - f2f3899 and 14439f0's patch ECO and swap ECO on r48's timing ECO database (``make finish``, 12 threads), then ``make signoff`` (-j 12), ``make views`` (3 threads) and the whole sign-off again with --record (-j 12) on the pending list of r49
+     - final database, whole sign-off with --record, own checks and views
+     - +1.5 at SS in sign-off (l2_st_ready to the store port's output clock gate); TT +102.1, FF +144.3; the flow's extraction -0.5 after the patch route, +1.9 after 7 swaps to LVT
+     - 0 (SS, sign-off)
+     - 600 hold buffers removed (69 tried and put back); sign-off +14.4 SS, +12.4 TT, +1.0 FF
+     - n/a (incremental global route of the 548 changed nets with --allow_congestion; its report not read)
+     - whole-block route from the guides 0 after 7 iterations (about 40 min); two earlier attempts of the changed nets among kept wires stopped (DRT-1231, then 1,793 violations stalled); sign-off's routing check passes
+     - SIGNOFF PASS (28 passed) on the pending list of r49; the first sign-off, on r48's list, SIGNOFF FAIL only for its five rows under which nothing failed; IR VDD 1.95%, VSS 1.94%; port skew 28.6 ps at SS; clock slew 53.6 ps; no slew or capacitance violation; 78,936 placed cells, 52.96%; own clock arrival, crossing, scan shift, reset and cell checks pass; views read back at SS, TT and FF
 
 Records
 -------
@@ -679,4 +688,6 @@ Records
   the constraints read again on the global route (r47a to r47d), and r47d from the tree stage to its whole sign-off.
 - ``records/r48_timing_eco_run.rst``: why the routed ECO missed setup at SS, a timing ECO that routed again (r48a),
   and the timing ECO of threshold swaps on the extraction, through r48's whole sign-off.
+- ``records/r49_patch_eco_run.rst``: hold buffers that the final timing no longer needs, the slot registers' clock,
+  the slew wires and the M4 spot; the patch ECO and swap ECO, through r49's whole sign-off.
 - ``rtl_freeze.rst``: the RTL freeze, the outline and the bump landing points.

@@ -2,38 +2,39 @@
 
 Kewanee-TRF is the renamed tile register file of a server core's matrix extension. It holds 16 physical tiles of 16 rows by 64 bytes behind the core's eight architectural tiles, renames tiles at dispatch, wakes tile operations on per-row ready bits and reads their operands at issue for the matrix engine. It also carries the vector unit's 512-bit store-data bus across the block in two pipeline stages. It is one flat block, `kewanee_trf`, in ASAP7 at 1.0 GHz, with eight fakeram7_64x256 macros in four single-port arrays.
 
-![Layout (run r47d, whose placement and routing run r48's final database keeps): macro rows north and south, the crossbar and port cells in the central channel, cells coloured by unit, 10,405 hold buffers in grey](runs/images/layout_small.png)
+![Layout (run r49, final database): macro rows north and south, the crossbar and port cells in the central channel, cells coloured by unit, 9,805 hold buffers in grey](runs/images/layout_small.png)
 
-The RTL is that of commit d68541d (the RTL frozen at commit 3e599b4, with the outline and bump landing points in `runs/rtl_freeze.rst`, and the three repairs of commit 0b16ee3). The layout figures come from run r48: that RTL laid out with the flow of commit 44ae41e through the routed ECO (run r47d, `runs/records/r47_tree_top_run.rst`), then the timing ECO of commit 52ea7a9, finish and the whole sign-off (`runs/records/r48_timing_eco_run.rst`). The design is not signed off: r48's whole sign-off leaves setup at SS on three endpoints, slew on three pins and one routing rule spot open, and `signoff/pending` names each of those items with its figure.
+The RTL is that of commit d68541d (the RTL frozen at commit 3e599b4, with the outline and bump landing points in `runs/rtl_freeze.rst`, and the three repairs of commit 0b16ee3). The layout figures come from run r49: that RTL laid out with the flow of commit 44ae41e through the routed ECO (run r47d, `runs/records/r47_tree_top_run.rst`), the timing ECO of commit 52ea7a9 (run r48, `runs/records/r48_timing_eco_run.rst`), then the patch ECO and swap ECO of commit 14439f0, finish and the whole sign-off (`runs/records/r49_patch_eco_run.rst`). r49's whole sign-off ends SIGNOFF PASS. Release 1.0 is not made: no run has built the final database from an empty build of one commit (`doc/release.rst`).
 
 ## Targets and results
 
-The layout figures below come from run r48 unless a row names another. r48 took run r47d's routed ECO database (the stages of run r46e through placement, whose inputs equal commit 44ae41e's, then the tree stage, global route, detailed route and routed ECO of commit 44ae41e), then the timing ECO and finish of commit 52ea7a9 at 12 threads, and the whole sign-off with `--record` (`make signoff`, -j 12). It ended SIGNOFF OPEN: 25 checks passed, routing, slack and electrical open, every failing item under its row in `signoff/pending`, and `runs/signoff.csv` is its record. The timing ECO adds no cell and routes nothing, so placement, routing and cell counts are r47d's.
+The layout figures below come from run r49 unless a row names another. r49 took run r48's timing ECO database (run r47d's routed ECO database, whose stages through placement are run r46e's with inputs equal to commit 44ae41e's, through the timing ECO of commit 52ea7a9), then the patch ECO, swap ECO and finish of commit 14439f0 at 12 threads (`make finish`), `make signoff` (-j 12) and `make views`, and the whole sign-off again with `--record` (-j 12) once `signoff/pending` held only what the first left open. That second run ended SIGNOFF PASS, and `runs/signoff.csv` is its record.
 
 | target | required | measured | run |
 |---|---|---|---|
-| function: bench | all runs pass | 16 of 16 items on the RTL of d68541d; the twelve runs pass on r48's synthesized and final netlists from three random starts and from all ones (gatesim, 24 of 24) | `make bench` on d68541d; sign-off, r48 |
+| function: bench | all runs pass | 16 of 16 items on the RTL of d68541d; the twelve runs pass on r49's synthesized and final netlists from three random starts and from all ones (gatesim, 24 of 24) | `make bench` on d68541d; sign-off, r49 |
 | peak throughput | 4.0 row accesses per cycle | 4.00 | bench +test=power_virus |
 | pass-through latency | exactly 2 cycles | 2 | bench +test=power_virus |
 | operand read | at most 4 cycles | 4, held by an RTL assertion | bench, all runs |
-| coverage | 90% lines and branches | 100% lines, 99.58% branches | sign-off, r48 |
-| mutants | 85% of 30, 70% of 20 control | 93.3%, 95% (the three survivors change no port, `doc/verification.rst`) | sign-off, r48 |
+| coverage | 90% lines and branches | 100% lines, 99.58% branches | sign-off, r49 |
+| mutants | 85% of 30, 70% of 20 control | 93.3%, 95% (the three survivors change no port, `doc/verification.rst`) | sign-off, r49 |
 | outline | 2:1 at 48% starting utilization | 312.12 x 156.06 um die, core inset 1.08 um, 46.9% at floorplan | r09, `runs/rtl_freeze.rst` |
-| size | about 48,000 placed instances (first estimate); about 75,000 as corrected in the specification from the measured synthesis and the buses' buffering | 56,519 cells synthesized (52,821 logic cells and 17,264 registers in sign-off's count); 79,532 placed cells in the final database, 10,405 of them hold buffers (8,304 from the tree stage, 1,408 from the global route, 693 from the routed ECO); the timing ECO adds none | sign-off, r48 |
-| final netlist | equal to the RTL | equivalence with the synthesized netlist proved, and the RTL check passes | sign-off, r48 |
+| size | about 48,000 placed instances (first estimate); about 75,000 as corrected in the specification from the measured synthesis and the buses' buffering | 56,519 cells synthesized (52,821 logic cells and 17,264 registers in sign-off's count); 78,936 placed cells in the final database, 9,805 of them hold buffers (7,729 from the tree stage, 1,383 from the global route, 693 from the routed ECO); the patch ECO removed 600 hold buffers that sign-off's timing no longer needs at any corner or mode and added 4 cells (r39, before the RTL repairs: 79,130) | sign-off, r49 |
+| final netlist | equal to the RTL | equivalence with the synthesized netlist proved, and the RTL check passes | sign-off, r49 |
 | routing | signals M2 to M7, no overflow | global route after the tree without overflow (38.76% of the resources) | r47d |
-| detailed routing | no violation | the flow's route 0 after 7 iterations (36 minutes at 12 threads), the routed ECO's whole-block route 0 after 12 iterations (38 minutes at 14 threads); DRC, LVS and the GDS's connectivity pass in sign-off; sign-off's routing check finds one spot on M4 (VDD and net20790 at (230.858, 26.205) um, an end-of-line keep-out and a spacing rule), open; the timing ECO routes nothing | r47d, sign-off r48 |
-| clk_core after the tree | port registers within 30 ps of the mean | all 3,872 port registers within 30 ps at SS and FF on the tree database and on the final database's extraction (own check; at SS on the final database -27.2 to +23.3 ps of the mean of 422.0 ps, after the timing ECO moved ten leaf drivers of early port registers to RVT); sign-off's port skew 27.2 ps at SS against 50 ps; aclk passes | tree r47d, final r48 |
-| clock slew | at most 60 ps at TT | 51.8 ps | sign-off, r48 |
-| setup at SS | no negative slack | -22.3 ps on 3 endpoints (-31.8 ps in all), all from the input l2_st_ready to the store port's slot registers, whose clock comes 65.9 ps before the port budget's reference register; output setup met (+37.1 ps); TT +97.3 ps, FF +143.9 ps | sign-off, r48 |
-| hold at SS, TT and FF | no negative slack | met: +13.5 ps at SS, +12.1 ps at TT, +2.3 ps at FF in both modes | sign-off, r48 |
-| power | under the power virus | 134.0 mW, 79.1 mW of it in the macros with the specification's 7.0 mW for each; estimate: typical-only macro views | sign-off, r48 |
-| static IR drop | 2.4% per rail at sign-off power (3% at 1.25 times the power-virus power) | VDD 1.95% (13.67 mV, over u_array0.u_sram0) and VSS 1.94% (13.60 mV): pass; by class on VDD die 1.95, clock leaf clusters 1.82, macro pin rows 1.13, crossbar 1.01 (estimate: typical-only macro views) | sign-off, r48, `runs/images/r48_VDD_ir.png` |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `make signoff`'s cell check, r48 |
-| utilization | 48% at the start | 46.9% at floorplan, 53.05% in the final database | r09, r48 |
-| scan | chains of at most 500 flops | 40 chains of at most 441 flops, 17,260 scan flops; shifted through on the final netlist (`make scan-sim`) | r48 |
-| hand-off views | read back against the database | LEF, timing model and hold view agree with the database at SS, TT and FF (every port slack within 0.01 ps) | `make views`, r48 |
-| sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, with setup at SS, slew and the routing spot above under `signoff/pending` | r48 |
+| detailed routing | no violation | the flow's route 0 after 7 iterations (36 minutes at 12 threads, r47d); the patch ECO's whole-block route from its guides 0 after 7 iterations (about 40 minutes at 12 threads); sign-off's routing check, DRC, LVS and the GDS's connectivity pass | r49 |
+| clk_core after the tree | port registers within 30 ps of the mean | all 3,872 port registers within 30 ps at SS and FF on the tree database and on the final database's extraction (own check; at SS on the final database -28.6 to +22.8 ps of the mean of 420.7 ps, at FF -21.5 to +23.9 ps); sign-off's port skew 28.6 ps at SS against 50 ps; aclk passes | tree r47d, final r49 |
+| clock slew | at most 60 ps at TT | 53.6 ps | sign-off, r49 |
+| setup at SS | no negative slack | met: +1.5 ps (l2_st_ready to u_store_port.u_gate_output.u_icg's enable), the slot registers +5.7 ps or more behind their own clock buffer; output setup +37.8 ps; TT +102.1 ps, FF +144.3 ps | sign-off, r49 |
+| hold at SS, TT and FF | no negative slack | met: +14.4 ps at SS, +12.4 ps at TT, +1.0 ps at FF (u_result_port.g_entry[0].stored_data[250]) in both modes | sign-off, r49 |
+| slew and capacitance | within the Liberty and constraint limits (0.32 ns) | met at SS, TT and FF in both modes: worst slew input566/A 0.316 ns at SS; worst load 12.0 fF against 23.0 fF | sign-off, r49 |
+| power | under the power virus | 133.7 mW, 79.1 mW of it in the macros with the specification's 7.0 mW for each; estimate: typical-only macro views | sign-off, r49 |
+| static IR drop | 2.4% per rail at sign-off power (3% at 1.25 times the power-virus power) | VDD 1.95% (13.7 mV, over u_array0.u_sram0) and VSS 1.94% (13.6 mV, over u_array2.u_sram1): pass (estimate: typical-only macro views) | sign-off, r49, `runs/images/r49_VDD_ir.png` |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `make signoff`'s cell check, r49 |
+| utilization | 48% at the start | 46.9% at floorplan, 52.96% in the final database | r09, r49 |
+| scan | chains of at most 500 flops | 40 chains of at most 441 flops, 17,260 scan flops; shifted through on the final netlist (`make scan-sim`) | r49 |
+| hand-off views | read back against the database | LEF, timing model and hold view agree with the database at SS, TT and FF (every port slack within 0.01 ps, every output slew within 2.33 ps) | `make views`, r49 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, with the one row that `signoff/pending` keeps (placed cells against the corrected plan) | r49 |
 
 ## Status
 
@@ -41,21 +42,20 @@ Closed:
 
 - the specification (`doc/spec.rst`), the interface note (`doc/interface.rst`) and the design review table (`doc/design_review.rst`);
 - the full-size RTL with the self-checking bench, its reference model and the two Murphi models;
-- constraints for the func and shift modes, the ORFS flow with the project's hooks, and CI with coverage, mutants and the scan shift simulation of the placed netlist (18 minutes 46 seconds for `.ci/run` on a fresh clone of commit 52ea7a9 with an empty HOME, `NUM_CORES=2` and `FUNCTION_CORES=1`, beside run r48's sign-off);
+- constraints for the func and shift modes, the ORFS flow with the project's hooks, and CI with coverage, mutants and the scan shift simulation of the placed netlist (15 minutes 37 seconds for `.ci/run` on a fresh clone of commit 14439f0 with an empty HOME, `NUM_CORES=2` and `FUNCTION_CORES=1`, beside run r49's second sign-off);
 - the floorplan: the crossbar merged by macro column, port registers on the macro rows' inner edges, pair channels of 34 um with a blocked gap of 14 um, and the grid's M5 pairs off the macro pin edges;
-- the clock tree: the upper buffers of clk_core's tree at the middle of their loads, each branch root beside its own tree, registers on leaf nets only, the branches balanced to the mean, the constraints read again on the global route's parasitics, and the leaf drivers of early port registers in RVT after the route; every port register lies within 30 ps of the mean on the tree database (r47d) and on the final database (r48);
-- global and detailed route without overflow or router violations, also after the routed ECO;
-- the timing ECO: threshold swaps judged on the routed ECO's own extraction, with no estimate beneath it, and nothing routed again (`flow/timing_eco.tcl`); setup at SS from -119.7 ps on 14 endpoints to -22.3 ps on 3;
-- hold at SS, TT and FF, output setup, capacitance, clocks, static IR drop, power, DRC, LVS, equivalence and gate-level simulation in r48's sign-off;
-- on r48's final database the scan shift through all 40 chains, the four-state reset simulation, the clock arrival check, the crossing check (since commit c762e14, which reads the constraints again on the parasitics) and the cell check pass, and `make views` writes the views and reads them back at SS, TT and FF.
+- the clock tree: the upper buffers of clk_core's tree at the middle of their loads, each branch root beside its own tree, registers on leaf nets only, the branches balanced to the mean, the constraints read again on the global route's parasitics, and the leaf drivers of early port registers in RVT after the route; every port register lies within 30 ps of the mean on the tree database (r47d) and on the final database (r49);
+- global and detailed route without overflow or router violations, also after the routed ECO and the patch ECO;
+- the timing ECO: threshold swaps judged on the routed ECO's own extraction, with no estimate beneath it, and nothing routed again (`flow/timing_eco.tcl`);
+- the patch ECO (`flow/patch_eco.tcl`): 600 hold buffers that sign-off's timing no longer needs taken out, each timed again after its removal; the three wires over the slew limit split; the store port's slot registers clocked later through a buffer of their own; and the whole block routed again from its guides; then the swap ECO's threshold swaps on its extraction (`flow/swap_eco.tcl`);
+- setup, hold, slew and capacitance at SS, TT and FF, output setup, clocks, static IR drop, power, routing, DRC, LVS, equivalence and gate-level simulation in r49's sign-off, which ends SIGNOFF PASS;
+- on r49's final database the scan shift through all 40 chains, the four-state reset simulation, the clock arrival check, the crossing check and the cell check pass, and `make views` writes the views and reads them back at SS, TT and FF.
 
-Open (each in `signoff/pending` with its figure):
+Open:
 
-- setup at SS: -22.3 ps on 3 endpoints, all from the input l2_st_ready to the store port's slot registers; every cell on the path is LVT already, and the slot registers are clocked 65.9 ps before the port budget's reference register;
-- slew on 3 pins at SS (1 at TT and FF), at the ends of two nets that the route takes on detours (net21623 over 220.8 um for 91.6 um between its pins); the routed ECO judged them on placement estimates;
-- routing: one spot on M4 where a signal wire's patch meets a VDD via pad (two rules), which the detailed router did not count;
-- placed cells: 79,532 against the corrected plan of about 75,000 (79,130 before the RTL repairs);
-- release 1.0 is not tagged (`doc/release.rst`).
+- placed cells: 78,936 against the corrected plan of about 75,000 (`signoff/pending`; 79,130 before the RTL repairs);
+- the margins are thin: setup +1.5 ps at SS and hold +1.0 ps at FF (`doc/risks.rst`);
+- release 1.0 is not made: no run has built the final database from an empty build of one commit (`doc/release.rst`).
 
 `signoff` is the project's sign-off, and only SIGNOFF PASS counts as signed off. Where it could not judge something, the item stays in `signoff/pending`.
 
